@@ -1,0 +1,38 @@
+# Top-level sign-off
+include = "signoff/blm_top.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/blm_top/results/ihp-sg13g2/blm_top/base/1_2_yosys.v"
+odb = "build/blm_top/results/ihp-sg13g2/blm_top/base/6_final.odb"
+gds = "build/blm_top/results/ihp-sg13g2/blm_top/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/blm_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/blm_top_shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x16_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "blm_channel"
+lef = "build/blm_channel/abstract/blm_channel.lef"
+gds = "build/blm_channel/results/ihp-sg13g2/blm_channel/base/6_final.gds"
+lib = { slow = "build/blm_channel/abstract/blm_channel_slow.lib", fast = "build/blm_channel/abstract/blm_channel_fast.lib", typical = "build/blm_channel/abstract/blm_channel_typ.lib" }
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted by the flow after synthesis"
