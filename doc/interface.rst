@@ -31,7 +31,10 @@ Clocks and resets
      - AXI reset, active low.
 
 Both resets are sampled in their own domain and are asserted and released
-on a clock edge of that domain, two cycles after the pin changes. The
+on a clock edge of that domain. The AXI slave follows ``rst_axi_n`` two
+``clk_axi`` cycles after the pin changes. The core logic and the
+partitions follow ``rst_core_n`` four ``clk_core`` cycles after it, so the
+AXI slave has closed its ports before the core enters reset. The
 permit outputs are the exception: ``prm_permit`` falls as soon as
 ``rst_core_n`` is low, without waiting for a clock.
 

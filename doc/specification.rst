@@ -1,0 +1,737 @@
+Coaldale-BLM specification
+==========================
+
+Coaldale-BLM is the bunch-by-bunch beam-loss processor of a four-channel
+diamond-detector readout ASIC in IHP SG13G2. Each channel takes eight 14-bit
+samples per core cycle, restores the baseline, integrates every 25 ns bunch
+slot, removes the detector tail and accumulates per-bunch sums over many
+turns in SRAM. The top level counts slots, holds the bunch pattern, keeps
+per-turn sums, compares six running-sum windows per channel with their
+thresholds, drives the beam permits and streams the per-bunch sums to the
+link framer. You configure it over AXI4-Lite.
+
+What you see at the ports and registers is given in the *Coaldale-BLM
+interface*, which is binding. This document describes how the design meets
+it, and it refers to that document by section instead of repeating its rules
+and figures.
+
+Levels and units
+----------------
+
+The block is built as one hardened partition, ``blm_channel``, placed four
+times (``u_channel0`` to ``u_channel3``) under the top level ``blm_top``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Unit
+     - Function
+   * - ``blm_channel``
+     - ``blm_sample_input``
+     - Input registers of the sample word, its valid and the slot signals
+   * -
+     - ``blm_baseline``
+     - Baseline estimate from gap words and its subtraction from every sample
+   * -
+     - ``blm_slot_integrator``
+     - Selection of the 24 samples of a slot at the programmed phase, and the
+       slot integral x[s]
+   * -
+     - ``blm_deconvolver``
+     - Tail products (``blm_tail_multiplier``, one per tap), y[s] for the
+       permit path and the four bank updates of each slot
+   * -
+     - ``blm_bank`` (4)
+     - Read-modify-write of one 512x32 bank, with forwarding and window clear
+   * -
+     - ``blm_channel_readout``
+     - Final per-bunch sums to the top at each window boundary
+   * -
+     - ``blm_channel_registers``
+     - Channel registers behind the ``cfg_`` port
+   * -
+     - ``blm_clock_gate``
+     - Root clock gate (wrapper of ``sg13g2_slgcp_1``)
+   * -
+     - ``blm_sram_512x32``
+     - Bank macro wrapper
+   * - ``blm_top``
+     - ``blm_sample_fanout``
+     - West-edge input registers of the samples and timing inputs
+   * -
+     - ``blm_slot_timer``
+     - Slot, phase, turn and window counters, marker check, pattern-table
+       reads, injection window and the ``slot_`` signals
+   * -
+     - ``blm_turn_history``
+     - Turn sums in the 512x64 history and the reads of old turn sums
+   * -
+     - ``blm_running_sums``
+     - Six running-sum windows per channel, compares, trips and permits
+   * -
+     - ``blm_readout``
+     - Header, data and trailer words of the readout stream, with its FIFO
+   * -
+     - ``blm_axi_slave``
+     - AXI4-Lite slave in the ``clk_axi`` domain
+   * -
+     - ``blm_registers``
+     - Top registers, table and history access, channel register ports
+   * -
+     - ``blm_reset_sync``
+     - Reset synchronizer, one per clock domain
+   * -
+     - ``blm_sram_512x16``, ``blm_sram_512x64``
+     - Pattern table and history macro wrappers
+
+The sizing parameter is ``TAPS`` in ``blm_pkg``, the number of deconvolution
+taps (1 to 3, set to 3). It changes the partition's size but not its
+throughput. The plan estimates about 15,000 cells for the partition and
+12,000 for the top's own logic. Both figures are estimates until the first
+synthesis replaces them.
+
+Memories
+--------
+
+All memories are single-port IHP macros. Their sizes are those of the kit's
+LEF views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Count
+     - Size (um)
+     - Area (um2)
+     - Use
+   * - ``RM_IHPSG13_1P_512x32_c2_bm_bist``
+     - 16, four in each partition
+     - 416.64 x 191.34
+     - 79,720
+     - Per-bunch sums. Slot s is in bank s mod 4 at address s div 4.
+   * - ``RM_IHPSG13_1P_512x16_c2_bm_bist``
+     - 1, top
+     - 236.8 x 191.34
+     - 45,309
+     - Bunch-pattern table
+   * - ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+     - 1, top
+     - 784.48 x 191.34
+     - 150,102
+     - Turn-sum history
+
+The BIST ports are tied inactive and ``A_DLY`` is tied high in the wrappers.
+Read data goes straight into a register with no logic in front of it (see
+Constraints for the read budget).
+
+Channel pipeline
+----------------
+
+Samples, slot numbering and the arithmetic of every stage are given in the
+*Coaldale-BLM interface*, Samples and timing inputs and Channel processing.
+The slot timer sends every partition the same slot index, slot phase and
+flags, pipelined so that they reach the partition's inputs together with the
+word they describe.
+
+A slot integral is formed at one fixed point of the slot grid for every
+phase. With phase p, the samples of slot s lie in words 3s + (p div 8) to
+3s + ((p + 23) div 8), which is three words when p is a multiple of 8 and
+four otherwise. The latest last word is 3s + 5 (p from 17 to 23), and it
+sets the fixed point, so the bank schedule and the partition's output timing
+are the same at every phase.
+
+Per slot the deconvolver forms the products p_k[s] for k = 1 to ``TAPS``,
+each multiplier in two pipeline stages, and issues one update to every bank
+(see Bank schedule). It also forms y[s] directly and sends it to the top on
+``dcv_value``.
+
+An invalid word enters the pipeline as zero samples and does not reach the
+baseline. Slot time does not stop for it. A bad flag travels with every slot
+that the word belongs to, up to ``dcv_bad`` and the readout's damage flags.
+
+Latency to the permit
+~~~~~~~~~~~~~~~~~~~~~
+
+You count the latency from the cycle in which the first sample of a slot is
+on the pins. The first sample then waits for the slot's last word, and the
+slot-collection row below covers that wait against the fixed slot grid. The
+wait is longest when the first sample is in word 3s (p from 0 to 7).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cycles
+   * - West-edge input register and partition input register
+     - 2
+   * - Slot collection: wait for the slot's last word on the fixed slot grid
+     - up to 5
+   * - Baseline subtraction, phase selection, partial sums, slot integral
+     - 4
+   * - y[s] and the partition output register
+     - 2
+   * - Spine pipeline to the east end
+     - 2
+   * - P update, H_w + P, compare, permit register at the east edge
+     - 4
+   * - Total
+     - up to 19
+
+The total leaves 5 cycles of the 24-cycle budget in the *Coaldale-BLM
+interface*, Running sums and permits, as margin for closure. The workload run
+of the testbench measures the figure at phase 7.
+
+Bank schedule
+-------------
+
+In each slot every bank receives exactly one update. Bank b updates the entry
+t with t mod 4 = b and t - s = k, where k is 0 to 3. It adds x[s] for k = 0
+and subtracts p_k[s] otherwise, and a tap above ``TAPS`` gives a zero update
+that is still issued. From one slot to the next a bank keeps its entry and k
+falls by one, except after k = 0, when it moves on to entry t + 4 with k = 3.
+An entry thus gets its four updates from the same bank in four consecutive
+slots, in the order k = 3, 2, 1, 0.
+
+Every bank runs the same schedule on the slot grid. Edge t is phase 0 of the
+slot whose update the bank performs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Phase
+     - Bank action
+   * - t
+     - 0
+     - The SRAM samples the read of the target entry.
+   * - t+1
+     - 1
+     - The read data is registered in ``rd_q``, next to the DOUT pins.
+   * - t+2
+     - 2
+     - ``(clear ? 0 : forward ? wr_q : rd_q) + update``, saturated to 32-bit
+       signed, is registered in ``wr_q``.
+   * - t+3
+     - 0
+     - The SRAM samples the read of the next slot's entry.
+   * - t+4
+     - 1
+     - The SRAM samples the write of ``wr_q``.
+   * - t+5
+     - 2
+     - The port is idle.
+
+The read of the next slot (t+3) comes before the write of this one (t+4).
+When both address the same entry, the read data is stale, and ``forward``
+selects ``wr_q`` instead. This is the case for every update except k = 3, so
+three of every four slots forward. One register of forwarding is enough,
+because the write at t+4 lands before the read at t+6. The select, the add
+and the saturation must complete in the one cycle from t+1 to t+2, and this
+loop cannot be pipelined further.
+
+Window clear
+~~~~~~~~~~~~
+
+``clear`` is set on the k = 3 update of an entry whose target slot lies in the
+first turn of a window, which the timer signals on ``slot_clear`` with the
+source slot. For entries 0 to 2 the source slot is one of the last three
+slots of the previous turn, so the clear follows the window of the target
+slot, not that of the source slot. A k = 3 access never forwards, because the
+bank's previous update went to entry t - 4. Its read data is therefore the
+entry's final sum for the window just ended, straight from the SRAM, and it
+goes to ``rd_value``. The new value is the update alone.
+
+Readout order and timing
+------------------------
+
+The final sums of a window leave the banks at the clear accesses of the next
+window's first turn. They run from slot 2,045 of the window's last turn to
+slot 2,044 of the next turn, in entry order 0 to 2,047. The four partitions
+deliver entry t together, ``RD_LATENCY`` cycles after slot t - 3, and
+``blm_readout`` packs them into two data words. The header goes into the FIFO
+ahead of entry 0's words, and the trailer follows entry 2,047's words. The
+word format, the damage rules and the FIFO's drop rule are those of the
+*Coaldale-BLM interface*, Readout stream.
+
+During a read-out the sums produce two words every three cycles, and the
+stream can take one word a cycle, so the FIFO drains between stalls. From an
+empty FIFO a stall of about 20 cycles of ``ro_ready`` loses nothing, because
+15 entries are open to header and data words. The sums never wait for the
+stream. With N = 1 the read-out of one window runs while the next window
+accumulates, so read-outs follow each other with no gap.
+
+Running sums
+------------
+
+``blm_running_sums`` keeps, for each channel, P and six windows, each with
+H_w and its fill count C_w, and compares H_w + P with the window's threshold
+after every slot. The rules, including arming, trips, loss of signal and the
+permit of a disabled channel, are in the *Coaldale-BLM interface*, Running
+sums and permits.
+
+A channel is armed from a slot 0 at which three conditions hold: its bit of
+``CONTROL``, its baseline-valid level ``dcv_ready``, and the timer's aligned
+state outside the prologue and the unsure state. While any of them is false,
+P, H_w and C_w are held at zero and no trip is detected. The top ignores
+``dcv_`` and ``rd_`` of a channel while its own enable bit, delayed to match
+the partition pipeline, is low. A bad slot arrives as ``dcv_bad``, and two in
+a row trip the channel.
+
+The turn sums T(n) of two channels share one history entry, as the
+*Coaldale-BLM interface*, Registers, gives. The history's single port serves
+three kinds of access in each turn:
+
+- the reads of T(n - L_w), one for each channel and window, during the turn,
+  into a register per window
+- the two writes of T(n) at the end of the turn
+- AXI reads of the history, in the free cycles
+
+With L_w = 256 the read targets the entry that the end of the same turn
+overwrites. All reads of a turn must therefore finish before its writes. A
+turn is long enough for this with ample room. The update of H_w is done at
+the turn end and is in effect for the compare of slot 0 of the next turn.
+
+H_w is an incremental sum, which keeps an error until something clears it.
+The fill count exists for that reason. Nothing is subtracted until C_w has
+reached L_w, so a history entry that was never written in the current run
+never enters a sum, and the history is not writable from AXI.
+
+The permit registers sit at the east edge next to their pins. They are the
+only registers with an asynchronous clear (see Resets).
+
+Slot timer
+----------
+
+The timer counts ahead of the samples, so that it can read the pattern table
+and pipeline the flags to the partitions in time. It reads one table entry,
+four slots, every 12 cycles, and AXI accesses to the table use the cycles in
+between. The alignment, the prologue turn, marker checking, the unsure state,
+realignment and the injection window behave as the *Coaldale-BLM interface*,
+Slot timer and Bunch pattern, state.
+
+The marker is compared with the timer's count delayed to the pins. The first
+timing error puts the timer in the unsure state at once. The timer then
+holds ``slot_gap`` low, so the baselines stop learning, and it drops the
+aligned state, so every enabled channel is disarmed and its permit falls.
+The counters keep running, so the windows and their read-out go on and are
+marked damaged. A second marker one turn after the first realigns the
+counters without waiting for a window boundary. The timer then starts a new
+prologue turn, and the running sums restart from zero when the channels arm
+again after it. No turn cut short by the realignment reaches a sum.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Logic
+   * - ``clk_core``
+     - Chip PLL, three times the bunch clock
+     - Partitions, slot timer, running sums, readout, registers
+   * - ``clk_axi``
+     - The clock generator's divide-by-two of ``clk_core``
+     - AXI4-Lite slave
+
+The periods and the edge relation are given in the *Coaldale-BLM interface*,
+Clocks and resets. No clock is asynchronous to another, so the paths between
+``clk_axi`` and ``clk_core`` are timed and carry no synchronizer. A request
+crosses from the slave to the registers by a handshake, so that it is done
+once, whole or not at all.
+
+The partitions have ``clk_core`` alone. In each partition one root clock
+gate at the clock pin feeds the datapath and the banks. Its enable is a
+register of ``chan_enable`` and its test enable is ``scan_en``. The channel
+registers, the ``cfg_`` port and the registers that drive ``dcv_valid``,
+``rd_valid`` and ``dcv_ready`` stay on the ungated branch. You can therefore
+configure a disabled channel, and its outputs are held low as the
+*Coaldale-BLM interface*, Partition ports, requires.
+
+Resets
+------
+
+Each reset pin goes through a two-stage synchronizer of its own domain, which
+samples the pin in both directions. A reset is therefore asserted and
+released at a clock edge of its domain. Every register then uses its domain's
+synchronized reset. The synchronizers are bypassed while ``test_mode`` is
+high, so that the resets follow the pins during test.
+
+Assertion is synchronous because the domains exchange data over timed paths
+without synchronizers. A reset that falls between clock edges would clear a
+request, its address and its data at slightly different times, and the other
+domain, still running, could capture a request with part of its address
+cleared and write the wrong register. Setup and hold checks between the
+clocks do not cover changes launched by a reset pin, and a zero-delay
+simulation clears all bits together, so neither would show the fault. With
+synchronous assertion every change that a reset launches is an ordinary
+timed path.
+
+The synchronized core reset goes first to the AXI slave, which samples it on
+``clk_axi`` over a timed path. Two more ``clk_core`` registers delay it
+before it reaches the core logic and the partitions' ``rst_core_n``. The
+slave thus stops accepting transfers, and marks an accepted one for SLVERR,
+before any core register is cleared. The core domain in turn samples the
+synchronized AXI reset and ignores requests while it is low. What a reset of
+one domain alone does is given in the *Coaldale-BLM interface*, Clocks and
+resets.
+
+The permit registers are the exception. They are also cleared
+asynchronously by the raw ``rst_core_n``, so that the permits fall without
+waiting for a clock. The release of that clear is safe, because the
+registers' input is low throughout a core reset. Their outputs go to the
+pins only, and ``STATUS`` reads the permit state from the synchronously reset
+logic in front of them, so that no register samples a change launched by the
+asynchronous clear.
+
+A synchronous reset clears a register at one edge, and the synchronizer and
+the delay registers pass a pulse on at its full length. The minimum lengths
+therefore do not have to flush the pipelines or cover the synchronizer's
+delay. The core reset must be low over at least one ``clk_axi`` edge, which
+is two ``clk_core`` cycles, so that the slave sees it, and a pin can be
+sampled one edge late. The minimum lengths of the *Coaldale-BLM interface*,
+Clocks and resets, meet this with margin. They hold only with both clocks
+running, because every reset acts at a clock edge. The
+testbench applies each reset at its minimum length, alone and together, from
+a random start state.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Clocks
+     - Held by case analysis
+   * - ``func``
+     - Mission periods on both ports
+     -
+   * - ``shift``
+     - 40 ns (25 MHz) on both ports
+     - ``scan_en`` and ``test_mode`` high
+
+Both modes close at both corners. The clock names in the SDC equal the port
+names in both modes.
+
+Scan
+----
+
+The design has full scan, and no chain mixes clock domains. Each partition
+has four chains, stitched by location after global placement so that their
+wiring stays short. The partition chains come out to top ports unchanged,
+and the top has chains of its own for each domain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Level
+     - Domain
+   * - 4c to 4c+3 (c = 0 to 3)
+     - ``u_channel`` c
+     - ``clk_core``
+   * - 16 to 19
+     - ``blm_top``
+     - ``clk_core``
+   * - 20
+     - ``blm_top``
+     - ``clk_axi``
+
+The root clock gates are test-enabled by ``scan_en``, so a disabled channel
+still shifts. The chain lengths come from scan insertion and are reported
+with it. The project's scan shift simulation passes a pattern through every
+chain.
+
+Floorplan
+---------
+
+The die is a rectangle of about 3:2. The four partitions stand in a row along
+the north, with 40 um channels between them, and the top's own logic lies in
+a spine along the south edge under all four. The sizes below are derived
+from the plan's cell estimates and will be recomputed from the measured cell
+area at RTL freeze.
+
+::
+
+    north
+    +--------+ +--------+ +--------+ +--------+
+    | banks  | | banks  | | banks  | | banks  |
+    |--------| |--------| |--------| |--------|
+    | front  | | front  | | front  | | front  |
+    | end    | | end    | | end    | | end    |
+    +--------+ +--------+ +--------+ +--------+
+    +--------------------------------------------+
+   W| inputs   timer, table   registers  history, |E
+    |                                 sums, readout|
+    +--------------------------------------------+
+    south (AXI, clocks, resets, test)
+
+Partition
+~~~~~~~~~
+
+The starting utilization counts cells and macros over the core area, at the
+floorplan and before scan insertion.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Cells, 15,000 at about 18 um2 (estimate)
+     - 270,000 um2
+   * - Four 512x32 banks
+     - 318,880 um2
+   * - Total
+     - 588,880 um2
+   * - Core at 52% utilization
+     - 1.13 mm2
+   * - Outline
+     - 712 x 1,593 um (1.134 mm2)
+
+The width is chosen so that the die comes out near 3:2 with the partitions
+in a row, and so that a strip of about 295 um stays east of the 416.64 um
+bank column.
+
+The four banks form a column along the west side in two facing pairs. The
+lower bank of a pair is mirrored (MX) so that its pins face up, and the upper
+one is placed R0, so that both face a shared read-modify-write channel of 80
+to 100 um, which holds the two banks' datapaths. With 90 um channels the
+column is 2 x (2 x 191.34 + 90) = 945 um tall and fills the north part of the
+partition. The front end, deconvolver and readout fill the south band of
+about 650 um next to the ports, and the control logic fills the strip east of
+the banks. Each read register is placed within about 20 um of its macro's
+DOUT pins.
+
+All partition ports are on the south edge. The 267 pins use about 9% of the
+tracks that the 712 um edge offers on Metal2 and Metal4. They are grouped
+from west to east as the spine reaches them: samples, slot signals, register
+port, ``dcv_``, ``rd_`` and scan.
+
+Top
+~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Direction
+     - Band
+     - Size (um)
+   * - West to east
+     - Margins at the west and east edges
+     - 2 x 21
+   * -
+     - Four partitions
+     - 4 x 712
+   * -
+     - Three channels between them
+     - 3 x 40
+   * -
+     - Die width
+     - 3,010
+   * - North to south
+     - Margins at the north and south edges
+     - 2 x 21
+   * -
+     - Partition row
+     - 1,593
+   * -
+     - Halo between the partitions and the spine
+     - 13
+   * -
+     - Spine
+     - 360
+   * -
+     - Die height
+     - 2,008
+
+The die is thus 3,010 x 2,008 um, a ratio of 1.50.
+
+The spine's height is set by its macros and by the sample bus, not by its
+cells. The top's cells (12,000 at about 18 um2, an estimate) and its two
+macros take about 411,000 um2 of the spine's 1.07 mm2. The 512x64 history
+stands at the east end and the 512x16 pattern table at the centre against
+the south edge, and each leaves 168.66 um of spine height beside it. That is
+401 Metal3 tracks at the 0.42 um pitch, and Metal5 crosses the macros, which
+block Metal1 to Metal4.
+
+The 452 wires of the sample bus (four channels of 112 data bits and a valid)
+run east on Metal3 and Metal5 from the west-edge registers and rise into each
+partition's south-edge pins. The pattern table and the slot timer sit at the
+centre, where the bus has already shed two channels and carries 226 wires,
+next to the register block and the AXI pins. From there the slot flags reach
+the four partitions over equal distances. The history, running sums, permit
+registers and readout sit at the east end next to their pins. The ``dcv_``
+and ``rd_`` outputs of the partitions run east in the spine through one
+pipeline register.
+
+The west edge holds 454 pins (samples, valids and the two timing inputs)
+within the spine's 360 um, which is a pitch of about 1.6 um on each of
+Metal3 and Metal5. Readout and permits take 71 pins on the east edge.
+AXI4-Lite, clocks, resets and test take 168 pins on the south edge, with the
+clocks and resets at the centre.
+
+Clock tree
+----------
+
+``clk_core`` enters at the south centre. A balanced trunk on Metal5 runs
+along the spine, with Metal4 risers, and feeds the four partition clock pins
+and the top's clusters. Inside a partition the root clock gate sits at the
+clock pin, a Metal4 trunk runs north beside the banks, and Metal5 branches
+cross the banks to their channels. The top balances its own registers to the
+partition's insertion delay as the partition's timing view gives it.
+
+Every trunk net, from the root to the last buffer level, is routed on Metal4
+and Metal5 at double width and double spacing (0.40 um wide at 0.42 um
+spacing), and only leaf nets use other layers. Each level reports every
+trunk net's layers and widths, and the report must show no departure from
+this rule.
+
+The SRAM clock pins get a slew of about 0.2 ns, well under the clock limit,
+because the read access grows with the clock slew. The SRAMs may be clocked
+a little early to help the read path. The clock-path slew is read on the
+final layout at every pin of the tree (buffers, gates, muxes and clock
+pins), at each corner and mode, and sign-off fails where one is over the
+limit.
+
+Power
+-----
+
+The partitions route signals on Metal1 to Metal5 and have their grid on
+TopMetal1, whose vertical straps are the partition's supply pins. Metal5
+straps cross the banks and connect to the banks' Metal4 supply pins, so
+Metal5 over the banks is shared between the grid, the clock branches and the
+data, and its use there is planned with the straps.
+
+The top uses layers up to TopMetal2. Horizontal TopMetal2 straps over the
+whole die join the partitions' TopMetal1 pins and the top's own TopMetal1
+straps in the spine. The 512x16 and 512x64 have supply pins on Metal4 only,
+so each gets a Metal5 macro grid, as the banks do.
+
+Where a TopMetal2 line is wider than 5 um and runs beside another for more
+than 50 um, the two must be at least 5 um apart (the kit's rule TM2.bR). This
+applies to the power straps too, and it is measured on the final layout.
+
+The static IR-drop limit of 2.5% on each rail is shared between the levels,
+because their drops add. The partition may drop 1.5% and the top 1.0%.
+
+Constraints
+-----------
+
+Each level has one SDC per mode, built from shared files arranged by clock
+and interface. The long-life grade is one constraint file, generated by a
+script from the installed kit and sourced by every mode at both levels. It
+applies at every corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Late cell derate
+     - 1.134, the product of 1.05 (OCV) and 1.08 (aging)
+   * - Early cell derate
+     - 0.95
+   * - Net derates
+     - 1.05 late, 0.95 early
+   * - Maximum transition
+     - 1.0 ns on data nets, 0.5 ns on clock nets
+   * - Clock trunk rule
+     - See Clock tree
+   * - Clock uncertainty
+     - 250 ps setup, 50 ps hold, on every clock
+
+Setup and hold are closed at the slow corner (``slow_1p08V_125C``), and hold
+is also checked at the fast corner (1.32 V).
+
+Port budgets
+~~~~~~~~~~~~
+
+The budgets are given as a share of the clock period outside the block. The
+last column is what is left inside for setup after the uncertainty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Ports
+     - Edge
+     - Budget outside (func)
+     - Left inside
+   * - Samples and timing
+     - ``smp_*``, ``tim_*``
+     - West
+     - Input 40% of ``clk_core``
+     - 4.75 ns
+   * - Readout stream
+     - ``ro_*``
+     - East
+     - Input and output 65% of ``clk_core``
+     - 2.67 ns
+   * - Permits
+     - ``prm_permit``
+     - East
+     - Output 65% of ``clk_core``
+     - 2.67 ns
+   * - AXI4-Lite
+     - ``s_axi_*``
+     - South
+     - Input and output 45% of ``clk_axi``
+     - 8.92 ns
+   * - Partition ports
+     - All
+     - South of the partition
+     - 55% of ``clk_core`` (first split)
+     - 3.75 ns (45%)
+
+The partition split divides one register-to-register path, which carries the
+uncertainty once, so the uncertainty is not taken from the partition's
+share.
+
+The east-edge paths are the tightest of these. The readout and permit
+registers therefore sit at the east edge, and ``ro_ready`` goes straight into
+a register. The raw ``rst_core_n`` clear of the permit registers is an
+asynchronous path. It is bounded by a maximum delay and has no hold check.
+
+SRAM read budget
+~~~~~~~~~~~~~~~~
+
+The read path runs from the macro clock to a scan flop placed next to DOUT.
+The access times below are from the kit's slow Liberty views, at a clock-pin
+slew of about 0.2 ns and a load of 10 fF. The capture setup is about 0.3 ns,
+and 8.083 ns of the period remains after the setup uncertainty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Access (ns)
+     - With late derate (ns)
+     - With setup (ns)
+     - Left for wire and skew (ns)
+   * - 512x16
+     - 6.33
+     - 7.18
+     - 7.48
+     - 0.61
+   * - 512x32
+     - 6.46
+     - 7.33
+     - 7.63
+     - 0.46
+   * - 512x64
+     - 6.50
+     - 7.37
+     - 7.67
+     - 0.42
+
+The access time grows with the clock slew and the load, and at the limit
+slew of 0.5 ns the 512x64 has almost nothing left. The read register is
+therefore placed within about 20 um of the pins, and the clock-pin slew is
+held near 0.2 ns. The placed run records report the read path of every macro
+with its slack.
+
+The other tight paths are the bank's add loop, the tail multipliers and the
+east-edge outputs.
