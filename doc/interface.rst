@@ -480,6 +480,10 @@ A write of PHASE or TAP while the channel runs takes effect within four
 slots, and the slots in between may mix old and new values, so the
 windows are marked damaged. The history entry of turn n is
 2(n mod 256) + q for channels 2q and 2q+1, with channel 2q in bits 31:0.
+Turns are numbered from 0 at the prologue after a core reset, and the
+count goes on through a realignment. Every turn end after the first
+alignment writes both entries of its turn, with T(n) = 0 for a channel
+that is not armed.
 Before a turn has been written, its entry holds whatever the SRAM held.
 
 Test

@@ -1,0 +1,160 @@
+#!/usr/bin/env python3
+# Reference model checks
+
+import sys
+
+from blm_model import (BlmModel, Channel, RunningSums, SLOTS, THRESHOLD_RESET, WORDS_PER_TURN,
+                       pattern_entries)
+
+QUIET = [0] * 8
+results = {"passed": 0, "failed": 0}
+
+
+def check(name, actual, expected):
+    if actual == expected:
+        results["passed"] += 1
+        print(f"  pass  {name}")
+    else:
+        results["failed"] += 1
+        print(f"  FAIL  {name}: got {actual}, expected {expected}")
+
+
+def channel_zero_model(phase=0, gap_slots=(), window_turns=0):
+    model = BlmModel()
+    model.write(0x0004, 0x1)
+    model.write(0x0010, window_turns)
+    model.write(0x0400, phase)
+    nibbles = [0x1 if slot in gap_slots else 0x4 for slot in range(SLOTS)]
+    for entry, value in enumerate(pattern_entries(nibbles)):
+        model.write(0x1000 + 4 * entry, value)
+    return model
+
+
+def run(model, first, last, samples_at, valid_at=lambda cycle: True):
+    for cycle in range(first, last):
+        marker = cycle >= 0 and cycle % WORDS_PER_TURN == 0
+        model.step([samples_at(cycle), QUIET, QUIET, QUIET], [valid_at(cycle), True, True, True], marker)
+
+
+def trailers(model):
+    return {word >> 40 & 0xFFFF: word for word, last in model.readout.words if last}
+
+
+def test_slot_integral_across_wrap():
+    print("slot integral at phase 23 across the turn wrap")
+
+    # Put 1000 on the last sample of turn 1, 10 on the first 23 samples of
+    # turn 2 and 5000 on sample 23, with no baseline so that d equals u
+    def samples_at(cycle):
+        word = [0] * 8
+        if cycle == 2 * WORDS_PER_TURN - 1:
+            word[7] = 1000
+        elif 2 * WORDS_PER_TURN <= cycle < 2 * WORDS_PER_TURN + 3:
+            word = [10] * 8
+            if cycle == 2 * WORDS_PER_TURN + 2:
+                word[7] = 5000
+        return word
+
+    model = channel_zero_model(phase=23)
+    model.trace = []
+    run(model, -4, 3 * WORDS_PER_TURN + 12, samples_at, lambda cycle: cycle != 3 * WORDS_PER_TURN)
+    slots = {(turn, slot): (x, y, bad) for channel, turn, slot, x, y, bad in model.trace}
+    check("x of turn 1 slot 2046", slots[(1, 2046)], (0, 0, False))
+    check("x of turn 1 slot 2047 (1000 + 23 x 10)", slots[(1, 2047)], (1230, 1230, False))
+    check("x of turn 2 slot 0", slots[(2, 0)], (5000, 5000, False))
+    check("invalid word 0 of turn 3 makes turn 2 slot 2047 bad", slots[(2, 2047)][2], True)
+    check("and leaves turn 3 slot 0 good", slots[(3, 0)][2], False)
+
+
+def test_saturation():
+    print("saturation of bank entries and window sums")
+    channel = Channel()
+    channel.sums[5] = 2**31 - 100
+    channel.update_sums(5, 300, (0, 0, 0), False)
+    check("entry saturates at 2147483647", channel.sums[5], 2147483647)
+    channel.update_sums(5, -50, (0, 0, 0), False)
+    check("next step starts from the saturated value", channel.sums[5], 2147483597)
+    channel.update_sums(2, 0, (16, 8, 4), False)
+    check("products reach entries 3, 4 and 5", channel.sums[3:6], [-16, -8, 2147483593])
+    final = channel.update_sums(2, 7, (0, 0, 40), True)
+    check("clear returns the old sum and starts from -p3", (final, channel.sums[5]), (2147483593, -40))
+
+    sums = RunningSums()
+    sums.armed = True
+    sums.partial = 2**31 - 5
+    sums.window_sums[1] = -2**39 + 3
+    sums.add_slot(10)
+    check("P saturates at 2147483647", sums.partial, 2147483647)
+    sums.partial = 0
+    sums.window_sums[0] = 2**39 - 10
+    check("H + P saturates to the reset threshold and trips", sums.add_slot(100), True)
+    sums.window_sums[0] = 2**39 - 200
+    sums.partial = 0
+    check("H + P one short of saturation does not trip", sums.add_slot(100), False)
+    sums.window_sums[0] = 2**39 - 30
+    sums.close_turn(100, lambda length: 0)
+    check("H saturates at the 40-bit limit", sums.window_sums[0], THRESHOLD_RESET)
+
+
+def test_fill_count():
+    print("fill counts of windows of 1, 2 and 3 turns")
+
+    # Constant 1000 learns a baseline of exactly 1000, and slot 100 carries
+    # n per sample in turn n, so T(n) = 24n once the channel is armed
+    def samples_at(cycle):
+        turn, word = divmod(cycle, WORDS_PER_TURN)
+        if cycle >= 0 and 300 <= word < 303:
+            return [1000 + turn] * 8
+        return [1000] * 8
+
+    model = channel_zero_model(gap_slots=range(2000, SLOTS))
+    for window, length in enumerate((1, 2, 3, 2)):
+        model.write(0x0100 + 0x10 * window, length - 1)
+    sums = model.running[0]
+    run(model, -4, 4 * WORDS_PER_TURN + 12, samples_at)
+    check("T(2) and T(3) in the history", [model.read(0x2000 + 16 * turn)[0] for turn in (2, 3)], [48, 72])
+    check("H after turn 3", sums.window_sums[:4], [72, 120, 120, 120])
+    check("C after turn 3", sums.fill[:4], [1, 2, 2, 2])
+
+    # Rewrite LENGTH of window 3 in turn 4, which clears it
+    run(model, 4 * WORDS_PER_TURN + 12, 4 * WORDS_PER_TURN + 3000, samples_at)
+    model.write(0x0130, 1)
+    run(model, 4 * WORDS_PER_TURN + 3000, 5 * WORDS_PER_TURN + 12, samples_at)
+    check("H after turn 4", sums.window_sums[:4], [96, 168, 216, 96])
+    check("C after turn 4", sums.fill[:4], [1, 2, 3, 1])
+    run(model, 5 * WORDS_PER_TURN + 12, 6 * WORDS_PER_TURN + 12, samples_at)
+    check("H after turn 5", sums.window_sums[:4], [120, 216, 288, 216])
+    check("C after turn 5", sums.fill[:4], [1, 2, 3, 2])
+
+
+def test_damaged_window():
+    print("damaged windows around bad slots in turn 6, N = 2")
+
+    # Invalid words 1500 to 1503 of turn 6 make slots 500 and 501 bad
+    def valid_at(cycle):
+        return not 6 * WORDS_PER_TURN + 1500 <= cycle <= 6 * WORDS_PER_TURN + 1503
+
+    model = channel_zero_model(gap_slots=range(2000, SLOTS), window_turns=1)
+    run(model, -4, 6 * WORDS_PER_TURN, lambda cycle: [1000] * 8, valid_at)
+    check("permit high before the bad slots", model.read(0x0008)[0] >> 4 & 0xF, 0x1)
+    run(model, 6 * WORDS_PER_TURN, 6 * WORDS_PER_TURN + 1600, lambda cycle: [1000] * 8, valid_at)
+    status = model.read(0x0008)[0]
+    check("loss of signal trips channel 0", (status >> 4 & 0xF, status >> 8 & 0xF), (0x0, 0x1))
+    model.write(0x0018, 0x1)
+    check("REARM raises the permit again", model.read(0x0008)[0] >> 4 & 0xF, 0x1)
+    run(model, 6 * WORDS_PER_TURN + 1600, 11 * WORDS_PER_TURN + 6140, lambda cycle: [1000] * 8, valid_at)
+    flags = {sequence: word >> 36 & 0xF for sequence, word in trailers(model).items()}
+    check("valid flags of windows 0 to 4", flags, {0: 0x0, 1: 0x1, 2: 0x0, 3: 0x0, 4: 0x1})
+    headers = [word for word, last in model.readout.words if word >> 56 == 0xA5]
+    check("headers carry N - 1 = 1", [word & 0xFFF for word in headers], [1] * 5)
+
+
+def main():
+    for test in (test_slot_integral_across_wrap, test_saturation, test_fill_count, test_damaged_window):
+        test()
+    print(f"{results['passed']} passed, {results['failed']} failed")
+    sys.exit(1 if results["failed"] else 0)
+
+
+if __name__ == "__main__":
+    main()
