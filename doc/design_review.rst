@@ -125,8 +125,8 @@ specification*.
      - High
      - Both resets are asserted and released at an edge of their own domain.
        The slave closes before the core logic enters reset, and the core
-       ignores requests during an AXI reset. Only the permit registers keep
-       an asynchronous clear.
+       ignores requests during an AXI reset. Only the permit registers are
+       also cleared by the raw reset pin.
      - ``+test=reset_axi``, ``+test=reset_crossing``, ``+test=reset_both``,
        and the clock-domain crossing check of sign-off
    * - S4

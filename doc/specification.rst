@@ -298,7 +298,7 @@ reached L_w, so a history entry that was never written in the current run
 never enters a sum, and the history is not writable from AXI.
 
 The permit registers sit at the east edge next to their pins. They are the
-only registers with an asynchronous clear (see Resets).
+only registers that the raw reset pin clears (see Resets).
 
 Slot timer
 ----------
@@ -355,8 +355,11 @@ Resets
 
 Each reset pin goes through a two-stage synchronizer of its own domain, which
 samples the pin in both directions. A reset is therefore asserted and
-released at a clock edge of its domain. Every register then uses its domain's
-synchronized reset. The synchronizers are bypassed while ``test_mode`` is
+released at a clock edge of its domain. Every register takes its domain's
+synchronized reset on its asynchronous reset pin. That pin changes only at a
+clock edge, so the clear is timed by recovery and removal checks, and it
+still reaches the gated registers of a disabled partition, whose clock is
+stopped. The synchronizers are bypassed while ``test_mode`` is
 high, so that the resets follow the pins during test.
 
 Assertion is synchronous because the domains exchange data over timed paths
@@ -386,7 +389,7 @@ pins only, and ``STATUS`` reads the permit state from the synchronously reset
 logic in front of them, so that no register samples a change launched by the
 asynchronous clear.
 
-A synchronous reset clears a register at one edge, and the synchronizer and
+A reset that is asserted at a clock edge clears every register at that edge, and the synchronizer and
 the delay registers pass a pulse on at its full length. The minimum lengths
 therefore do not have to flush the pipelines or cover the synchronizer's
 delay. The core reset must be low over at least one ``clk_axi`` edge, which

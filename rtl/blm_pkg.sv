@@ -23,7 +23,7 @@ package blm_pkg;
     // Partition latencies in clk_core cycles, from slot s phase 0 at the
     // partition inputs to dcv_valid of slot s, and from slot t-3 phase 0
     // to rd_valid of entry t
-    localparam int DCV_LATENCY = 13;
-    localparam int RD_LATENCY = 17;
+    localparam int DCV_LATENCY = 10;
+    localparam int RD_LATENCY = 13;
 
 endpackage
