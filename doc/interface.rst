@@ -53,8 +53,8 @@ value after the reset. A transfer presented in the first ``clk_axi`` cycle
 after the core reset ends is accepted and served normally.
 
 An AXI reset alone clears the AXI slave. A transfer in progress is
-abandoned without a response, and no register of the core domain is
-changed by it, in part or in whole. The core keeps running, and its
+abandoned without a response. Its write is done either in whole or not at
+all, and no register of the core domain is ever changed in part. The core keeps running, and its
 registers keep their values.
 
 Samples and timing inputs
@@ -227,7 +227,8 @@ baseline is valid and the timer is aligned outside the prologue and the
 unsure state. P, every H_w and every C_w are held at zero while the
 channel is not armed, and a channel that stops meeting these conditions
 is disarmed at once. A write of LENGTH_w clears H_w and C_w of that window
-of that channel.
+of that channel. A write of LENGTH_w or THRESHOLD_w is in effect for the
+compares within 128 ``clk_core`` cycles of its response.
 
 A trip is latched. A channel also trips on loss of signal, when two
 consecutive slots are bad. Trips are only detected while the channel is
