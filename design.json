@@ -80,7 +80,8 @@
   "macros": [
     "RM_IHPSG13_1P_512x32_c2_bm_bist",
     "RM_IHPSG13_1P_512x16_c2_bm_bist",
-    "RM_IHPSG13_1P_512x64_c2_bm_bist"
+    "RM_IHPSG13_1P_512x64_c2_bm_bist",
+    "blm_channel"
   ],
   "platform": "ihp-sg13g2",
   "flow": {

@@ -24,3 +24,15 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted by the flow after synthesis"
+
+# Partition ports: 55% of the period outside, from the plan's split
+[[timing.port]]
+name = "clk_core"
+driver = "sg13g2_buf_8"
+
+[[timing.port]]
+name = "*"
+input_pct = [0, 55]
+output_pct = [0, 55]
+driver = "sg13g2_buf_4"
+load_ff = 15

@@ -1,0 +1,65 @@
+# blm_channel flow settings
+
+export DESIGN_NAME = blm_channel
+export DESIGN_NICKNAME = blm_channel
+export PLATFORM = ihp-sg13g2
+
+CHANNEL_FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(CHANNEL_FLOW_DIR)/../..)
+
+# Bank SRAM views
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+BANK = RM_IHPSG13_1P_512x32_c2_bm_bist
+
+# Synthesis
+export VERILOG_FILES = $(addprefix $(PROJECT_DIR)/,$(shell python3 -c "import json; print(' '.join(json.load(open('$(PROJECT_DIR)/designs/blm_channel.json'))['files']))"))
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE = $(PROJECT_DIR)/constraints/blm_channel_func.sdc
+export SCAN_CONTROLS_FREE = 1
+export ABC_CLOCK_PERIOD_IN_PS = 8333
+export ABC_AREA = 1
+export REMOVE_ABC_BUFFERS = 1
+
+# Map against the slow corner, where timing is closed
+export LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                   $(SRAM_DIR)/lib/$(BANK)_slow_1p08V_125C.lib
+export ADDITIONAL_LIBS = $(SRAM_DIR)/lib/$(BANK)_slow_1p08V_125C.lib
+
+# Corners, with the bank's views in each
+export CORNERS = slow fast
+export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(BANK).lef
+export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(BANK)_slow_1p08V_125C.lib
+export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(BANK)_fast_1p32V_m55C.lib
+export ADDITIONAL_TYP_LIBS = $(SRAM_DIR)/lib/$(BANK)_typ_1p20V_25C.lib
+export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(BANK).gds
+
+# Floorplan
+# The outline follows from the synthesized area at the starting
+# utilization, with the width set by four partitions in a row over the
+# spine in a 3:2 die.
+export START_UTILIZATION = 0.52
+export DIE_ASPECT = 1.5
+export PARTITION_GAP = 40
+export SPINE_HEIGHT = 360
+export RMW_CHANNEL = 90
+export PRE_FLOORPLAN_TCL = $(CHANNEL_FLOW_DIR)/outline.tcl
+export MAKE_TRACKS = $(PROJECT_DIR)/flow/common/tracks.tcl
+export FASTROUTE_TCL = $(CHANNEL_FLOW_DIR)/fastroute.tcl
+export POST_FLOORPLAN_TCL = $(CHANNEL_FLOW_DIR)/floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(CHANNEL_FLOW_DIR)/macros.tcl
+export MACRO_PLACE_HALO = 2 2
+export POST_MACRO_PLACE_TCL = $(CHANNEL_FLOW_DIR)/clock_root.tcl
+export TAPCELL_TCL = $(CHANNEL_FLOW_DIR)/rows.tcl
+export PDN_TCL = $(CHANNEL_FLOW_DIR)/pdn.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# Placement
+export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_TCL = $(CHANNEL_FLOW_DIR)/scan_chains.tcl
+export POST_DETAIL_PLACE_TCL = $(CHANNEL_FLOW_DIR)/supplies.tcl
+
+# Clock tree and repair
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export HOLD_SLACK_MARGIN = 0.05

@@ -1,0 +1,10 @@
+# Global routing layers
+
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# Leave room on Metal2 and Metal3 for pin access, and on Metal5 over the
+# banks for the grid and the clock branches
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15

@@ -1,0 +1,33 @@
+# Channel partition flow
+
+CHANNEL_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_HOME ?= /opt/orfs/flow
+CHANNEL_WORK ?= $(CHANNEL_ROOT)/build/blm_channel
+CHANNEL_CORES := 6
+CHANNEL_RESULTS = $(CHANNEL_WORK)/results/ihp-sg13g2/blm_channel/base
+
+# Run ORFS from the project root, where the SDC finds its shared files
+CHANNEL_ORFS = $(MAKE) --no-print-directory -C $(CHANNEL_ROOT) --file=$(FLOW_HOME)/Makefile \
+    DESIGN_CONFIG=$(CHANNEL_ROOT)/flow/blm_channel/config.mk \
+    WORK_HOME=$(abspath $(CHANNEL_WORK)) \
+    NUM_CORES=$(CHANNEL_CORES)
+
+.PHONY: longlife channel-synth channel-floorplan channel-place channel-timing
+
+longlife:
+	cd $(CHANNEL_ROOT) && tclsh scripts/gen_longlife.tcl
+
+channel-synth:
+	$(CHANNEL_ORFS) synth
+
+channel-floorplan: channel-synth
+	$(CHANNEL_ORFS) floorplan
+
+channel-place: channel-floorplan
+	$(CHANNEL_ORFS) place
+
+# Slack, bank read paths, size and a picture of the placed partition
+channel-timing: channel-place
+	$(CHANNEL_ORFS) run RUN_SCRIPT=$(CHANNEL_ROOT)/flow/blm_channel/placed_timing.tcl RUN_LOG_NAME_STEM=3_timing
+	PICTURE_ODB=$(abspath $(CHANNEL_RESULTS))/3_place.odb PICTURE_PNG=$(abspath $(CHANNEL_WORK))/blm_channel_placed.png \
+	    QT_QPA_PLATFORM=offscreen openroad -gui -no_splash -exit $(CHANNEL_ROOT)/flow/blm_channel/picture.tcl
