@@ -1,0 +1,42 @@
+# Coaldale-BLM build and sign-off
+
+SHELL := /bin/bash
+export TMPDIR := /tmp
+
+BUILD := build
+CI_OUT := $(BUILD)/ci
+
+.PHONY: all ci model-test model-cases bench lock channel-floorplan-check channel-placed-odb signoff clean
+
+all: signoff
+
+-include flow/channel.mk
+-include flow/top.mk
+
+# Reference model and its generated test cases
+model-test:
+	python3 model/test_model.py
+
+model-cases:
+	python3 model/gen_workload.py
+
+lock:
+	signoff lock
+
+# RTL checks, bench and mutants on both levels
+bench:
+	signoff run signoff/blm_top.toml --only lock,design,bench --out $(CI_OUT)/top-bench
+
+ci:
+	scripts/ci_checks.sh
+
+# Floorplan, pin, macro and scan targets of the placed partition
+channel-floorplan-check: channel-place
+	LEVEL=blm_channel SYNTH_ODB=$(CHANNEL_RESULTS)/1_synth.odb PLACED_ODB=$(CHANNEL_RESULTS)/3_place.odb \
+	    FLOW_CONFIG=flow/blm_channel/config.mk openroad -exit -no_init scripts/check_floorplan.tcl
+
+channel-placed-odb:
+	@echo $(CHANNEL_RESULTS)/3_place.odb
+
+clean:
+	rm -rf $(BUILD)/blm_channel $(BUILD)/blm_top $(CI_OUT)
