@@ -126,8 +126,8 @@ verdict supplies [expr {$unconnected == 0}] "$unconnected supply pins unconnecte
 
 # Routing layers in the flow settings
 set top_layer [setting MAX_ROUTING_LAYER]
-set expected_layer [expr {$level eq "blm_channel" ? "Metal5" : "TopMetal2"}]
-verdict routing_layers [expr {$top_layer eq $expected_layer}] "MAX_ROUTING_LAYER $top_layer, target $expected_layer"
+set allowed_layers [expr {$level eq "blm_channel" ? {Metal5} : {TopMetal1 TopMetal2}}]
+verdict routing_layers [expr {$top_layer in $allowed_layers}] "MAX_ROUTING_LAYER $top_layer, allowed [join $allowed_layers { or }]"
 
 # Port edge of a block pin
 proc pin_edge {bterm} {

@@ -1,0 +1,87 @@
+# blm_top flow settings
+
+export DESIGN_NAME = blm_top
+export DESIGN_NICKNAME = blm_top
+export PLATFORM = ihp-sg13g2
+
+TOP_FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(TOP_FLOW_DIR)/../..)
+export TOP_FLOW_DIR
+
+# Partition views
+CHANNEL_RESULTS ?= $(PROJECT_DIR)/build/blm_channel/results/$(PLATFORM)/blm_channel/base
+CHANNEL_STAND_IN ?= $(PROJECT_DIR)/build/blm_top/stand_in/blm_channel.lef
+
+# Take the partition's abstract when it has been written, else the LEF-only
+# stand-in from its floorplan, which has no timing arcs
+CHANNEL_LEF ?= $(firstword $(wildcard $(CHANNEL_RESULTS)/blm_channel.lef) $(CHANNEL_STAND_IN))
+CHANNEL_SLOW_LIB = $(wildcard $(CHANNEL_RESULTS)/blm_channel_slow.lib)
+CHANNEL_FAST_LIB = $(wildcard $(CHANNEL_RESULTS)/blm_channel_fast.lib)
+CHANNEL_TYP_LIB = $(wildcard $(CHANNEL_RESULTS)/blm_channel_typ.lib)
+CHANNEL_GDS = $(wildcard $(CHANNEL_RESULTS)/6_final.gds)
+
+# Top SRAMs
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+TOP_SRAMS = RM_IHPSG13_1P_512x16_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
+
+# Synthesis
+export VERILOG_FILES = $(addprefix $(PROJECT_DIR)/,$(shell python3 -c "import json; print(' '.join(json.load(open('$(PROJECT_DIR)/design.json'))['files']))"))
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_BLACKBOXES = blm_channel
+export SYNTH_CANONICALIZE_TCL = $(TOP_FLOW_DIR)/blackbox.tcl
+export SDC_FILE = $(PROJECT_DIR)/constraints/blm_top_func.sdc
+export ABC_AREA = 1
+export ABC_CLOCK_PERIOD_IN_PS = 8333
+export REMOVE_ABC_BUFFERS = 1
+
+# Leave scan_en and test_mode free, so that shift paths get hold repair
+export SCAN_CONTROLS_FREE = 1
+
+# Map against the slow corner, where timing is closed. The partition's
+# Liberty stays out, so the blackbox keeps the ports of its RTL. The bank
+# SRAM's is read because the frontend checks the partition's RTL too.
+export LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                   $(foreach sram,$(TOP_SRAMS) RM_IHPSG13_1P_512x32_c2_bm_bist,$(SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib)
+
+# Views of the macros for every corner
+export CORNERS = slow fast
+export ADDITIONAL_LEFS = $(foreach sram,$(TOP_SRAMS),$(SRAM_DIR)/lef/$(sram).lef) $(CHANNEL_LEF)
+export ADDITIONAL_SLOW_LIBS = $(foreach sram,$(TOP_SRAMS),$(SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib) $(CHANNEL_SLOW_LIB)
+export ADDITIONAL_FAST_LIBS = $(foreach sram,$(TOP_SRAMS),$(SRAM_DIR)/lib/$(sram)_fast_1p32V_m55C.lib) $(CHANNEL_FAST_LIB)
+export ADDITIONAL_TYP_LIBS = $(foreach sram,$(TOP_SRAMS),$(SRAM_DIR)/lib/$(sram)_typ_1p20V_25C.lib) $(CHANNEL_TYP_LIB)
+export ADDITIONAL_GDS = $(foreach sram,$(TOP_SRAMS),$(SRAM_DIR)/gds/$(sram).gds) $(CHANNEL_GDS)
+
+# Outline
+# The partitions stand in a row along the north edge of the core, one
+# channel apart, and the spine fills the core below them. The outline is
+# derived from the partition's LEF and the synthesized area.
+export PRE_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/outline.tcl
+export CHANNEL_GAP = 40
+export SPINE_UTILIZATION = 0.42
+export SPINE_MIN_HEIGHT = 360
+export EDGE_MARGIN_X = 20.16
+export EDGE_MARGIN_Y = 18.90
+
+# Synthesis needs no partition view; the floorplan stops without one
+ifeq ($(wildcard $(CHANNEL_LEF)),)
+  $(warning No partition LEF at $(CHANNEL_LEF): run make channel-abstract before the floorplan)
+endif
+
+# Floorplan
+export MAKE_TRACKS = $(PROJECT_DIR)/flow/common/tracks.tcl
+export FASTROUTE_TCL = $(TOP_FLOW_DIR)/fastroute.tcl
+export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/macros.tcl
+export TAPCELL_TCL = $(TOP_FLOW_DIR)/rows.tcl
+export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
+# Keep signals off TopMetal2. The router knows only its 2 um spacing, not
+# the 5 um that TM2.bR asks beside the wide straps.
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = TopMetal1
+
+# Placement
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW_DIR)/read_registers.tcl
+export PRE_IO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/pins.tcl
+export IO_PLACER_H = Metal3 Metal5
+export IO_PLACER_V = Metal2 Metal4
+export PLACE_PINS_ARGS = -min_distance 2 -min_distance_in_tracks
+export PLACE_DENSITY = 0.60

@@ -1,0 +1,10 @@
+# Global routing layers
+
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# Leave room on Metal2 and Metal3 for pin access, and on TopMetal1 for the grid
+set_global_routing_layer_adjustment Metal2 0.5
+set_global_routing_layer_adjustment Metal3 0.3
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+set_global_routing_layer_adjustment TopMetal1 0.5

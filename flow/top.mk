@@ -1,0 +1,70 @@
+# Top-level flow
+
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 4
+
+# Every stage runs from the project's root, where the SDC finds its parts
+TOP_WORK ?= $(PROJECT_DIR)/build/blm_top
+TOP_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/blm_top/base
+TOP_FLOW = $(MAKE) --no-print-directory -C $(PROJECT_DIR) -f $(FLOW_HOME)/Makefile \
+    DESIGN_CONFIG=$(PROJECT_DIR)/flow/blm_top/config.mk WORK_HOME=$(TOP_WORK) NUM_CORES=$(NUM_CORES)
+
+CHANNEL_WORK ?= $(PROJECT_DIR)/build/blm_channel
+CHANNEL_RESULTS = $(CHANNEL_WORK)/results/ihp-sg13g2/blm_channel/base
+CHANNEL_FLOW = $(MAKE) --no-print-directory -C $(PROJECT_DIR) -f $(FLOW_HOME)/Makefile \
+    DESIGN_CONFIG=$(PROJECT_DIR)/flow/blm_channel/config.mk WORK_HOME=$(CHANNEL_WORK) NUM_CORES=$(NUM_CORES)
+
+.PHONY: top-synth top-synth-netlist top-floorplan top-place top-place-report top-tm2-spacing top-picture top-congestion channel-abstract channel-stand-in clean-top
+
+# Stages of the top
+top-synth:
+	$(TOP_FLOW) synth
+
+top-synth-netlist:
+	@echo $(TOP_RESULTS)/1_2_yosys.v
+
+top-floorplan:
+	$(TOP_FLOW) floorplan
+
+top-place:
+	$(TOP_FLOW) place
+
+# Report timing, size and SRAM read paths of the placed top
+top-place-report: top-place
+	$(TOP_FLOW) RUN_SCRIPT=$(PROJECT_DIR)/flow/blm_top/placed_report.tcl \
+	    RUN_LOG_NAME_STEM=3_placed_report run
+
+# Measure the TopMetal2 wide-line spacing of the grid (TM2.bR)
+top-tm2-spacing: top-floorplan
+	$(TOP_FLOW) RUN_SCRIPT=$(PROJECT_DIR)/flow/blm_top/tm2_spacing.tcl \
+	    RUN_LOG_NAME_STEM=2_tm2_spacing run
+
+# Draw the placed top
+top-picture: top-place
+	$(TOP_FLOW) RUN_SCRIPT=$(PROJECT_DIR)/flow/blm_top/picture.tcl \
+	    RUN_LOG_NAME_STEM=3_picture run
+
+# Route the placed top globally to read the spine's congestion
+top-congestion: top-place
+	$(TOP_FLOW) RUN_SCRIPT=$(PROJECT_DIR)/flow/blm_top/congestion.tcl \
+	    RUN_LOG_NAME_STEM=3_congestion run
+
+# Write the partition's abstract from its database, one corner a session.
+# With several corners loaded, the fast view would get the slow
+# clock-to-output and hide hold misses at the top.
+channel-abstract:
+	for corner in fast typ slow; do \
+	    $(CHANNEL_FLOW) CORNERS=$$corner RUN_SCRIPT=$(PROJECT_DIR)/flow/blm_top/channel_abstract.tcl \
+	        RUN_LOG_NAME_STEM=abstract_$$corner run || exit 1; \
+	done
+
+# LEF-only stand-in from the partition's floorplan, for floorplan and grid
+# work before its abstract exists
+channel-stand-in:
+	mkdir -p $(TOP_WORK)/stand_in
+	CHANNEL_FLOORPLAN=$(CHANNEL_RESULTS)/2_floorplan.odb STAND_IN_LEF=$(TOP_WORK)/stand_in/blm_channel.lef \
+	    openroad -exit -no_init -threads $(NUM_CORES) $(PROJECT_DIR)/flow/blm_top/stand_in.tcl
+
+clean-top:
+	rm -rf $(TOP_WORK)/results $(TOP_WORK)/logs $(TOP_WORK)/reports $(TOP_WORK)/objects
