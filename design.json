@@ -65,7 +65,7 @@
       "+test=workload",
       "+test=reset_core",
       "+test=reset_axi",
-      "+test=reset_both",
+      "+test=reset_both +verilator+rand+reset+2 +verilator+seed+7",
       "+test=reset_crossing",
       "+test=fill_and_length",
       "+test=enable_disable",

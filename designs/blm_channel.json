@@ -52,7 +52,17 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=reset_core",
+      "+test=reset_axi",
+      "+test=reset_both +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=reset_crossing",
+      "+test=fill_and_length",
+      "+test=enable_disable",
+      "+test=markers",
+      "+test=readout_stall",
+      "+test=invalid_samples",
+      "+test=registers"
     ]
   },
   "spec": "doc/interface.rst",
