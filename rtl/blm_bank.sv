@@ -22,6 +22,7 @@ module blm_bank
     logic signed [SUM_BITS-1:0]  base;
     logic signed [SUM_BITS:0]    sum;
     logic [SUM_BITS-1:0]         saturated;
+    logic                        forward_q;
 
     blm_sram_512x32 u_memory (
         .clk        (clk),
@@ -70,11 +71,32 @@ module blm_bank
         end
     end
 
+    // Register the forward select here, beside the select that it drives.
+    // The deconvolver passes it a cycle ahead of the update.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            forward_q <= 1'b0;
+        end else begin
+            forward_q <= forward;
+        end
+    end
+
     // Add the update to the entry, taking the pending write in place of
-    // the stale read data when the previous update went to the same entry
-    assign base = clear ? '0 : (forward ? write_data : read_data);
+    // the stale read data when the previous update went to the same entry.
+    // A clear takes the update alone. It is selected after the add, since
+    // it arrives from the deconvolver too late to start the carry chain.
+    assign base = forward_q ? write_data : read_data;
     assign sum = (SUM_BITS+1)'(base) + (SUM_BITS+1)'(update);
-    assign saturated = (sum[SUM_BITS] != sum[SUM_BITS-1]) ? {sum[SUM_BITS], {(SUM_BITS-1){~sum[SUM_BITS]}}} : sum[SUM_BITS-1:0];
+
+    always_comb begin
+        if (clear) begin
+            saturated = SUM_BITS'(update);
+        end else if (sum[SUM_BITS] != sum[SUM_BITS-1]) begin
+            saturated = {sum[SUM_BITS], {(SUM_BITS-1){~sum[SUM_BITS]}}};
+        end else begin
+            saturated = sum[SUM_BITS-1:0];
+        end
+    end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin

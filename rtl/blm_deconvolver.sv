@@ -116,7 +116,6 @@ module blm_deconvolver
         if (!rst_n) begin
             bank_update <= '0;
             bank_clear <= '0;
-            bank_forward <= '0;
         end else begin
             for (int b = 0; b < 4; b++) begin
                 case (tap[b])
@@ -126,9 +125,15 @@ module blm_deconvolver
                     default: bank_update[b] <= negated[3];
                 endcase
                 bank_clear[b] <= (tap[b] == 2'd3) & integral_clear;
-                bank_forward[b] <= tap[b] != 2'd3;
             end
         end
+    end
+
+    // Pass the forward select a cycle early. Each bank registers it next
+    // to its 32-bit select, which a register here would reach only through
+    // a long buffer tree.
+    for (genvar b = 0; b < 4; b++) begin : g_forward
+        assign bank_forward[b] = tap[b] != 2'd3;
     end
 
 endmodule

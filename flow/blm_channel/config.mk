@@ -40,7 +40,9 @@ export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(BANK).gds
 export START_UTILIZATION = 0.52
 export DIE_ASPECT = 1.5
 export PARTITION_GAP = 40
-export SPINE_HEIGHT = 360
+# The spine height that the top derives from its own cell area at its
+# starting utilization (449.82 um at the first top placement)
+export SPINE_HEIGHT = 450
 export RMW_CHANNEL = 90
 export PRE_FLOORPLAN_TCL = $(CHANNEL_FLOW_DIR)/outline.tcl
 export MAKE_TRACKS = $(PROJECT_DIR)/flow/common/tracks.tcl
