@@ -62,7 +62,8 @@
       "+test=markers",
       "+test=readout_stall",
       "+test=invalid_samples",
-      "+test=registers"
+      "+test=registers",
+      "+test=turn_edges"
     ]
   },
   "spec": "doc/interface.rst",

@@ -41,6 +41,10 @@ module blm_readout
 
     localparam int DEPTH = 16;
 
+    // A window has 4,097 header and data words, so its drop count never
+    // reaches the saturation of the trailer's 32-bit field
+    localparam int WINDOW_DROP_BITS = 13;
+
     // Spine registers of rd_
     logic [CHANNELS-1:0]                  rd_valid_q;
     logic [CHANNELS-1:0][SUM_BITS-1:0]    rd_value_q;
@@ -65,7 +69,7 @@ module blm_readout
     logic                                 reading;
     logic                                 window_dropping;
     logic [15:0]                          window_sequence;
-    logic [31:0]                          window_dropped;
+    logic [WINDOW_DROP_BITS-1:0]          window_dropped;
 
     // Pushes into the FIFO
     logic                                 push_word;
@@ -89,6 +93,7 @@ module blm_readout
     logic [4:0]                           fill;
     logic                                 advance;
     logic                                 pop;
+    logic                                 output_clock;
 
     // Register rd_ in the spine; the sums are held until the next entry
     always_ff @(posedge clk or negedge rst_n) begin
@@ -205,7 +210,7 @@ module blm_readout
     assign end_by_realign = realign & reading;
 
     assign header = {8'hA5, readout_sequence, 28'd0, readout_turns};
-    assign trailer = {8'h5A, window_sequence, ~damage_readout, 3'd0, window_dropping | end_by_realign, window_dropped};
+    assign trailer = {8'h5A, window_sequence, ~damage_readout, 3'd0, window_dropping | end_by_realign, 32'(window_dropped)};
 
     // Keep one entry for the trailer; once a word of a window finds no room,
     // drop the rest of its header and data words
@@ -230,14 +235,12 @@ module blm_readout
                 reading <= 1'b1;
                 window_dropping <= ~room;
                 window_sequence <= readout_sequence;
-                window_dropped <= {31'd0, ~room};
+                window_dropped <= {{(WINDOW_DROP_BITS-1){1'b0}}, ~room};
             end else if (push_trailer && reading) begin
                 reading <= 1'b0;
             end else if (drop) begin
                 window_dropping <= 1'b1;
-                if (window_dropped != '1) begin
-                    window_dropped <= window_dropped + 1'b1;
-                end
+                window_dropped <= window_dropped + 1'b1;
             end
             if (drop && dropped != '1) begin
                 dropped <= dropped + 1'b1;
@@ -288,24 +291,38 @@ module blm_readout
         assign fifo[e] = entry_word;
     end
 
-    // Output registers at the east edge. ro_ready only selects between
-    // holding the word and loading the next one, because the word must
-    // change in the cycle after the framer takes it.
+    // Output registers at the east edge. ro_ready arrives late in the
+    // cycle, so it opens the clock gate of the word register rather than
+    // selecting at each of its 65 bits. The word must change in the cycle
+    // after the framer takes it.
     assign advance = ro_ready | ~ro_valid;
     assign pop = advance & (fill != '0);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             ro_valid <= 1'b0;
-            ro_data <= '0;
-            ro_last <= 1'b0;
             read_pointer <= '0;
         end else if (advance) begin
             ro_valid <= fill != '0;
-            {ro_last, ro_data} <= fifo[read_pointer[3:0]];
             if (pop) begin
                 read_pointer <= read_pointer + 1'b1;
             end
+        end
+    end
+
+    blm_clock_gate u_output_gate (
+        .clk         (clk),
+        .enable      (advance),
+        .test_enable (scan_en),
+        .gated_clk   (output_clock)
+    );
+
+    always_ff @(posedge output_clock or negedge rst_n) begin
+        if (!rst_n) begin
+            ro_data <= '0;
+            ro_last <= 1'b0;
+        end else begin
+            {ro_last, ro_data} <= fifo[read_pointer[3:0]];
         end
     end
 

@@ -244,15 +244,12 @@ module blm_registers
             response_error <= 1'b0;
             response_read_data <= '0;
             config_write <= 1'b0;
-            config_write_data <= '0;
             cfg_valid <= '0;
             cfg_write <= 1'b0;
             cfg_address <= '0;
-            cfg_write_data <= '0;
             setting_event <= '0;
             table_pending <= 1'b0;
             table_write <= 1'b0;
-            table_write_data <= '0;
             history_pending <= 1'b0;
         end else begin
             config_write <= 1'b0;
@@ -286,7 +283,6 @@ module blm_registers
                                 state <= TABLE_WRITE;
                                 table_pending <= 1'b1;
                                 table_write <= 1'b1;
-                                table_write_data <= request_write_data[15:0];
                             end else if (pattern_region && (!request_write || request_strobe[1:0] != 2'b00)) begin
                                 state <= TABLE_READ;
                                 table_pending <= 1'b1;
@@ -318,7 +314,6 @@ module blm_registers
                             state <= IDLE;
                             done_toggle <= request_toggle;
                             config_write <= 1'b1;
-                            config_write_data <= (config_read_data & ~byte_mask) | (request_write_data & byte_mask);
                         end
                     end
 
@@ -331,7 +326,6 @@ module blm_registers
                             if (request_write) begin
                                 cfg_valid[channel_index] <= 1'b1;
                                 cfg_write <= 1'b1;
-                                cfg_write_data <= channel_merged;
                                 setting_event[channel_index] <= channel_accepts;
                             end else begin
                                 response_read_data <= channel_old;
@@ -348,7 +342,6 @@ module blm_registers
                                 state <= TABLE_WRITE;
                                 table_pending <= 1'b1;
                                 table_write <= 1'b1;
-                                table_write_data <= (table_read_data & ~byte_mask[15:0]) | (request_write_data[15:0] & byte_mask[15:0]);
                             end else begin
                                 state <= IDLE;
                                 done_toggle <= request_toggle;
@@ -383,6 +376,29 @@ module blm_registers
                     end
 
                 endcase
+            end
+        end
+    end
+
+    // Load each port's write data in every cycle of the state that forms
+    // it. A port takes the data only with the request that follows the
+    // last load, so the loads need not look at the slave's reset.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            config_write_data <= '0;
+            cfg_write_data <= '0;
+            table_write_data <= '0;
+        end else begin
+            if (state == WINDOW_WRITE) begin
+                config_write_data <= (config_read_data & ~byte_mask) | (request_write_data & byte_mask);
+            end
+            if (state == CHANNEL_READ) begin
+                cfg_write_data <= channel_merged;
+            end
+            if (state == IDLE) begin
+                table_write_data <= request_write_data[15:0];
+            end else if (state == TABLE_READ) begin
+                table_write_data <= (table_read_data & ~byte_mask[15:0]) | (request_write_data[15:0] & byte_mask[15:0]);
             end
         end
     end

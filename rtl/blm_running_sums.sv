@@ -17,10 +17,10 @@ module blm_running_sums
     // Timer flags matched to the spine registers
     input  logic                                                slot_start,
     input  logic                                                turn_start,
-    input  logic                                                inject,
     input  logic                                                sure,
     input  logic                                                realign,
     input  logic [CHANNELS-1:0]                                 enable,
+    input  logic [CHANNELS-1:0]                                 accumulate,
 
     // Timer state and channel enables, not delayed
     input  logic                                                unsure,
@@ -43,6 +43,9 @@ module blm_running_sums
     input  logic [2:0]                                          step_window,
     input  logic [1:0]                                          step_kind,
     input  logic [SUM_BITS-1:0]                                 step_value,
+    input  logic                                                ahead_valid,
+    input  logic [1:0]                                          ahead_channel,
+    input  logic [2:0]                                          ahead_window,
     output logic [CHANNELS*WINDOWS-1:0][7:0]                    lengths,
     output logic [CHANNELS-1:0][SUM_BITS-1:0]                   turn_sums,
 
@@ -56,6 +59,8 @@ module blm_running_sums
     localparam int LEVEL_BITS = SUM_BITS + 1;
     localparam int NEXT_BITS = SUM_BITS + 2;
     localparam int MARGIN_BITS = WINDOW_SUM_BITS + 2;
+    localparam int OPERAND_BITS = WINDOW_SUM_BITS + 1;
+    localparam int TABLE_SIZE = CHANNELS * WINDOWS;
     localparam logic [WINDOW_SUM_BITS-1:0] THRESHOLD_MINIMUM = {1'b1, {(WINDOW_SUM_BITS-1){1'b0}}};
     localparam logic [WINDOW_SUM_BITS-1:0] THRESHOLD_RESET = {1'b0, {(WINDOW_SUM_BITS-1){1'b1}}};
     localparam logic [LEVEL_BITS-1:0] LEVEL_NEVER = {2'b01, {(SUM_BITS-1){1'b0}}};
@@ -88,6 +93,10 @@ module blm_running_sums
     endfunction
 
     // Spine registers of dcv_
+    logic [CHANNELS-1:0]                                 dcv_valid_spine;
+    logic [CHANNELS-1:0][DECONVOLVED_BITS-1:0]           dcv_value_spine;
+    logic [CHANNELS-1:0]                                 dcv_bad_spine;
+    logic [CHANNELS-1:0]                                 dcv_ready_spine;
     logic [CHANNELS-1:0]                                 dcv_valid_q;
     logic [CHANNELS-1:0][DECONVOLVED_BITS-1:0]           dcv_value_q;
     logic [CHANNELS-1:0]                                 dcv_bad_q;
@@ -118,30 +127,41 @@ module blm_running_sums
 
     // Sweep pipeline
     logic                                                sweep_abort;
-    logic [1:0]                                          table_channel;
-    logic [2:0]                                          table_window;
-    logic [4:0]                                          table_index;
-    logic [4:0]                                          step_index;
+    logic [TABLE_SIZE-1:0]                               table_select;
+    logic [TABLE_SIZE-1:0]                               step_select;
+    logic [CHANNELS-1:0]                                 step_channel_select;
+    logic [WINDOW_SUM_BITS-1:0]                          table_threshold_n;
     logic [WINDOW_SUM_BITS-1:0]                          table_threshold;
     logic [7:0]                                          table_length;
     logic [8:0]                                          step_count;
+    logic [WINDOW_SUM_BITS-1:0]                          step_held;
+    logic                                                step_pending;
+    logic [SUM_BITS-1:0]                                 step_turn;
     logic                                                step_fill;
     logic                                                step_update;
+    logic                                                step_old;
+    logic [SUM_BITS:0]                                   step_difference;
+    logic [OPERAND_BITS-1:0]                             step_operand;
     logic                                                select_valid;
     logic [1:0]                                          select_channel;
     logic [2:0]                                          select_window;
     logic [1:0]                                          select_kind;
     logic                                                select_update;
-    logic                                                select_fill;
     logic [8:0]                                          select_count;
     logic                                                select_minimum;
     logic [WINDOW_SUM_BITS-1:0]                          select_threshold;
     logic [WINDOW_SUM_BITS-1:0]                          select_held;
-    logic [SUM_BITS-1:0]                                 select_turn;
-    logic [SUM_BITS-1:0]                                 select_value;
-    logic                                                select_old;
-    logic [MARGIN_BITS-1:0]                              margin;
-    logic [WINDOW_SUM_BITS:0]                            held_sum;
+    logic [OPERAND_BITS-1:0]                             select_operand;
+    logic                                                select_carry;
+    logic                                                sum_valid;
+    logic [1:0]                                          sum_channel;
+    logic [2:0]                                          sum_window;
+    logic [1:0]                                          sum_kind;
+    logic                                                sum_update;
+    logic [8:0]                                          sum_count;
+    logic                                                sum_minimum;
+    logic [WINDOW_SUM_BITS-1:0]                          sum_threshold;
+    logic [OPERAND_BITS-1:0]                             sum_held;
     logic                                                level_valid;
     logic [1:0]                                          level_channel;
     logic [2:0]                                          level_window;
@@ -150,12 +170,12 @@ module blm_running_sums
     logic                                                level_minimum_threshold;
     logic [8:0]                                          level_count;
     logic [MARGIN_BITS-1:0]                              level_margin;
-    logic [WINDOW_SUM_BITS:0]                            level_sum;
+    logic [WINDOW_SUM_BITS-1:0]                          level_held;
     logic [LEVEL_BITS-1:0]                               margin_level;
     logic [NEXT_BITS-1:0]                                level_value;
-    logic [WINDOW_SUM_BITS-1:0]                          level_held;
     logic [NEXT_BITS-1:0]                                level_minimum;
     logic [NEXT_BITS-1:0]                                lowest;
+    logic [CHANNELS-1:0][NEXT_BITS:0]                    difference_next;
     logic [CHANNELS-1:0][NEXT_BITS:0]                    turn_difference;
     logic [CHANNELS-1:0][LEVEL_BITS-1:0]                 turn_level;
     logic                                                write_back;
@@ -164,18 +184,29 @@ module blm_running_sums
     logic [WINDOWS-1:0]                                  window_select;
     logic [CHANNELS-1:0]                                 channel_select;
 
-    // Register dcv_ in the spine at the east end
+    // Register dcv_ twice in the spine. The first register may sit
+    // anywhere on the way from its partition, and the second one sits at
+    // the running sums, so that the turn-sum add does not stretch along
+    // the spine.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            dcv_valid_spine <= '0;
+            dcv_value_spine <= '0;
+            dcv_bad_spine <= '0;
+            dcv_ready_spine <= '0;
             dcv_valid_q <= '0;
             dcv_value_q <= '0;
             dcv_bad_q <= '0;
             dcv_ready_q <= '0;
         end else begin
-            dcv_valid_q <= dcv_valid;
-            dcv_value_q <= dcv_value;
-            dcv_bad_q <= dcv_bad;
-            dcv_ready_q <= dcv_ready;
+            dcv_valid_spine <= dcv_valid;
+            dcv_value_spine <= dcv_value;
+            dcv_bad_spine <= dcv_bad;
+            dcv_ready_spine <= dcv_ready;
+            dcv_valid_q <= dcv_valid_spine;
+            dcv_value_q <= dcv_value_spine;
+            dcv_bad_q <= dcv_bad_spine;
+            dcv_ready_q <= dcv_ready_spine;
         end
     end
 
@@ -189,21 +220,66 @@ module blm_running_sums
     assign armable = enable & dcv_ready_q & {CHANNELS{sure & ~unsure}};
     assign armed_next = armable & (armed | {CHANNELS{turn_start}});
 
-    // Add y to P from zero at slot 0
+    // Add y to P from zero at slot 0. The loop closes in one cycle, so the
+    // add starts straight from the registers: it is split at bits 11 and
+    // 22, each upper block is formed for both carries in, and whether the
+    // slot counts only selects the result.
     always_comb begin
         for (int c = 0; c < CHANNELS; c++) begin
-            logic [SUM_BITS:0] total;
-            logic [SUM_BITS-1:0] base;
-            logic [SUM_BITS-1:0] addend;
-            base = turn_start ? '0 : partial[c];
-            addend = (slot_valid[c] && !inject) ? SUM_BITS'($signed(dcv_value_q[c])) : '0;
-            total = {base[SUM_BITS-1], base} + {addend[SUM_BITS-1], addend};
+            logic                        take;
+            logic [DECONVOLVED_BITS-1:0] value;
+            logic [11:0]                 low;
+            logic [11:0]                 middle_clear;
+            logic [11:0]                 middle_set;
+            logic [11:0]                 middle;
+            logic [9:0]                  high_up;
+            logic [9:0]                  high_down;
+            logic [9:0]                  high;
+            logic [SUM_BITS-1:0]         total;
+            logic                        high_ones;
+            logic                        high_zeros;
+            logic                        overflow;
+
+            take = dcv_valid_q[c] & accumulate[c];
+            value = dcv_value_q[c];
+
+            // Form the three blocks
+            low = {1'b0, partial[c][10:0]} + {1'b0, value[10:0]};
+            middle_clear = {1'b0, partial[c][21:11]} + {1'b0, value[21:11]};
+            middle_set = {1'b0, partial[c][21:11]} + {1'b0, value[21:11]} + 12'd1;
+            high_up = partial[c][31:22] + 10'd1;
+            high_down = partial[c][31:22] - 10'd1;
+
+            // Select by the carries; the sign of y adds all ones above bit 21
+            middle = low[11] ? middle_set : middle_clear;
+            if (value[21] == middle[11]) begin
+                high = partial[c][31:22];
+            end else if (middle[11]) begin
+                high = high_up;
+            end else begin
+                high = high_down;
+            end
+            total = {high, middle[10:0], low[10:0]};
+
+            // Saturate when both operands have one sign and the sum the
+            // other, which only the carry into bit 22 decides
+            high_ones = &partial[c][30:22];
+            high_zeros = ~|partial[c][30:22];
+            if (middle[11]) begin
+                overflow = ~partial[c][31] & ~value[21] & high_ones;
+            end else begin
+                overflow = partial[c][31] & value[21] & high_zeros;
+            end
             if (!armed_next[c]) begin
                 partial_next[c] = '0;
-            end else if (total[SUM_BITS] != total[SUM_BITS-1]) begin
-                partial_next[c] = {total[SUM_BITS], {(SUM_BITS-1){~total[SUM_BITS]}}};
+            end else if (turn_start) begin
+                partial_next[c] = take ? SUM_BITS'($signed(value)) : '0;
+            end else if (!take) begin
+                partial_next[c] = partial[c];
+            end else if (overflow) begin
+                partial_next[c] = {partial[c][31], {(SUM_BITS-1){~partial[c][31]}}};
             end else begin
-                partial_next[c] = total[SUM_BITS-1:0];
+                partial_next[c] = total;
             end
         end
     end
@@ -278,13 +354,50 @@ module blm_running_sums
         end
     end
 
-    // Share the threshold and length multiplexer between the sweep and
-    // register reads, which take the cycles without a step
-    assign table_channel = step_valid ? step_channel : config_channel;
-    assign table_window = step_valid ? step_window : config_window;
-    assign table_index = 5'(table_channel) * 5'(WINDOWS) + 5'(table_window);
-    assign table_threshold = ~thresholds_n[table_index];
-    assign table_length = lengths[table_index];
+    // Register one-hot window selects from the step that the history
+    // announces a cycle ahead. The table also serves register reads,
+    // which take the cycles without a step.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            table_select <= '0;
+            step_select <= '0;
+            step_channel_select <= '0;
+        end else begin
+            for (int c = 0; c < CHANNELS; c++) begin
+                step_channel_select[c] <= ahead_channel == 2'(c);
+                for (int w = 0; w < WINDOWS; w++) begin
+                    step_select[c*WINDOWS+w] <= (ahead_channel == 2'(c)) && (ahead_window == 3'(w));
+                    if (ahead_valid) begin
+                        table_select[c*WINDOWS+w] <= (ahead_channel == 2'(c)) && (ahead_window == 3'(w));
+                    end else begin
+                        table_select[c*WINDOWS+w] <= (config_channel == 2'(c)) && (config_window == 3'(w));
+                    end
+                end
+            end
+        end
+    end
+
+    // Read the window tables through the selects
+    always_comb begin
+        table_threshold_n = '0;
+        table_length = '0;
+        step_count = '0;
+        step_held = '0;
+        step_pending = 1'b0;
+        step_turn = '0;
+        for (int i = 0; i < TABLE_SIZE; i++) begin
+            table_threshold_n = table_threshold_n | (thresholds_n[i] & {WINDOW_SUM_BITS{table_select[i]}});
+            table_length = table_length | (lengths[i] & {8{table_select[i]}});
+            step_count = step_count | (count[i] & {9{step_select[i]}});
+            step_held = step_held | (held[i] & {WINDOW_SUM_BITS{step_select[i]}});
+            step_pending = step_pending | (pending[i] & step_select[i]);
+        end
+        for (int c = 0; c < CHANNELS; c++) begin
+            step_turn = step_turn | (turn_sums[c] & {SUM_BITS{step_channel_select[c]}});
+        end
+    end
+
+    assign table_threshold = ~table_threshold_n;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -300,12 +413,32 @@ module blm_running_sums
         end
     end
 
-    // Select the window of a sweep step; H reads as zero while C is zero
-    assign step_index = 5'(step_channel) * 5'(WINDOWS) + 5'(step_window);
-    assign step_count = count[step_index];
+    // The catch-up makes H := H + T(n) - T(n - L), or H + T(n) while the
+    // window fills, and the trip level THRESHOLD - H. Later sweeps keep H and
+    // form either THRESHOLD - H again or THRESHOLD - H + T(n + 1 - L), which
+    // becomes the trip level once T(n + 1) is known. Each stage has one
+    // carry chain: the step forms the operand that is added to H, the next
+    // stage the sum X, and the one after THRESHOLD - X. H reads as zero
+    // while C is zero.
     assign step_fill = step_count <= {1'b0, table_length};
-    assign step_update = (step_kind == SWEEP_CATCH_UP) & pending[step_index];
+    assign step_update = (step_kind == SWEEP_CATCH_UP) & step_pending;
+    assign step_old = step_update ? ~step_fill : ((step_kind == SWEEP_NEXT) & ~step_fill);
+    assign step_difference = {step_turn[SUM_BITS-1], step_turn} - {step_value[SUM_BITS-1], step_value};
     assign sweep_abort = turn_start | realign;
+
+    // Choose the operand added to H; subtracting T uses its inverse and a
+    // carry in
+    always_comb begin
+        if (step_update && step_old) begin
+            step_operand = OPERAND_BITS'($signed(step_difference));
+        end else if (step_update) begin
+            step_operand = OPERAND_BITS'($signed(step_turn));
+        end else if (step_old) begin
+            step_operand = ~OPERAND_BITS'($signed(step_value));
+        end else begin
+            step_operand = '0;
+        end
+    end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -314,46 +447,53 @@ module blm_running_sums
             select_window <= '0;
             select_kind <= '0;
             select_update <= 1'b0;
-            select_fill <= 1'b0;
             select_count <= '0;
             select_minimum <= 1'b0;
             select_threshold <= '0;
             select_held <= '0;
-            select_turn <= '0;
-            select_value <= '0;
+            select_operand <= '0;
+            select_carry <= 1'b0;
         end else begin
             select_valid <= step_valid & ~sweep_abort;
             select_channel <= step_channel;
             select_window <= step_window;
             select_kind <= step_kind;
             select_update <= step_update;
-            select_fill <= step_fill;
             select_count <= step_count + 9'(step_fill);
             select_minimum <= table_threshold == THRESHOLD_MINIMUM;
             select_threshold <= table_threshold;
-            select_held <= (step_count == '0) ? '0 : held[step_index];
-            select_turn <= turn_sums[step_channel];
-            select_value <= step_value;
+            select_held <= (step_count == '0) ? '0 : step_held;
+            select_operand <= step_operand;
+            select_carry <= ~step_update & step_old;
         end
     end
 
-    // The catch-up makes H := H + T(n) - T(n - L), or H + T(n) while the
-    // window fills, and the trip level THRESHOLD - H. Later sweeps keep H and
-    // form either THRESHOLD - H again or THRESHOLD - H + T(n + 1 - L), which
-    // becomes the trip level once T(n + 1) is known. Each sum is one
-    // carry-save tree and one carry chain, with subtractions written as
-    // inverted operands plus a carry in.
-    assign select_old = select_update ? ~select_fill : ((select_kind == SWEEP_NEXT) & ~select_fill);
-    assign margin = {{2{select_threshold[WINDOW_SUM_BITS-1]}}, select_threshold}
-                    + ~{{2{select_held[WINDOW_SUM_BITS-1]}}, select_held}
-                    + (select_update ? ~{{(MARGIN_BITS-SUM_BITS){select_turn[SUM_BITS-1]}}, select_turn} : '0)
-                    + (select_old ? {{(MARGIN_BITS-SUM_BITS){select_value[SUM_BITS-1]}}, select_value} : '0)
-                    + (select_update ? MARGIN_BITS'(2) : MARGIN_BITS'(1));
-    assign held_sum = {select_held[WINDOW_SUM_BITS-1], select_held}
-                      + {{(WINDOW_SUM_BITS-SUM_BITS+1){select_turn[SUM_BITS-1]}}, select_turn}
-                      + (select_fill ? '0 : ~{{(WINDOW_SUM_BITS-SUM_BITS+1){select_value[SUM_BITS-1]}}, select_value})
-                      + (select_fill ? '0 : (WINDOW_SUM_BITS+1)'(1));
+    // Add the operand to H
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            sum_valid <= 1'b0;
+            sum_channel <= '0;
+            sum_window <= '0;
+            sum_kind <= '0;
+            sum_update <= 1'b0;
+            sum_count <= '0;
+            sum_minimum <= 1'b0;
+            sum_threshold <= '0;
+            sum_held <= '0;
+        end else begin
+            sum_valid <= select_valid & ~sweep_abort;
+            sum_channel <= select_channel;
+            sum_window <= select_window;
+            sum_kind <= select_kind;
+            sum_update <= select_update;
+            sum_count <= select_count;
+            sum_minimum <= select_minimum;
+            sum_threshold <= select_threshold;
+            sum_held <= OPERAND_BITS'($signed(select_held)) + select_operand + OPERAND_BITS'(select_carry);
+        end
+    end
 
+    // Form THRESHOLD - X, and saturate X as the new H
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             level_valid <= 1'b0;
@@ -364,21 +504,25 @@ module blm_running_sums
             level_minimum_threshold <= 1'b0;
             level_count <= '0;
             level_margin <= '0;
-            level_sum <= '0;
+            level_held <= '0;
         end else begin
-            level_valid <= select_valid & ~sweep_abort;
-            level_channel <= select_channel;
-            level_window <= select_window;
-            level_kind <= select_kind;
-            level_update <= select_update;
-            level_minimum_threshold <= select_minimum;
-            level_count <= select_count;
-            level_margin <= margin;
-            level_sum <= held_sum;
+            level_valid <= sum_valid & ~sweep_abort;
+            level_channel <= sum_channel;
+            level_window <= sum_window;
+            level_kind <= sum_kind;
+            level_update <= sum_update;
+            level_minimum_threshold <= sum_minimum;
+            level_count <= sum_count;
+            level_margin <= MARGIN_BITS'($signed(sum_threshold)) - MARGIN_BITS'($signed(sum_held));
+            if (sum_held[WINDOW_SUM_BITS] != sum_held[WINDOW_SUM_BITS-1]) begin
+                level_held <= sum_held[WINDOW_SUM_BITS] ? THRESHOLD_MINIMUM : THRESHOLD_RESET;
+            end else begin
+                level_held <= sum_held[WINDOW_SUM_BITS-1:0];
+            end
         end
     end
 
-    // Limit the level and saturate H
+    // Limit the level
     always_comb begin
         if (level_minimum_threshold) begin
             level_value = NEXT_ALWAYS;
@@ -386,11 +530,6 @@ module blm_running_sums
             level_value = limit_next(level_margin);
         end else begin
             level_value = {margin_level[LEVEL_BITS-1], margin_level};
-        end
-        if (level_sum[WINDOW_SUM_BITS] != level_sum[WINDOW_SUM_BITS-1]) begin
-            level_held = level_sum[WINDOW_SUM_BITS] ? THRESHOLD_MINIMUM : THRESHOLD_RESET;
-        end else begin
-            level_held = level_sum[WINDOW_SUM_BITS-1:0];
         end
     end
 
@@ -404,13 +543,32 @@ module blm_running_sums
     assign lowest = ((level_window == '0) || ($signed(level_value) < $signed(level_minimum))) ? level_value : level_minimum;
     assign write_back = level_valid & level_update & ~sweep_abort;
 
+    // Subtract P in two blocks split at bit 18, the upper one formed for
+    // both carries in, because P settles only two cycles before slot 0
+    always_comb begin
+        for (int c = 0; c < CHANNELS; c++) begin
+            logic [NEXT_BITS:0] minuend;
+            logic [NEXT_BITS:0] subtrahend_n;
+            logic [18:0]        low;
+            logic [16:0]        high_clear;
+            logic [16:0]        high_set;
+
+            minuend = (NEXT_BITS+1)'($signed(next_level[c]));
+            subtrahend_n = ~((NEXT_BITS+1)'($signed(partial[c])));
+            low = {1'b0, minuend[17:0]} + {1'b0, subtrahend_n[17:0]} + 19'd1;
+            high_clear = minuend[NEXT_BITS:18] + subtrahend_n[NEXT_BITS:18];
+            high_set = minuend[NEXT_BITS:18] + subtrahend_n[NEXT_BITS:18] + 17'd1;
+            difference_next[c] = {low[18] ? high_set : high_clear, low[17:0]};
+        end
+    end
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             turn_difference <= '0;
             turn_level <= {CHANNELS{LEVEL_NEVER}};
         end else begin
             for (int c = 0; c < CHANNELS; c++) begin
-                turn_difference[c] <= (NEXT_BITS+1)'($signed(next_level[c])) - (NEXT_BITS+1)'($signed(partial[c]));
+                turn_difference[c] <= difference_next[c];
                 turn_level[c] <= limit_level(MARGIN_BITS'($signed(turn_difference[c])));
             end
         end

@@ -30,13 +30,13 @@ module blm_slot_timer
     output logic                  slot_gap,
     output logic                  slot_clear,
 
-    // Flags matched to dcv_ at the spine register
+    // Flags matched to dcv_ at its second spine register
     output logic                  dcv_slot_start,
     output logic                  dcv_turn_start,
-    output logic                  dcv_inject,
     output logic                  dcv_sure,
     output logic                  dcv_realign,
     output logic [CHANNELS-1:0]   dcv_enable,
+    output logic [CHANNELS-1:0]   dcv_accumulate,
 
     // Flags matched to rd_ at the spine register
     output logic                  rd_send,
@@ -70,6 +70,10 @@ module blm_slot_timer
     logic                    inject_pending;
     logic [7:0]              inject_remaining;
     logic [12:0]             marker_spacing;
+    logic                    marker_due;
+    logic [4:0]              slot_end;
+    logic                    window_ending;
+    logic                    first_turn;
     logic [15:0]             pattern_current;
     logic [15:0]             pattern_next;
     logic                    inject_bit;
@@ -80,6 +84,7 @@ module blm_slot_timer
     logic                    last;
 
     // Next word
+    logic [12:0]             marker_spacing_next;
     logic                    marker_expected;
     logic                    marker_error;
     logic                    realign_now;
@@ -89,6 +94,7 @@ module blm_slot_timer
     logic                    turn_start_next;
     logic [SLOT_BITS-1:0]    slot_index_next;
     logic [1:0]              slot_phase_next;
+    logic [4:1]              slot_end_next;
     logic                    prologue_next;
     logic                    window_open_next;
     logic                    previous_window_next;
@@ -100,7 +106,6 @@ module blm_slot_timer
     logic [1:0]              pattern_bits_next;
     logic                    slot_tail_next;
     logic                    first_turn_next;
-    logic                    window_ends_next;
     logic                    clear_next;
     logic                    send_next;
     logic                    first_next;
@@ -123,6 +128,12 @@ module blm_slot_timer
     // Delay lines
     logic [DCV_FLAGS-1:0]              dcv_line_in;
     logic [DCV_LATENCY:0][DCV_FLAGS-1:0] dcv_line;
+    logic                              line_slot_start;
+    logic                              line_turn_start;
+    logic                              line_inject;
+    logic                              line_sure;
+    logic                              line_realign;
+    logic [CHANNELS-1:0]               line_enable;
     logic [RD_FLAGS-1:0]               rd_line_in;
     logic [RD_LATENCY:0][RD_FLAGS-1:0] rd_line;
     logic [RD_LATENCY:0][CHANNELS-1:0] rd_enable_line;
@@ -132,13 +143,13 @@ module blm_slot_timer
     assign marker_error = aligned & ~unsure & (tim_turn ^ marker_expected);
 
     // Realign on the second of two markers one turn apart
-    assign realign_now = unsure & tim_turn & (marker_spacing == 13'(MARKER_SPACING - 1));
+    assign realign_now = unsure & tim_turn & marker_due;
     assign align_now = (~aligned & tim_turn) | realign_now;
     assign aligned_next = aligned | tim_turn;
     assign unsure_next = (unsure & ~realign_now) | marker_error;
 
     // Advance the slot count; an alignment makes the marker word phase 0
-    assign turn_start_next = aligned & ~align_now & (slot_index == SLOT_BITS'(SLOTS - 1)) & (slot_phase == 2'd2);
+    assign turn_start_next = aligned & ~align_now & slot_end[4] & (slot_phase == 2'd2);
 
     always_comb begin
         slot_index_next = slot_index;
@@ -176,7 +187,7 @@ module blm_slot_timer
                 turn_in_window_next = '0;
                 window_length_next = window_turns;
                 window_start_next = 1'b1;
-            end else if (window_open && (turn_in_window == window_length)) begin
+            end else if (window_ending) begin
                 previous_window_next = 1'b1;
                 turn_in_window_next = '0;
                 window_length_next = window_turns;
@@ -207,17 +218,49 @@ module blm_slot_timer
     assign entry_crossing = ~align_now & (slot_phase == 2'd2) & (slot_index[1:0] == 2'd3);
     assign pattern_bits_next = entry_crossing ? pattern_next[1:0] : pattern_current[4*slot_index_next[1:0] +: 2];
 
-    // Clear when slot s + 3 lies in the first turn of a window
-    assign slot_tail_next = slot_index_next >= SLOT_BITS'(SLOTS - 3);
-    assign first_turn_next = window_open_next & (turn_in_window_next == '0);
-    assign window_ends_next = prologue_next | (window_open_next & (turn_in_window_next == window_length_next));
-    assign clear_next = aligned_next & (slot_tail_next ? window_ends_next : first_turn_next);
+    // Decode the marker spacing, the last slots of the turn and the window
+    // state into flags a cycle ahead, so that the next-word logic starts
+    // from registers. slot_end[k] is high at slot 2043 + k.
+    assign marker_spacing_next = tim_turn ? '0 : ((marker_spacing != '1) ? marker_spacing + 1'b1 : marker_spacing);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            marker_due <= 1'b0;
+            slot_end <= '0;
+            window_ending <= 1'b0;
+            first_turn <= 1'b0;
+        end else begin
+            marker_due <= marker_spacing_next == 13'(MARKER_SPACING - 1);
+            for (int k = 0; k < 5; k++) begin
+                slot_end[k] <= slot_index_next == SLOT_BITS'(SLOTS - 5 + k);
+            end
+            window_ending <= prologue_next | (window_open_next & (turn_in_window_next == window_length_next));
+            first_turn <= window_open_next & (turn_in_window_next == '0);
+        end
+    end
+
+    // Find the next word's place among the last slots
+    always_comb begin
+        if (align_now) begin
+            slot_end_next = '0;
+        end else if (slot_phase == 2'd2) begin
+            slot_end_next = slot_end[3:0];
+        end else begin
+            slot_end_next = slot_end[4:1];
+        end
+    end
+
+    // Clear when slot s + 3 lies in the first turn of a window. In the last
+    // three slots the window state cannot change, so the current flags hold.
+    assign slot_tail_next = |slot_end_next[4:2];
+    assign first_turn_next = ~align_now & (turn_start_next ? window_ending : first_turn);
+    assign clear_next = aligned_next & (slot_tail_next ? window_ending : first_turn_next);
 
     // Read out entry s + 3 when its window exists; entry 0 starts the
     // window's read-out and entry 2047 ends it
     assign send_next = clear_next & (slot_phase_next == 2'd0) & (slot_tail_next ? ~prologue_next : previous_window_next);
-    assign first_next = send_next & (slot_index_next == SLOT_BITS'(SLOTS - 3));
-    assign last_next = send_next & (slot_index_next == SLOT_BITS'(SLOTS - 4));
+    assign first_next = send_next & slot_end_next[2];
+    assign last_next = send_next & slot_end_next[1];
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -243,8 +286,6 @@ module blm_slot_timer
             send <= 1'b0;
             first <= 1'b0;
             last <= 1'b0;
-            readout_sequence <= '0;
-            readout_turns <= '0;
             timing_error <= 1'b0;
         end else begin
             aligned <= aligned_next;
@@ -259,11 +300,7 @@ module blm_slot_timer
             window_sequence <= window_sequence_next;
             inject_pending <= inject_pending_next;
             inject_remaining <= inject_remaining_next;
-            if (tim_turn) begin
-                marker_spacing <= '0;
-            end else if (marker_spacing != '1) begin
-                marker_spacing <= marker_spacing + 1'b1;
-            end
+            marker_spacing <= marker_spacing_next;
             if (entry_crossing) begin
                 pattern_current <= pattern_next;
             end
@@ -275,11 +312,20 @@ module blm_slot_timer
             send <= send_next;
             first <= first_next;
             last <= last_next;
-            if (first_next) begin
-                readout_sequence <= window_sequence_next;
-                readout_turns <= window_length_next;
-            end
             timing_error <= marker_error;
+        end
+    end
+
+    // Take the window's number and length a cycle after its first entry,
+    // from the registers that hold them by then. The header that reads
+    // them leaves the delay line many cycles later.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            readout_sequence <= '0;
+            readout_turns <= '0;
+        end else if (first) begin
+            readout_sequence <= window_sequence;
+            readout_turns <= window_length;
         end
     end
 
@@ -357,7 +403,27 @@ module blm_slot_timer
         end
     end
 
-    assign {dcv_slot_start, dcv_turn_start, dcv_inject, dcv_sure, dcv_realign, dcv_enable} = dcv_line[DCV_LATENCY];
+    // Decide in the last stage whether each channel's slot adds to its
+    // turn sum, so that the running sums' add starts from a register
+    assign {line_slot_start, line_turn_start, line_inject, line_sure, line_realign, line_enable} = dcv_line[DCV_LATENCY];
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            dcv_slot_start <= 1'b0;
+            dcv_turn_start <= 1'b0;
+            dcv_sure <= 1'b0;
+            dcv_realign <= 1'b0;
+            dcv_enable <= '0;
+            dcv_accumulate <= '0;
+        end else begin
+            dcv_slot_start <= line_slot_start;
+            dcv_turn_start <= line_turn_start;
+            dcv_sure <= line_sure;
+            dcv_realign <= line_realign;
+            dcv_enable <= line_enable;
+            dcv_accumulate <= line_enable & {CHANNELS{line_slot_start & ~line_inject}};
+        end
+    end
 
     // Delay the read-out flags to the spine registers of rd_. The
     // realignment travels with them, so that it ends the read-out after the

@@ -81,10 +81,10 @@ module blm_top
     logic                                                   slot_clear;
     logic                                                   dcv_slot_start;
     logic                                                   dcv_turn_start;
-    logic                                                   dcv_inject;
     logic                                                   dcv_sure;
     logic                                                   dcv_realign;
     logic [CHANNELS-1:0]                                    dcv_enable;
+    logic [CHANNELS-1:0]                                    dcv_accumulate;
     logic                                                   rd_send;
     logic                                                   rd_first;
     logic                                                   rd_last;
@@ -114,6 +114,9 @@ module blm_top
     logic [2:0]                                             step_window;
     logic [1:0]                                             step_kind;
     logic [SUM_BITS-1:0]                                    step_value;
+    logic                                                   ahead_valid;
+    logic [1:0]                                             ahead_channel;
+    logic [2:0]                                             ahead_window;
     logic [CHANNELS*WINDOWS-1:0][7:0]                       lengths;
     logic [CHANNELS-1:0][SUM_BITS-1:0]                      turn_sums;
     logic [CHANNELS-1:0]                                    tripped;
@@ -220,10 +223,10 @@ module blm_top
         .slot_clear       (slot_clear),
         .dcv_slot_start   (dcv_slot_start),
         .dcv_turn_start   (dcv_turn_start),
-        .dcv_inject       (dcv_inject),
         .dcv_sure         (dcv_sure),
         .dcv_realign      (dcv_realign),
         .dcv_enable       (dcv_enable),
+        .dcv_accumulate   (dcv_accumulate),
         .rd_send          (rd_send),
         .rd_first         (rd_first),
         .rd_last          (rd_last),
@@ -359,6 +362,9 @@ module blm_top
         .step_window       (step_window),
         .step_kind         (step_kind),
         .step_value        (step_value),
+        .ahead_valid       (ahead_valid),
+        .ahead_channel     (ahead_channel),
+        .ahead_window      (ahead_window),
         .access_request    (history_request),
         .access_address    (history_address),
         .access_grant      (history_grant),
@@ -377,10 +383,10 @@ module blm_top
         .dcv_ready         (dcv_ready),
         .slot_start        (dcv_slot_start),
         .turn_start        (dcv_turn_start),
-        .inject            (dcv_inject),
         .sure              (dcv_sure),
         .realign           (dcv_realign),
         .enable            (dcv_enable),
+        .accumulate        (dcv_accumulate),
         .unsure            (timer_unsure),
         .chan_enable       (chan_enable),
         .rearm             (rearm),
@@ -397,6 +403,9 @@ module blm_top
         .step_window       (step_window),
         .step_kind         (step_kind),
         .step_value        (step_value),
+        .ahead_valid       (ahead_valid),
+        .ahead_channel     (ahead_channel),
+        .ahead_window      (ahead_window),
         .lengths           (lengths),
         .turn_sums         (turn_sums),
         .prm_permit        (prm_permit),

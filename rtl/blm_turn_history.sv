@@ -20,6 +20,9 @@ module blm_turn_history
     output logic [2:0]                                  step_window,
     output logic [1:0]                                  step_kind,
     output logic [SUM_BITS-1:0]                         step_value,
+    output logic                                        ahead_valid,
+    output logic [1:0]                                  ahead_channel,
+    output logic [2:0]                                  ahead_window,
 
     // Read access from the registers
     input  logic                                        access_request,
@@ -28,6 +31,8 @@ module blm_turn_history
     output logic                                        access_read_valid,
     output logic [63:0]                                 access_read_data
 );
+
+    localparam int TABLE_SIZE = CHANNELS * WINDOWS;
 
     logic                  restart;
     logic                  issue_slot;
@@ -39,6 +44,9 @@ module blm_turn_history
     logic [1:0]            sweep_channel;
     logic [2:0]            sweep_window;
     logic                  sweep_end;
+    logic [TABLE_SIZE-1:1] sweep_select;
+    logic                  sweep_first_n;
+    logic [TABLE_SIZE-1:0] window_select;
     logic [7:0]            turn_number;
     logic [7:0]            length;
     logic [7:0]            read_turn;
@@ -111,9 +119,33 @@ module blm_turn_history
         end
     end
 
+    // Follow the sweep's window with a one-hot select, which advances with
+    // the counters and takes the next channel after window 5. Window 0 of
+    // channel 0 is selected while its bit is low, so that the reset needs
+    // no set flop.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            sweep_first_n <= 1'b0;
+            sweep_select <= '0;
+        end else if (restart) begin
+            sweep_first_n <= 1'b0;
+            sweep_select <= '0;
+        end else if (engine_issue && !writing) begin
+            {sweep_select, sweep_first_n} <= {window_select[TABLE_SIZE-2:0], ~window_select[TABLE_SIZE-1]};
+        end
+    end
+
+    assign window_select = {sweep_select, ~sweep_first_n};
+
     // Address the entry of T(n - L) in the catch-up and T(n + 1 - L) after
     // it, where n + 1 is the turn counted now
-    assign length = lengths[5'(sweep_channel) * 5'(WINDOWS) + 5'(sweep_window)];
+    always_comb begin
+        length = '0;
+        for (int i = 0; i < TABLE_SIZE; i++) begin
+            length = length | (lengths[i] & {8{window_select[i]}});
+        end
+    end
+
     assign read_turn = turn_number - length - (catch_up ? 8'd2 : 8'd1);
 
     always_comb begin
@@ -186,6 +218,12 @@ module blm_turn_history
     assign step_window = stage_window[2];
     assign step_kind = stage_kind[2];
     assign step_value = stage_channel[2][0] ? memory_read_q[63:32] : memory_read_q[31:0];
+
+    // Announce each step a cycle ahead, so that the running sums can
+    // register its window selects
+    assign ahead_valid = stage_valid[1] & ~restart;
+    assign ahead_channel = stage_channel[1];
+    assign ahead_window = stage_window[1];
 
     assign access_read_valid = access_stage[2];
     assign access_read_data = memory_read_q;

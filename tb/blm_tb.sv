@@ -18,6 +18,8 @@ module blm_tb;
     localparam int EDGE_MARGIN = 32;
     localparam int WRITE_MARGIN = 64;
     localparam int SHORT_STALL = 12;
+    // The core follows rst_core_n four cycles late, so it misses a marker driven in the first two cycles after the release
+    localparam int RELEASE_BLIND = 2;
     localparam int RUN_LIMIT = 160000;
 
     // Register map
@@ -1456,6 +1458,7 @@ module blm_tb;
             core_release_cycle = cycle;
         end
         drive(cycle);
+        if (cycle < core_release_cycle + RELEASE_BLIND) drive_marker = 1'b0;
         if (!core_in_reset) model_step(cycle);
     end
 
@@ -2303,7 +2306,11 @@ module blm_tb;
         check_reset_values("after both resets from a random state", 16'hFFFF);
         configure(4'hF, 0, 1'b1);
         schedule_marker(16);
-        wait_slot(2, 700);
+
+        // Read the turn sums from the entries counted from the prologue
+        wait_slot(3, 30);
+        check_turn_sums(0, 2, 1'b0);
+        wait_slot(3, 700);
 
         // Core reset alone at its minimum length
         progress("core reset alone at its minimum length, in mid-traffic");
@@ -2896,6 +2903,80 @@ module blm_tb;
         if (data < errors_least || data > errors_most) fail($sformatf("TIMING_ERRORS reads %0d", data));
     endtask
 
+    task automatic run_turn_edges();
+        longint release_marker, pulse_cycle;
+        logic [31:0] data;
+        windows_needed = 3;
+        for (int c = 0; c < 4; c++) begin
+            bump_first_slot[c][0] = 100;
+            bump_last_slot[c][0] = 109;
+            bump_value[c][0] = 3000;
+        end
+        start_run(1'b0);
+        configure(4'hF, 1, 1'b1);
+
+        // Miss a marker two cycles after the core reset ends, and align on the next one a turn later
+        progress("core reset with a marker two cycles after its release");
+        fork
+            pulse_core_reset(8);
+            begin
+                @(posedge rst_core_n);
+                release_marker = cycle + RELEASE_BLIND;
+                marker_extra[0] = release_marker;
+            end
+        join
+        configure(4'hF, 1, 1'b0);
+        reg_write(ADDR_INJECT_TURNS, 129);
+        marker_reference = release_marker + TURN_CYCLES;
+        stim_reference = marker_reference;
+        marker_periodic = 1'b1;
+        stim_started = 1'b1;
+        progress($sformatf("marker at cycle %0d must be missed, first tim_turn at cycle %0d", release_marker, marker_reference));
+        wait_slot(0, 400);
+        reg_expect_model(ADDR_STATUS, "prologue after the marker in the reset release");
+        reg_expect_model(ADDR_WINDOW_COUNT, "window count in the prologue");
+
+        // Open a 129-turn injection window from turn 1
+        inject_at[0] = cycle + 20;
+        progress("injection pulse for 129 turns; inject slots 100 to 109 carry a loss");
+
+        // Trip window 5 of every channel at slot 0 of turn 3, the first turn of a two-turn window
+        wait_slot(2, 1850);
+        for (int c = 0; c < 4; c++) set_threshold(c, 5, window_total(c, 5) + 150000);
+        pulse_cycle = turn_cycle(3);
+        for (int c = 0; c < 4; c++) begin
+            override_first[c] = 8 * pulse_cycle + reg_phase[c];
+            override_last[c] = 8 * pulse_cycle + reg_phase[c] + 23;
+            override_value[c] = 16383;
+        end
+        progress($sformatf("thresholds of window 5 set 150000 above the sums, pulses at slot 0 of turn 3 (cycle %0d)", pulse_cycle));
+        wait_slot(3, 60);
+        for (int c = 0; c < 4; c++)
+            if (!tripped[c]) fail($sformatf("bench: the pulse at slot 0 did not trip channel %0d in the model", c));
+        reg_expect_model(ADDR_STATUS, "trips at slot 0");
+        for (int c = 0; c < 4; c++) set_threshold(c, 5, 40'h7FFFFFFFFF);
+        wait_cycles(CONFIG_SETTLE);
+        reg_write(ADDR_REARM, 32'hF);
+
+        // Start a three-turn window at turn 5, with pulses in its first slot
+        wait_slot(4, 500);
+        reg_write(ADDR_WINDOW_TURNS, 2);
+        pulse_cycle = turn_cycle(5);
+        for (int c = 0; c < 4; c++) begin
+            override_first[c] = 8 * pulse_cycle + reg_phase[c];
+            override_last[c] = 8 * pulse_cycle + reg_phase[c] + 23;
+        end
+        progress("WINDOW_TURNS 2 written in turn 4, pulses at slot 0 of turn 5");
+
+        // Check that every turn sum leaves out the inject slots
+        wait_slot(8, 100);
+        check_turn_sums(2, 7, 1'b0);
+        reg_expect_model(ADDR_STATUS, "status after the injection turns");
+        reg_read(ADDR_TIMING_ERRORS, data);
+        if (data != 0) fail($sformatf("TIMING_ERRORS reads %0d, expected 0", data));
+        wait_windows(3);
+    endtask
+
     // ------------------------------------------------------------------
     // Run selection, watchdog and verdict
     // ------------------------------------------------------------------
@@ -2927,6 +3008,7 @@ module blm_tb;
             "readout_stall": run_readout_stall();
             "invalid_samples": run_invalid_samples();
             "registers": run_registers();
+            "turn_edges": run_turn_edges();
             default: fail($sformatf("unknown run %0s", test_name));
         endcase
         wait_cycles(20);
