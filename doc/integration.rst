@@ -11,7 +11,10 @@ budgets in the *Coaldale-BLM specification*.
 Hand-off views
 --------------
 
-The Makefile builds every view below from a clean checkout.
+The Makefile is to build every view below from a clean checkout. At this
+stage it takes both levels through placement and writes the partition's LEF
+and Liberty from the placed database. Routing, GDS and the remaining views
+come with the first full pass.
 
 .. list-table::
    :header-rows: 1

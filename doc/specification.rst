@@ -180,7 +180,9 @@ wait is longest when the first sample is in word 3s (p from 0 to 7).
 
 The total leaves 5 cycles of the 24-cycle budget in the *Coaldale-BLM
 interface*, Running sums and permits, as margin for closure. The workload run
-of the testbench measures the figure at phase 7.
+of the testbench measures the figure at phase 7. It reads 16 cycles on the
+RTL of the trial netlist, because the partition delivers y[s] 10 cycles after
+slot s enters it, fewer than the table allows.
 
 Bank schedule
 -------------
@@ -567,8 +569,8 @@ centre, where the bus has already shed two channels and carries 226 wires,
 next to the register block and the AXI pins. From there the slot flags reach
 the four partitions over equal distances. The history, running sums, permit
 registers and readout sit at the east end next to their pins. The ``dcv_``
-and ``rd_`` outputs of the partitions run east in the spine through one
-pipeline register.
+outputs of the partitions run east in the spine through two pipeline
+registers and the ``rd_`` outputs through one.
 
 The west edge holds 454 pins (samples, valids and the two timing inputs)
 within the spine's 360 um, which is a pitch of about 1.6 um on each of

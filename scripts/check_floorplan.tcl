@@ -47,19 +47,44 @@ set die [$block getDieArea]
 set core [$block getCoreArea]
 
 # Utilization at the floorplan before scan: synthesized cells without the
-# synthesis buffers that the floorplan removes, and macros, over the core
+# synthesis buffers that the floorplan removes, and the level's own macros.
+# The partition is held to the specification's 52% over its core. The top
+# is held to its flow setting over the spine, the core below the partitions.
 set synth_db [odb::dbDatabase_create]
 odb::read_db $synth_db $::env(SYNTH_ODB)
 set cell_area 0.0
 foreach inst [[[$synth_db getChip] getBlock] getInsts] {
     set master [$inst getMaster]
-    if {[string match sg13g2_buf_* [$master getName]]} { continue }
+    if {[string match sg13g2_buf_* [$master getName]] || [$master getName] eq "blm_channel"} { continue }
     set cell_area [expr {$cell_area + [$master getWidth] / $dbu * [$master getHeight] / $dbu}]
 }
-set core_area [expr {[$core dx] / $dbu * [$core dy] / $dbu}]
-set utilization [expr {$cell_area / $core_area}]
-verdict utilization [expr {abs($utilization - $start_utilization) <= $utilization_tolerance}] \
-    [format "%.1f%% at the floorplan, target %.0f%%" [expr {100 * $utilization}] [expr {100 * $start_utilization}]]
+if {$level eq "blm_channel"} {
+    set target $start_utilization
+    set region_area [expr {[$core dx] / $dbu * [$core dy] / $dbu}]
+    set cell_share $cell_area
+} else {
+    set spine_top [$core yMax]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq "blm_channel"} {
+            set spine_top [expr {min($spine_top, [[$inst getBBox] yMin])}]
+        }
+    }
+    set target [setting SPINE_UTILIZATION]
+    set region_area [expr {[$core dx] / $dbu * ($spine_top - [$core yMin]) / $dbu}]
+    set sram_area 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] && [$master getName] ne "blm_channel"} {
+            set sram_area [expr {$sram_area + [$master getWidth] / $dbu * [$master getHeight] / $dbu}]
+        }
+    }
+    # The top sizes its spine for its cells at the setting, with the SRAMs on top
+    set cell_share [expr {$cell_area - $sram_area}]
+    set region_area [expr {$region_area - $sram_area}]
+}
+set utilization [expr {$cell_share / $region_area}]
+verdict utilization [expr {abs($utilization - $target) <= $utilization_tolerance}] \
+    [format "%.1f%% at the floorplan, target %.0f%%" [expr {100 * $utilization}] [expr {100 * $target}]]
 
 # Collect the macros by master class
 set macros {}

@@ -29,7 +29,7 @@ step() {
 step model-test python3 model/test_model.py
 step lock signoff lock
 step top-bench signoff run signoff/blm_top.toml --only lock,design,bench,mutants --out "$out/top-bench"
-step channel-design signoff run signoff/blm_channel.toml --only lock,design --out "$out/channel-design"
+step channel-bench signoff run signoff/blm_channel.toml --only lock,design,bench --out "$out/channel-bench"
 step channel-place make channel-place
 step channel-floorplan-check make channel-floorplan-check
 step channel-early signoff run signoff/blm_channel.toml --early "$(make -s channel-placed-odb)" --out "$out/channel-early"

@@ -19,6 +19,13 @@ sdc = ["constraints/blm_channel_shift.sdc"]
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 
+# The top's memories, which the partition's bench instantiates around it
+[[macro]]
+name = "RM_IHPSG13_1P_512x16_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -59,7 +59,7 @@ export MAX_ROUTING_LAYER = Metal5
 # Placement
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(CHANNEL_FLOW_DIR)/scan_chains.tcl
-export POST_DETAIL_PLACE_TCL = $(CHANNEL_FLOW_DIR)/supplies.tcl
+export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/common/supplies.tcl
 
 # Clock tree and repair
 export CTS_CLUSTER_SIZE = 8

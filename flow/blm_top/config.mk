@@ -85,3 +85,4 @@ export IO_PLACER_H = Metal3 Metal5
 export IO_PLACER_V = Metal2 Metal4
 export PLACE_PINS_ARGS = -min_distance 2 -min_distance_in_tracks
 export PLACE_DENSITY = 0.60
+export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/common/supplies.tcl

@@ -29,12 +29,22 @@ foreach inst [$block getInsts] {
 note $summary [format "cells %d, cell area %.0f um2" $cells $area]
 
 # Setup and hold slack at each corner, in ns from the timer's seconds
-foreach scene {slow fast} {
-    set wns [expr {1e9 * [sta::worst_slack_scene [sta::find_scene $scene] max]}]
-    set tns [expr {1e9 * [sta::total_negative_slack_scene_cmd [sta::find_scene $scene] max]}]
-    set hold [expr {1e9 * [sta::worst_slack_scene [sta::find_scene $scene] min]}]
-    note $summary [format "%s: setup WNS %.3f ns, TNS %.3f ns, hold WNS %.3f ns" $scene $wns $tns $hold]
+proc report_scenes {summary view} {
+    foreach scene {slow fast} {
+        set wns [expr {1e9 * [sta::worst_slack_scene [sta::find_scene $scene] max]}]
+        set tns [expr {1e9 * [sta::total_negative_slack_scene_cmd [sta::find_scene $scene] max]}]
+        set hold [expr {1e9 * [sta::worst_slack_scene [sta::find_scene $scene] min]}]
+        note $summary [format "%s %s: setup WNS %.3f ns, TNS %.3f ns, hold WNS %.3f ns" $view $scene $wns $tns $hold]
+    }
 }
+
+# Flow view, with scan_en and test_mode free as the flow repairs them
+report_scenes $summary flow
+
+# Mission view, with both held low as sign-off's func mode holds them
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+report_scenes $summary mission
 close $summary
 
 # Read paths of the top's SRAMs at the slow corner
