@@ -15,11 +15,15 @@ CHANNEL_RESULTS = $(CHANNEL_WORK)/results/ihp-sg13g2/blm_channel/base
 CHANNEL_FLOW = $(MAKE) --no-print-directory -C $(PROJECT_DIR) -f $(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$(PROJECT_DIR)/flow/blm_channel/config.mk WORK_HOME=$(CHANNEL_WORK) NUM_CORES=$(NUM_CORES)
 
-.PHONY: top-synth top-synth-netlist top-floorplan top-place top-place-report top-tm2-spacing top-picture top-congestion channel-abstract channel-stand-in clean-top
+.PHONY: top-synth top-netlist top-synth-netlist top-floorplan top-place top-place-report top-tm2-spacing top-picture top-congestion channel-abstract channel-stand-in clean-top
 
 # Stages of the top
 top-synth:
 	$(TOP_FLOW) synth
+
+# Synthesized netlist alone, which needs no partition view
+top-netlist:
+	$(TOP_FLOW) $(TOP_RESULTS)/1_2_yosys.v
 
 top-synth-netlist:
 	@echo $(TOP_RESULTS)/1_2_yosys.v

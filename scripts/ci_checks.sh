@@ -33,7 +33,7 @@ step channel-bench signoff run signoff/blm_channel.toml --only lock,design,bench
 step channel-place make channel-place
 step channel-floorplan-check make channel-floorplan-check
 step channel-early signoff run signoff/blm_channel.toml --early "$(make -s channel-placed-odb)" --out "$out/channel-early"
-step top-synth make top-synth
+step top-netlist make top-netlist
 step top-early signoff run signoff/blm_top.toml --early "$(make -s top-synth-netlist)" --out "$out/top-early"
 
 echo "ci: failed steps: ${failures[*]:-none}"
