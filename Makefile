@@ -6,7 +6,7 @@ export TMPDIR := /tmp
 BUILD := build
 CI_OUT := $(BUILD)/ci
 
-.PHONY: all ci model-test model-cases bench lock channel-floorplan-check channel-placed-odb signoff clean
+.PHONY: all ci model-test model-cases bench lock xcheck scan-flush channel-floorplan-check channel-placed-odb signoff clean
 
 all: signoff
 
@@ -29,6 +29,16 @@ bench:
 
 ci:
 	scripts/ci_checks.sh
+
+# Four-state simulation: no control output unknown after reset
+xcheck:
+	scripts/xcheck.sh
+
+# Shift a pattern through every scan chain of both final netlists
+scan-flush: channel-final top-final
+	scripts/scan_flush.py --level blm_channel --netlist $(CHANNEL_RESULTS)/6_final.v --out $(BUILD)/scan_flush/blm_channel
+	scripts/scan_flush.py --level blm_top --netlist $(TOP_RESULTS)/6_final.v \
+	    --channel-netlist $(CHANNEL_RESULTS)/6_final.v --out $(BUILD)/scan_flush/blm_top
 
 # Floorplan, pin, macro and scan targets of the placed partition
 channel-floorplan-check: channel-place

@@ -3,7 +3,7 @@
 CHANNEL_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 FLOW_HOME ?= /opt/orfs/flow
 CHANNEL_WORK ?= $(CHANNEL_ROOT)/build/blm_channel
-CHANNEL_CORES := 6
+CHANNEL_CORES := 8
 CHANNEL_RESULTS = $(CHANNEL_WORK)/results/ihp-sg13g2/blm_channel/base
 
 # Run ORFS from the project root, where the SDC finds its shared files
@@ -31,3 +31,14 @@ channel-timing: channel-place
 	$(CHANNEL_ORFS) run RUN_SCRIPT=$(CHANNEL_ROOT)/flow/blm_channel/placed_timing.tcl RUN_LOG_NAME_STEM=3_timing
 	PICTURE_ODB=$(abspath $(CHANNEL_RESULTS))/3_place.odb PICTURE_PNG=$(abspath $(CHANNEL_WORK))/blm_channel_placed.png \
 	    QT_QPA_PLATFORM=offscreen openroad -gui -no_splash -exit $(CHANNEL_ROOT)/flow/blm_channel/picture.tcl
+
+.PHONY: channel-cts channel-route channel-final
+channel-cts: channel-place
+	$(CHANNEL_ORFS) cts
+
+channel-route: channel-cts
+	$(CHANNEL_ORFS) route
+
+# Fill, final report, GDS and the netlist
+channel-final: channel-route
+	$(CHANNEL_ORFS) finish

@@ -15,7 +15,7 @@ CHANNEL_RESULTS = $(CHANNEL_WORK)/results/ihp-sg13g2/blm_channel/base
 CHANNEL_FLOW = $(MAKE) --no-print-directory -C $(PROJECT_DIR) -f $(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$(PROJECT_DIR)/flow/blm_channel/config.mk WORK_HOME=$(CHANNEL_WORK) NUM_CORES=$(NUM_CORES)
 
-.PHONY: top-synth top-netlist top-synth-netlist top-floorplan top-place top-place-report top-tm2-spacing top-picture top-congestion channel-abstract channel-stand-in clean-top
+.PHONY: top-synth top-netlist top-synth-netlist top-floorplan top-place top-cts top-route top-final top-place-report top-tm2-spacing top-picture top-congestion channel-abstract channel-stand-in clean-top
 
 # Stages of the top
 top-synth:
@@ -33,6 +33,16 @@ top-floorplan:
 
 top-place:
 	$(TOP_FLOW) place
+
+top-cts: top-place
+	$(TOP_FLOW) cts
+
+top-route: top-cts
+	$(TOP_FLOW) route
+
+# Fill, final report, GDS and the netlist
+top-final: top-route
+	$(TOP_FLOW) finish
 
 # Report timing, size and SRAM read paths of the placed top
 top-place-report: top-place

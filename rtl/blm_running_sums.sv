@@ -227,6 +227,7 @@ module blm_running_sums
     always_comb begin
         for (int c = 0; c < CHANNELS; c++) begin
             logic                        take;
+            logic [SUM_BITS-1:0]         current;
             logic [DECONVOLVED_BITS-1:0] value;
             logic [11:0]                 low;
             logic [11:0]                 middle_clear;
@@ -241,19 +242,20 @@ module blm_running_sums
             logic                        overflow;
 
             take = dcv_valid_q[c] & accumulate[c];
+            current = partial[c];
             value = dcv_value_q[c];
 
             // Form the three blocks
-            low = {1'b0, partial[c][10:0]} + {1'b0, value[10:0]};
-            middle_clear = {1'b0, partial[c][21:11]} + {1'b0, value[21:11]};
-            middle_set = {1'b0, partial[c][21:11]} + {1'b0, value[21:11]} + 12'd1;
-            high_up = partial[c][31:22] + 10'd1;
-            high_down = partial[c][31:22] - 10'd1;
+            low = {1'b0, current[10:0]} + {1'b0, value[10:0]};
+            middle_clear = {1'b0, current[21:11]} + {1'b0, value[21:11]};
+            middle_set = {1'b0, current[21:11]} + {1'b0, value[21:11]} + 12'd1;
+            high_up = current[31:22] + 10'd1;
+            high_down = current[31:22] - 10'd1;
 
             // Select by the carries; the sign of y adds all ones above bit 21
             middle = low[11] ? middle_set : middle_clear;
             if (value[21] == middle[11]) begin
-                high = partial[c][31:22];
+                high = current[31:22];
             end else if (middle[11]) begin
                 high = high_up;
             end else begin
@@ -263,21 +265,21 @@ module blm_running_sums
 
             // Saturate when both operands have one sign and the sum the
             // other, which only the carry into bit 22 decides
-            high_ones = &partial[c][30:22];
-            high_zeros = ~|partial[c][30:22];
+            high_ones = &current[30:22];
+            high_zeros = ~|current[30:22];
             if (middle[11]) begin
-                overflow = ~partial[c][31] & ~value[21] & high_ones;
+                overflow = ~current[31] & ~value[21] & high_ones;
             end else begin
-                overflow = partial[c][31] & value[21] & high_zeros;
+                overflow = current[31] & value[21] & high_zeros;
             end
             if (!armed_next[c]) begin
                 partial_next[c] = '0;
             end else if (turn_start) begin
                 partial_next[c] = take ? SUM_BITS'($signed(value)) : '0;
             end else if (!take) begin
-                partial_next[c] = partial[c];
+                partial_next[c] = current;
             end else if (overflow) begin
-                partial_next[c] = {partial[c][31], {(SUM_BITS-1){~partial[c][31]}}};
+                partial_next[c] = {current[31], {(SUM_BITS-1){~current[31]}}};
             end else begin
                 partial_next[c] = total;
             end

@@ -28,8 +28,9 @@ step() {
 
 step model-test python3 model/test_model.py
 step lock signoff lock
-step top-bench signoff run signoff/blm_top.toml --only lock,design,bench,mutants --out "$out/top-bench"
-step channel-bench signoff run signoff/blm_channel.toml --only lock,design,bench --out "$out/channel-bench"
+step top-bench signoff run signoff/blm_top.toml --only lock,design,bench,coverage,mutants --out "$out/top-bench"
+step channel-bench signoff run signoff/blm_channel.toml --only lock,design,bench,coverage --out "$out/channel-bench"
+step xcheck scripts/xcheck.sh
 step channel-place make channel-place
 step channel-floorplan-check make channel-floorplan-check
 step channel-early signoff run signoff/blm_channel.toml --early "$(make -s channel-placed-odb)" --out "$out/channel-early"

@@ -2805,6 +2805,20 @@ module blm_tb;
         reg_write_response(channel_address(0, 1), 32'hFFFFFFFF, 4'b0010, OKAY);
         reg_expect_model(channel_address(0, 1), "WSTRB on TAP1");
 
+        // Byte strobes on the top registers, where a lane left out keeps its bits
+        progress("byte strobes on CONTROL, WINDOW_TURNS and INJECT_TURNS");
+        reg_write(ADDR_CONTROL, 32'h0);
+        reg_write_response(ADDR_CONTROL, 32'hF, 4'b1110, OKAY);
+        reg_expect_model(ADDR_CONTROL, "CONTROL written without byte 0");
+        reg_write(ADDR_WINDOW_TURNS, 32'h0);
+        reg_write_response(ADDR_WINDOW_TURNS, 32'hFFF, 4'b0010, OKAY);
+        reg_expect_model(ADDR_WINDOW_TURNS, "WINDOW_TURNS written through byte 1");
+        reg_write_response(ADDR_WINDOW_TURNS, 32'h0, 4'b1101, OKAY);
+        reg_expect_model(ADDR_WINDOW_TURNS, "WINDOW_TURNS written without byte 1");
+        reg_write(ADDR_INJECT_TURNS, 32'h0);
+        reg_write_response(ADDR_INJECT_TURNS, 32'hFF, 4'b1110, OKAY);
+        reg_expect_model(ADDR_INJECT_TURNS, "INJECT_TURNS written without byte 0");
+
         // Unmapped addresses and the history window
         progress("unmapped addresses and history writes");
         for (int i = 0; i < 16; i++) begin
@@ -2870,6 +2884,12 @@ module blm_tb;
         wait_cycles(300);
         set_threshold(2, 2, 40'h7FFFFFFFFF);
         wait_cycles(CONFIG_SETTLE);
+
+        // Rearm without byte 0 first, which must leave the trip latched
+        reg_write_response(ADDR_REARM, 32'h4, 4'b1110, OKAY);
+        wait_cycles(OTHER_SETTLE);
+        if (!tripped[2]) fail("bench: channel 2 did not trip at a threshold of -2^36");
+        reg_expect_model(ADDR_STATUS, "trip latch after a REARM write without byte 0");
         reg_write(ADDR_REARM, 32'h4);
         reg_expect_model(ADDR_STATUS, "after thresholds at the extremes");
 
@@ -2894,6 +2914,8 @@ module blm_tb;
         marker_extra[0] = cycle + 30;
         wait_cycles(60);
         reg_expect_model(ADDR_STATUS, "status after an early marker");
+        reg_write_response(ADDR_STATUS, 32'h2, 4'b1110, OKAY);
+        reg_expect_model(ADDR_STATUS, "status after writing 1 without byte 0");
         reg_write(ADDR_STATUS, 32'h0);
         reg_expect_model(ADDR_STATUS, "status after writing 0");
         reg_write(ADDR_STATUS, 32'h2);

@@ -6,6 +6,7 @@ export PLATFORM = ihp-sg13g2
 
 CHANNEL_FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 PROJECT_DIR := $(abspath $(CHANNEL_FLOW_DIR)/../..)
+export PROJECT_DIR
 
 # Bank SRAM views
 SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
@@ -15,6 +16,8 @@ BANK = RM_IHPSG13_1P_512x32_c2_bm_bist
 export VERILOG_FILES = $(addprefix $(PROJECT_DIR)/,$(shell python3 -c "import json; print(' '.join(json.load(open('$(PROJECT_DIR)/designs/blm_channel.json'))['files']))"))
 export SYNTH_HDL_FRONTEND = slang
 export SDC_FILE = $(PROJECT_DIR)/constraints/blm_channel_func.sdc
+# The flow unsets SDC_FILE before the clock tree's hook, which reads it again
+export LEVEL_SDC_FILE = $(SDC_FILE)
 export SCAN_CONTROLS_FREE = 1
 export ABC_CLOCK_PERIOD_IN_PS = 8333
 export ABC_AREA = 1
@@ -58,10 +61,25 @@ export MAX_ROUTING_LAYER = Metal5
 
 # Placement
 export PLACE_DENSITY = 0.60
-export POST_GLOBAL_PLACE_TCL = $(CHANNEL_FLOW_DIR)/scan_chains.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/common/scan_chains.tcl
+export SCAN_CHAINS = 0 clk_core 1 clk_core 2 clk_core 3 clk_core
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/common/supplies.tcl
 
 # Clock tree and repair
-export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+# The Liberty fanout limit of 8 binds the tree's leaves. The flow's own
+# repair after the tree is skipped: the hook marks the trunk nets, reads the
+# constraints again with the tree built and repairs then.
+export TREE_CLOCK_PORTS = clk_core
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 -distance_between_buffers 100 -apply_ndr none
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(PROJECT_DIR)/flow/common/clock_tree_pre.tcl
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/common/clock_tree.tcl
 export HOLD_SLACK_MARGIN = 0.05
+export SETUP_SLACK_MARGIN = 0.0
+
+# Routing and fill. Fill has no decap cells; antenna repair runs after
+# global routing and after detailed routing.
+# The floorplan's routing settings are read again before global routing
+export PRE_GLOBAL_ROUTE_TCL = $(CHANNEL_FLOW_DIR)/global_route.tcl
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+export SKIP_REPORT_METRICS = 1

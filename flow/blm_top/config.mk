@@ -7,6 +7,7 @@ export PLATFORM = ihp-sg13g2
 TOP_FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 PROJECT_DIR := $(abspath $(TOP_FLOW_DIR)/../..)
 export TOP_FLOW_DIR
+export PROJECT_DIR
 
 # Partition views
 CHANNEL_RESULTS ?= $(PROJECT_DIR)/build/blm_channel/results/$(PLATFORM)/blm_channel/base
@@ -30,6 +31,8 @@ export SYNTH_HDL_FRONTEND = slang
 export SYNTH_BLACKBOXES = blm_channel
 export SYNTH_CANONICALIZE_TCL = $(TOP_FLOW_DIR)/blackbox.tcl
 export SDC_FILE = $(PROJECT_DIR)/constraints/blm_top_func.sdc
+# The flow unsets SDC_FILE before the clock tree's hook, which reads it again
+export LEVEL_SDC_FILE = $(SDC_FILE)
 export ABC_AREA = 1
 export ABC_CLOCK_PERIOD_IN_PS = 8333
 export REMOVE_ABC_BUFFERS = 1
@@ -71,6 +74,7 @@ endif
 export MAKE_TRACKS = $(PROJECT_DIR)/flow/common/tracks.tcl
 export FASTROUTE_TCL = $(TOP_FLOW_DIR)/fastroute.tcl
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/macros.tcl
+export POST_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/floorplan.tcl
 export TAPCELL_TCL = $(TOP_FLOW_DIR)/rows.tcl
 export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
 # Keep signals off TopMetal2. The router knows only its 2 um spacing, not
@@ -86,3 +90,25 @@ export IO_PLACER_V = Metal2 Metal4
 export PLACE_PINS_ARGS = -min_distance 2 -min_distance_in_tracks
 export PLACE_DENSITY = 0.60
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/common/supplies.tcl
+
+# The top's own chains, by clock domain. Chains 0 to 15 are the
+# partitions', wired to their ports in the RTL.
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/common/scan_chains.tcl
+export SCAN_CHAINS = 16 clk_core 17 clk_core 18 clk_core 19 clk_core 20 clk_axi
+
+# Clock tree and repair
+# The Liberty fanout limit of 8 binds the tree's leaves. The flow's own
+# repair after the tree is skipped: the hook marks the trunk nets, reads the
+# constraints again with the tree built and repairs then.
+export TREE_CLOCK_PORTS = clk_core clk_axi
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 -distance_between_buffers 100 -apply_ndr none
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(PROJECT_DIR)/flow/common/clock_tree_pre.tcl
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/common/clock_tree.tcl
+export HOLD_SLACK_MARGIN = 0.05
+export SETUP_SLACK_MARGIN = 0.0
+
+# Routing and fill, without decap cells
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/global_route.tcl
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+export SKIP_REPORT_METRICS = 1

@@ -8,3 +8,7 @@ set_global_routing_layer_adjustment Metal3 0.3
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 set_global_routing_layer_adjustment TopMetal1 0.5
+
+# Clock trunks (clock nets that drive tree cells) run on Metal4 and Metal5
+# alone; leaf nets take the signal layers
+set_routing_layers -clock Metal4-Metal5

@@ -2,7 +2,6 @@
 
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
-set chain_count 4
 set band_height 30.0
 
 # Find a pin of an instance by name
@@ -38,7 +37,13 @@ proc buffer_port {block port} {
     set master [[ord::get_db] findMaster sg13g2_buf_2]
     set buffer [odb::dbInst_create $block $master "${name}_buffer"]
     set logic_net [$port getNet]
-    set port_net [odb::dbNet_create $block "${name}_port"]
+
+    # Keep the port's name on the net that the port joins, since the
+    # netlist writer names a port bit after its net
+    if {[$logic_net getName] eq [$port getName]} {
+        $logic_net rename "${name}_logic"
+    }
+    set port_net [odb::dbNet_create $block [$port getName]]
     $port disconnect
     $port connect $port_net
     if {[$port getIoType] eq "INPUT"} {
@@ -53,23 +58,55 @@ proc buffer_port {block port} {
     $buffer setPlacementStatus PLACED
 }
 
-# Collect the scan flops with their centres
-set flops {}
+# Find the clock port that reaches a flop, through buffers, inverters and
+# clock gates
+proc clock_domain {block inst} {
+    set net [[instance_pin $inst CLK] getNet]
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+        foreach term [$net getBTerms] {
+            return [$term getName]
+        }
+        set driver {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] eq "OUTPUT"} { set driver $iterm }
+        }
+        if {$driver eq ""} break
+        set cell [$driver getInst]
+        set names {}
+        foreach mterm [[$cell getMaster] getMTerms] { lappend names [$mterm getName] }
+        if {"CLK" in $names} {
+            set net [[instance_pin $cell CLK] getNet]
+        } elseif {"A" in $names} {
+            set net [[instance_pin $cell A] getNet]
+        } else {
+            break
+        }
+    }
+    error "Scan: no clock port reaches [$inst getName]"
+}
+
+# Collect the scan flops with their centres and clock domains
+set chains $::env(SCAN_CHAINS)
+set domains [lsort -unique [lmap {index domain} $chains {set domain}]]
+set flops_by_domain [dict create]
+foreach domain $domains { dict set flops_by_domain $domain {} }
+set flop_count 0
 foreach inst [$block getInsts] {
     set names {}
     foreach mterm [[$inst getMaster] getMTerms] { lappend names [$mterm getName] }
     if {"SCD" in $names && "SCE" in $names} {
+        set domain [clock_domain $block $inst]
+        if {![dict exists $flops_by_domain $domain]} {
+            error "Scan: [$inst getName] is clocked by $domain, which has no chain"
+        }
         set box [$inst getBBox]
-        lappend flops [list $inst \
+        dict lappend flops_by_domain $domain [list $inst \
             [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
             [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+        incr flop_count
     }
 }
-set flop_count [llength $flops]
-if {$flop_count < $chain_count} {
-    error "Scan: only $flop_count scan flops"
-}
-puts "Scan: $flop_count scan flops in $chain_count chains"
+puts "Scan: $flop_count scan flops in [expr {[llength $chains] / 2}] chains"
 
 # Order one half strip in bands of rising or falling height, alternating
 # direction in each band
@@ -86,21 +123,87 @@ proc serpentine {flops y0 band_height rising} {
     return [lmap item $keyed { lindex $item 2 }]
 }
 
-# Split the flops into vertical strips of equal count, and run each chain
-# north through the west half of its strip and back south through the
-# east half, so that it starts and ends near the pins
+# Name a flop without escapes, and the first stage that a synchronizer's
+# second stage follows (empty for any other flop)
+proc plain_name {flop} {
+    return [string map {\\ {}} [[lindex $flop 0] getName]]
+}
+
+proc first_stage {flop} {
+    set name [plain_name $flop]
+    if {[string first {_sync.stages[1]} $name] < 0} {
+        return ""
+    }
+    return [string map {{_sync.stages[1]} {_sync.stages[0]}} $name]
+}
+
+# Keep each synchronizer's second stage right behind its first, so that the
+# first stage drives nothing but the second
+proc keep_synchronizers {order} {
+    set seconds {}
+    foreach flop $order {
+        set first [first_stage $flop]
+        if {$first ne ""} {
+            dict set seconds $first $flop
+        }
+    }
+    set result {}
+    foreach flop $order {
+        if {[first_stage $flop] ne ""} continue
+        lappend result $flop
+        set name [plain_name $flop]
+        if {[dict exists $seconds $name]} {
+            lappend result [dict get $seconds $name]
+        }
+    }
+    return $result
+}
+
+# Split each domain's flops into vertical strips of equal count, and run
+# each chain north through the west half of its strip and back south
+# through the east half, so that it starts and ends near the pins
 set y0 [expr {[[$block getCoreArea] yMin] / $dbu}]
-set flops [lsort -real -index 1 $flops]
 set scan_enable [logic_side_net [[$block findBTerm scan_en] getNet]]
 set total_length 0.0
-for {set chain 0} {$chain < $chain_count} {incr chain} {
-    set first [expr {$chain * $flop_count / $chain_count}]
-    set last [expr {($chain + 1) * $flop_count / $chain_count - 1}]
-    set strip [lrange $flops $first $last]
+set strips {}
+foreach domain $domains {
+    set members [lmap {index chain_domain} $chains {expr {$chain_domain eq $domain ? $index : [continue]}}]
+    set domain_flops [lsort -real -index 1 [dict get $flops_by_domain $domain]]
+    set count [llength $domain_flops]
+    set parts [llength $members]
+    if {$count < $parts} {
+        error "Scan: only $count scan flops on $domain"
+    }
+    for {set part 0} {$part < $parts} {incr part} {
+        set first [expr {$part * $count / $parts}]
+        set last [expr {($part + 1) * $count / $parts - 1}]
+        dict set strips [lindex $members $part] [lrange $domain_flops $first $last]
+    }
+
+    # Move each synchronizer's second stage into the strip of its first
+    set homes {}
+    dict for {chain strip} $strips {
+        foreach flop $strip {
+            dict set homes [plain_name $flop] $chain
+        }
+    }
+    dict for {chain strip} $strips {
+        foreach flop $strip {
+            set first [first_stage $flop]
+            if {$first eq "" || ![dict exists $homes $first]} continue
+            set home [dict get $homes $first]
+            if {$home == $chain} continue
+            dict set strips $chain [lsearch -all -inline -not -exact [dict get $strips $chain] $flop]
+            dict lappend strips $home $flop
+        }
+    }
+}
+foreach {chain domain} $chains {
+    set strip [dict get $strips $chain]
     set middle [expr {[llength $strip] / 2}]
-    set order [concat \
+    set order [keep_synchronizers [concat \
         [serpentine [lrange $strip 0 [expr {$middle - 1}]] $y0 $band_height 1] \
-        [serpentine [lrange $strip $middle end] $y0 $band_height 0]]
+        [serpentine [lrange $strip $middle end] $y0 $band_height 0]]]
 
     # Feed the chain from its scan_in port, through a port buffer
     set port [$block findBTerm "scan_in\[$chain\]"]
@@ -153,7 +256,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     }
 
     set total_length [expr {$total_length + $length}]
-    puts [format "Scan: chain %d has %d flops, %.0f um between them" $chain [llength $order] $length]
+    puts [format "Scan: chain %d on %s has %d flops, %.0f um between them" $chain $domain [llength $order] $length]
 }
 puts [format "Scan: %.0f um of chain wiring" $total_length]
 

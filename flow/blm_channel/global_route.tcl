@@ -1,0 +1,10 @@
+# Before global routing
+
+# Read the floorplan's routing settings again
+source $::env(FASTROUTE_TCL)
+
+# Give Metal3 more of its capacity for routing. The placer keeps the
+# floorplan's reserve of half, but with it the mouths of the RMW channels,
+# where every net between the banks and the south band turns east,
+# overflowed after timing repair.
+set_global_routing_layer_adjustment Metal3 0.4
