@@ -5,6 +5,8 @@ FLOW_HOME ?= /opt/orfs/flow
 CHANNEL_WORK ?= $(CHANNEL_ROOT)/build/blm_channel
 CHANNEL_CORES := 8
 CHANNEL_RESULTS = $(CHANNEL_WORK)/results/ihp-sg13g2/blm_channel/base
+CHANNEL_ECO_RESULTS = $(CHANNEL_WORK)/results/ihp-sg13g2/blm_channel/eco
+CHANNEL_ECO_PARASITICS = $(CHANNEL_ROOT)/build/eco/blm_channel
 
 # Run ORFS from the project root, where the SDC finds its shared files
 CHANNEL_ORFS = $(MAKE) --no-print-directory -C $(CHANNEL_ROOT) --file=$(FLOW_HOME)/Makefile \
@@ -32,7 +34,7 @@ channel-timing: channel-place
 	PICTURE_ODB=$(abspath $(CHANNEL_RESULTS))/3_place.odb PICTURE_PNG=$(abspath $(CHANNEL_WORK))/blm_channel_placed.png \
 	    QT_QPA_PLATFORM=offscreen openroad -gui -no_splash -exit $(CHANNEL_ROOT)/flow/blm_channel/picture.tcl
 
-.PHONY: channel-cts channel-route channel-final
+.PHONY: channel-cts channel-route channel-final channel-eco channel-stage-report
 channel-cts: channel-place
 	$(CHANNEL_ORFS) cts
 
@@ -42,3 +44,15 @@ channel-route: channel-cts
 # Fill, final report, GDS and the netlist
 channel-final: channel-route
 	$(CHANNEL_ORFS) finish
+
+# Repair the routed partition against sign-off's extraction, as a variant
+# of its own with its final report and GDS
+channel-eco: channel-final
+	signoff run signoff/blm_channel.toml -D variant=base --only parasitics --out $(CHANNEL_ECO_PARASITICS)
+	ECO_SPEF_DIR=$(CHANNEL_ECO_PARASITICS)/parasitics ECO_RESULTS_DIR=$(CHANNEL_ECO_RESULTS) \
+	    $(CHANNEL_ORFS) run RUN_SCRIPT=$(CHANNEL_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco
+	$(CHANNEL_ORFS) FLOW_VARIANT=eco do-6_report do-gds
+
+# Timing and size of one stage's database (REPORT_STAGE, for example 4_cts)
+channel-stage-report:
+	$(CHANNEL_ORFS) run RUN_SCRIPT=$(CHANNEL_ROOT)/flow/common/stage_report.tcl RUN_LOG_NAME_STEM=$(REPORT_STAGE)_stage_report

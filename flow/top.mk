@@ -2,7 +2,7 @@
 
 PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 FLOW_HOME ?= /opt/orfs/flow
-NUM_CORES ?= 4
+NUM_CORES ?= 8
 
 # Every stage runs from the project's root, where the SDC finds its parts
 TOP_WORK ?= $(PROJECT_DIR)/build/blm_top
@@ -11,11 +11,12 @@ TOP_FLOW = $(MAKE) --no-print-directory -C $(PROJECT_DIR) -f $(FLOW_HOME)/Makefi
     DESIGN_CONFIG=$(PROJECT_DIR)/flow/blm_top/config.mk WORK_HOME=$(TOP_WORK) NUM_CORES=$(NUM_CORES)
 
 CHANNEL_WORK ?= $(PROJECT_DIR)/build/blm_channel
+CHANNEL_VARIANT ?= eco
 CHANNEL_RESULTS = $(CHANNEL_WORK)/results/ihp-sg13g2/blm_channel/base
 CHANNEL_FLOW = $(MAKE) --no-print-directory -C $(PROJECT_DIR) -f $(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$(PROJECT_DIR)/flow/blm_channel/config.mk WORK_HOME=$(CHANNEL_WORK) NUM_CORES=$(NUM_CORES)
 
-.PHONY: top-synth top-netlist top-synth-netlist top-floorplan top-place top-cts top-route top-final top-place-report top-tm2-spacing top-picture top-congestion channel-abstract channel-stand-in clean-top
+.PHONY: top-synth top-netlist top-synth-netlist top-floorplan top-place top-cts top-route top-final top-eco top-stage-report top-place-report top-tm2-spacing top-picture top-congestion channel-abstract channel-stand-in clean-top
 
 # Stages of the top
 top-synth:
@@ -44,6 +45,16 @@ top-route: top-cts
 top-final: top-route
 	$(TOP_FLOW) finish
 
+# Repair the routed top against sign-off's extraction, as a variant of its
+# own with its final report and GDS
+TOP_ECO_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/blm_top/eco
+TOP_ECO_PARASITICS = $(PROJECT_DIR)/build/eco/blm_top
+top-eco: top-final
+	signoff run signoff/blm_top.toml -D variant=base --only parasitics --out $(TOP_ECO_PARASITICS)
+	ECO_SPEF_DIR=$(TOP_ECO_PARASITICS)/parasitics ECO_RESULTS_DIR=$(TOP_ECO_RESULTS) \
+	    $(TOP_FLOW) run RUN_SCRIPT=$(PROJECT_DIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco
+	$(TOP_FLOW) FLOW_VARIANT=eco do-6_report do-gds
+
 # Report timing, size and SRAM read paths of the placed top
 top-place-report: top-place
 	$(TOP_FLOW) RUN_SCRIPT=$(PROJECT_DIR)/flow/blm_top/placed_report.tcl \
@@ -69,7 +80,7 @@ top-congestion: top-place
 # clock-to-output and hide hold misses at the top.
 channel-abstract:
 	for corner in fast typ slow; do \
-	    $(CHANNEL_FLOW) CORNERS=$$corner RUN_SCRIPT=$(PROJECT_DIR)/flow/blm_top/channel_abstract.tcl \
+	    $(CHANNEL_FLOW) FLOW_VARIANT=$(CHANNEL_VARIANT) CORNERS=$$corner RUN_SCRIPT=$(PROJECT_DIR)/flow/blm_top/channel_abstract.tcl \
 	        RUN_LOG_NAME_STEM=abstract_$$corner run || exit 1; \
 	done
 
@@ -82,3 +93,7 @@ channel-stand-in:
 
 clean-top:
 	rm -rf $(TOP_WORK)/results $(TOP_WORK)/logs $(TOP_WORK)/reports $(TOP_WORK)/objects
+
+# Timing and size of one stage's database (REPORT_STAGE, for example 4_cts)
+top-stage-report:
+	$(TOP_FLOW) RUN_SCRIPT=$(PROJECT_DIR)/flow/common/stage_report.tcl RUN_LOG_NAME_STEM=$(REPORT_STAGE)_stage_report run

@@ -10,7 +10,8 @@ export TOP_FLOW_DIR
 export PROJECT_DIR
 
 # Partition views
-CHANNEL_RESULTS ?= $(PROJECT_DIR)/build/blm_channel/results/$(PLATFORM)/blm_channel/base
+# The partition after its ECO stage
+CHANNEL_RESULTS ?= $(PROJECT_DIR)/build/blm_channel/results/$(PLATFORM)/blm_channel/eco
 CHANNEL_STAND_IN ?= $(PROJECT_DIR)/build/blm_top/stand_in/blm_channel.lef
 
 # Take the partition's abstract when it has been written, else the LEF-only
@@ -101,7 +102,11 @@ export SCAN_CHAINS = 16 clk_core 17 clk_core 18 clk_core 19 clk_core 20 clk_axi
 # repair after the tree is skipped: the hook marks the trunk nets, reads the
 # constraints again with the tree built and repairs then.
 export TREE_CLOCK_PORTS = clk_core clk_axi
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 -distance_between_buffers 100 -apply_ndr none
+# The partition's insertion delay, which the register trees are balanced to
+export BLOCK_SLOW_LIB = $(CHANNEL_SLOW_LIB)
+# Repeaters every 200 um along the spine's long branches; at 100 um the
+# tree had 2,181 buffers, whose trunks crowded the spine's centre
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 -distance_between_buffers 200 -apply_ndr none
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/common/clock_tree_pre.tcl
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/common/clock_tree.tcl

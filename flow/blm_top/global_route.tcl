@@ -3,5 +3,11 @@
 # Read the floorplan's routing settings again
 source $::env(FASTROUTE_TCL)
 
+# Give Metal3 more of its capacity for routing. With the floorplan's
+# reserve, the column between the AXI pins and the pattern table, where the
+# sample buses of channels 2 and 3 pass north of the macro, overflowed by
+# 5 to 8 tracks a cell.
+set_global_routing_layer_adjustment Metal3 0.15
+
 # Add the partition boundary diodes
 source $::env(TOP_FLOW_DIR)/boundary_antennas.tcl

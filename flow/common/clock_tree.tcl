@@ -36,12 +36,19 @@ proc ::trunk_nets {block} {
             # Enter a clock gate by its clock pin only
             set pin [[$iterm getMTerm] getName]
             if {[string match *lgcp* $master] && $pin ne "CLK"} continue
-            set drives_tree 1
+
+            # A dummy load, whose output the tree builder leaves open, is
+            # no tree stage
+            set outputs {}
             foreach out [$inst getITerms] {
-                if {[$out getIoType] eq "OUTPUT" && [$out getNet] ne "NULL"} {
-                    lappend pending [$out getNet]
+                if {[$out getIoType] eq "OUTPUT" && [$out getNet] ne "NULL"
+                        && [llength [[$out getNet] getITerms]] + [llength [[$out getNet] getBTerms]] > 1} {
+                    lappend outputs [$out getNet]
                 }
             }
+            if {![llength $outputs]} continue
+            set drives_tree 1
+            lappend pending {*}$outputs
         }
         if {$drives_tree} {
             lappend trunks $net
@@ -83,6 +90,16 @@ foreach sram [$block getInsts] {
     if {$parent eq "NULL"} {
         error "Clock tree: no register tree net found for [$sram getName]"
     }
+
+    # Climb further while the net already has the Liberty's fanout limit of 8
+    for {set level 0} {$level < 4 && [llength [$parent getITerms]] > 8} {incr level} {
+        set driver [::driver_of $parent]
+        if {$driver eq "NULL" || [::pin_of [$driver getInst] A] eq "NULL"} break
+        set parent [[::pin_of [$driver getInst] A] getNet]
+    }
+    if {[llength [$parent getITerms]] > 8} {
+        error "Clock tree: no net under the fanout limit above [$sram getName]"
+    }
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] sram_clock_buffer_$sram_count]
     set sram_net [odb::dbNet_create $block sram_clock_net_$sram_count]
     $sram_net setSigType CLOCK
@@ -97,6 +114,197 @@ foreach sram [$block getInsts] {
 puts "Clock tree: $sram_count SRAM clock pins moved onto the register tree"
 global_connect
 
+# Put the tree's first buffer below each clock gate right beside it. The
+# gate comes in one size only, and the tree builder placed that buffer at
+# the centre of the gated registers, so that the gate drove the long wire
+# with a slew of 0.76 ns at the slow corner.
+foreach gate [$block getInsts] {
+    if {![string match sg13g2_*lgcp_1 [[$gate getMaster] getName]]} continue
+    set net [[::pin_of $gate GCLK] getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] != 2} continue
+    foreach iterm [$net getITerms] {
+        set load [$iterm getInst]
+        if {$load eq $gate || ![string match sg13g2_buf_* [[$load getMaster] getName]]} continue
+        set box [$gate getBBox]
+        $load setLocation [$box xMax] [$box yMin]
+        $load setPlacementStatus PLACED
+        puts "Clock tree: [$load getName] moved beside [$gate getName]"
+    }
+}
+
+# Feed each block's clock pin from its port through a chain of its own: a
+# buffer every 300 um, up from the port and then along the spine's top to
+# the pin. The chains are balanced below with the register trees.
+proc ::feed_chain {block dbu net start end name} {
+    lassign $start x0 y0
+    lassign $end x1 y1
+    set turn [expr {$y1 - 20.0}]
+    set rise [expr {abs($turn - $y0)}]
+    set length [expr {$rise + abs($x1 - $x0)}]
+    set count [expr {max(1, int($length / 300.0))}]
+    set master [[ord::get_db] findMaster sg13g2_buf_16]
+    for {set stage 1} {$stage <= $count} {incr stage} {
+        set distance [expr {$stage * $length / ($count + 1)}]
+        if {$distance < $rise} {
+            set x $x0
+            set y [expr {$y0 + ($turn > $y0 ? $distance : -$distance)}]
+        } else {
+            set x [expr {$x0 + ($x1 > $x0 ? 1 : -1) * ($distance - $rise)}]
+            set y $turn
+        }
+        set buffer [odb::dbInst_create $block $master ${name}_$stage]
+        set next [odb::dbNet_create $block ${name}_net_$stage]
+        $next setSigType CLOCK
+        [::pin_of $buffer A] connect $net
+        [::pin_of $buffer X] connect $next
+        $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+        $buffer setPlacementStatus PLACED
+        set net $next
+    }
+    return $net
+}
+
+dict for {port pins} $::block_clock_pins {
+    set term [$block findBTerm $port]
+    set start [::centre_um [[lindex [$term getBPins] 0] getBBox] $dbu]
+    set root [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] ${port}_block_root]
+    set feed [odb::dbNet_create $block ${port}_block_feed]
+    $feed setSigType CLOCK
+    [::pin_of $root A] connect [$term getNet]
+    [::pin_of $root X] connect $feed
+    lset start 1 [expr {[lindex $start 1] + 8.0}]
+    $root setLocation [expr {round([lindex $start 0] * $dbu)}] [expr {round([lindex $start 1] * $dbu)}]
+    $root setPlacementStatus PLACED
+    foreach pin $pins {
+        lassign $pin name mterm
+        set iterm [::pin_of [$block findInst $name] $mterm]
+        set end [::centre_um [$iterm getBBox] $dbu]
+        set last [::feed_chain $block $dbu $feed $start $end [string map {. _} ${name}_clock_feed]]
+        $iterm connect $last
+    }
+    puts "Clock tree: [llength $pins] block clock pins fed from $port"
+}
+global_connect
+detailed_placement
+
+# Read the constraints again with the tree built, so that port budgets
+# count from the registers' mean clock arrival
+set ::clock_tree_built 1
+source $::env(LEVEL_SDC_FILE)
+estimate_parasitics -placement
+
+# The registers' mean latency of each clock, and the latency at which the
+# blocks' registers see it: the arrival at the block pin plus the mean of
+# the block's shortest and longest insertion delay in its slow Liberty view
+proc ::mean_latencies {} {
+    set means {}
+    foreach port $::env(TREE_CLOCK_PORTS) {
+        dict set means $port [mean_clock_arrival $port slow]
+    }
+    return $means
+}
+
+proc ::block_insertion {master pin} {
+    set handle [open $::env(BLOCK_SLOW_LIB)]
+    set text [read $handle]
+    close $handle
+    set total 0.0
+    foreach kind {min max} {
+        set pattern "pin\\(\"?$pin\"?\\) ..*?${kind}_clock_tree_path;\\s*cell_rise\\(scalar\\) .\\s*values\\(\"(\[0-9.\]+)\"\\)"
+        if {![regexp $pattern $text -> value]} {
+            error "Clock tree: no $kind insertion delay for $master/$pin in $::env(BLOCK_SLOW_LIB)"
+        }
+        set total [expr {$total + $value}]
+    }
+    return [expr {$total / 2.0}]
+}
+
+proc ::block_latency {block pin} {
+    lassign $pin name mterm
+    set inst [$block findInst $name]
+    set times [::clock_arrival::at_vertex [lindex [[sta::find_pin $name/$mterm] vertices] 0] rise]
+    set arrival [expr {1e9 * [dict get [lindex [dict values $times] 0] slow]}]
+    return [expr {$arrival + [::block_insertion [[$inst getMaster] getName] $mterm]}]
+}
+
+# Insert delay stages ahead of a list of load pins: delay cells for the
+# bulk of the gap and buffers for the rest, so that few cells crowd the pins
+proc ::delay_loads {block loads gap location name} {
+    if {$gap > 0.5} {
+        set cell sg13g2_dlygate4sd3_1
+        set stages [expr {int($gap / 0.35)}]
+    } else {
+        set cell sg13g2_buf_8
+        set stages [expr {max(1, int($gap / 0.06))}]
+    }
+    for {set stage 0} {$stage < $stages} {incr stage} {
+        insert_buffer -buffer_cell $cell -load_pins [get_pins $loads] -location $location \
+            -buffer_name ${name}_$::delay_count -net_name ${name}_net_$::delay_count
+        set loads [list ${name}_$::delay_count/A]
+        incr ::delay_count
+    }
+    return $stages
+}
+
+# The load pins of a port's net other than the block feed: the register
+# tree's root
+proc ::register_roots {block port} {
+    set loads {}
+    foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
+        if {[[$iterm getInst] getName] ne "${port}_block_root"} {
+            lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        }
+    }
+    return $loads
+}
+
+# Bring every clock's register tree to one target: the blocks' register
+# latency where blocks hang on the tree, else the latest clock's mean
+set ::delay_count 0
+for {set round 0} {$round < 6} {incr round} {
+    set means [::mean_latencies]
+    set target [tcl::mathfunc::max {*}[dict values $means]]
+    dict for {port pins} $::block_clock_pins {
+        foreach pin $pins {
+            set target [tcl::mathfunc::max $target [::block_latency $block $pin]]
+        }
+    }
+    set added 0
+    dict for {port mean} $means {
+        set gap [expr {$target - $mean}]
+        if {$gap < 0.1} continue
+        set location [::centre_um [[lindex [[$block findBTerm $port] getBPins] 0] getBBox] $dbu]
+        set stages [::delay_loads $block [::register_roots $block $port] $gap \
+            [list [expr {[lindex $location 0] + 10.0}] [lindex $location 1]] ${port}_delay]
+        incr added $stages
+        puts [format "Clock tree: %s registers at %.3f ns, %.3f ns under the target, %d stages added" \
+            $port $mean $gap $stages]
+    }
+    dict for {port pins} $::block_clock_pins {
+        foreach pin $pins {
+            set gap [expr {$target - [::block_latency $block $pin]}]
+            if {$gap < 0.1} continue
+            lassign $pin name mterm
+            set stages [::delay_loads $block [list $name/$mterm] $gap \
+                [::centre_um [[::pin_of [$block findInst $name] $mterm] getBBox] $dbu] [string map {. _} ${name}_clock_delay]]
+            incr added $stages
+            puts [format "Clock tree: %s %.3f ns under the target, %d stages added" $name $gap $stages]
+        }
+    }
+    if {!$added} break
+    detailed_placement
+    source $::env(LEVEL_SDC_FILE)
+    estimate_parasitics -placement
+}
+dict for {port mean} [::mean_latencies] {
+    puts [format "Clock tree: %s mean register latency %.3f ns at the slow corner" $port $mean]
+}
+dict for {port pins} $::block_clock_pins {
+    foreach pin $pins {
+        puts [format "Clock tree: registers of %s at %.3f ns" [lindex $pin 0] [::block_latency $block $pin]]
+    }
+}
+
 set ndr [$block findNonDefaultRule longlife_trunk]
 set trunks [::trunk_nets $block]
 foreach net $trunks {
@@ -104,13 +312,7 @@ foreach net $trunks {
 }
 puts "Clock tree: [llength $trunks] trunk nets on rule longlife_trunk"
 
-# Read the constraints again with the tree built, so that port budgets
-# count from the registers' mean clock arrival
-set ::clock_tree_built 1
-source $::env(LEVEL_SDC_FILE)
-
 # Repair setup and hold against the built tree, then legalize
-estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
 check_placement -verbose

@@ -15,3 +15,26 @@ foreach sram [$block getInsts] {
     incr sram_count
 }
 puts "Clock tree: $sram_count SRAM clock pins taken off the tree"
+
+# Take the hardened blocks' clock pins off the clock ports, so that the tree
+# builder makes the register trees alone. The hook after the tree feeds
+# the blocks from each port through a tree of their own, and balances the
+# register trees against the blocks' insertion delay with one delay chain
+# at each register tree's root, which the paths then share.
+set ::block_clock_pins {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] || [::pin_of $inst A_CLK] ne "NULL"} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        foreach term [$net getBTerms] {
+            if {[$term getName] in $::env(TREE_CLOCK_PORTS)} {
+                dict lappend ::block_clock_pins [$term getName] [list [$inst getName] [[$iterm getMTerm] getName]]
+                $iterm disconnect
+            }
+        }
+    }
+}
+dict for {port pins} $::block_clock_pins {
+    puts "Clock tree: [llength $pins] block clock pins taken off $port"
+}
