@@ -11,7 +11,7 @@ TOP_FLOW = $(MAKE) --no-print-directory -C $(PROJECT_DIR) -f $(FLOW_HOME)/Makefi
     DESIGN_CONFIG=$(PROJECT_DIR)/flow/blm_top/config.mk WORK_HOME=$(TOP_WORK) NUM_CORES=$(NUM_CORES)
 
 CHANNEL_WORK ?= $(PROJECT_DIR)/build/blm_channel
-CHANNEL_VARIANT ?= eco
+CHANNEL_VARIANT ?= base
 CHANNEL_RESULTS = $(CHANNEL_WORK)/results/ihp-sg13g2/blm_channel/base
 CHANNEL_FLOW = $(MAKE) --no-print-directory -C $(PROJECT_DIR) -f $(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$(PROJECT_DIR)/flow/blm_channel/config.mk WORK_HOME=$(CHANNEL_WORK) NUM_CORES=$(NUM_CORES)

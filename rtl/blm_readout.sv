@@ -104,9 +104,11 @@ module blm_readout
         end
     end
 
+    // Take the sums on an enabled channel's valid only, since a channel
+    // that was enabled again sends one valid out of step with the others
     blm_clock_gate u_rd_gate (
         .clk         (clk),
-        .enable      (|rd_valid),
+        .enable      (|(rd_valid & enable)),
         .test_enable (scan_en),
         .gated_clk   (rd_clock)
     );

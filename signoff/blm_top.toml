@@ -30,9 +30,9 @@ name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 
 [[macro]]
 name = "blm_channel"
-lef = "build/blm_channel/results/ihp-sg13g2/blm_channel/eco/blm_channel.lef"
-gds = "build/blm_channel/results/ihp-sg13g2/blm_channel/eco/6_final.gds"
-lib = { slow = "build/blm_channel/results/ihp-sg13g2/blm_channel/eco/blm_channel_slow.lib", fast = "build/blm_channel/results/ihp-sg13g2/blm_channel/eco/blm_channel_fast.lib", typical = "build/blm_channel/results/ihp-sg13g2/blm_channel/eco/blm_channel_typ.lib" }
+lef = "build/blm_channel/results/ihp-sg13g2/blm_channel/base/blm_channel.lef"
+gds = "build/blm_channel/results/ihp-sg13g2/blm_channel/base/6_final.gds"
+lib = { slow = "build/blm_channel/results/ihp-sg13g2/blm_channel/base/blm_channel_slow.lib", fast = "build/blm_channel/results/ihp-sg13g2/blm_channel/base/blm_channel_fast.lib", typical = "build/blm_channel/results/ihp-sg13g2/blm_channel/base/blm_channel_typ.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -20,6 +20,8 @@ module blm_tb;
     localparam int SHORT_STALL = 12;
     // The core follows rst_core_n four cycles late, so it misses a marker driven in the first two cycles after the release
     localparam int RELEASE_BLIND = 2;
+    // Cycles from a disable to the enable that releases a frozen channel's read-out valid one cycle after the others'
+    localparam int REENABLE_GAP = 22;
     localparam int RUN_LIMIT = 160000;
 
     // Register map
@@ -2223,6 +2225,9 @@ module blm_tb;
         scratch_address = length_address(3, 5) + 4;
         start_run(1'b0);
         configure(4'hF, 0, 1'b1);
+
+        // Full-scale TAP2 on channel 0, where small positive integrals carry through the product's fraction bits
+        reg_write(channel_address(0, 2), 32'hFFFF);
         schedule_marker(16);
         wait_slot(2, 300);
 
@@ -2497,6 +2502,8 @@ module blm_tb;
     endtask
 
     task automatic run_enable_disable();
+        longint disable_cycle;
+        bit certain, possible;
         windows_needed = 4;
         start_run(1'b0);
         configure(4'hB, 0, 1'b1);
@@ -2517,6 +2524,10 @@ module blm_tb;
         wait_slot(3, 1100);
         reg_write(ADDR_WINDOW_TURNS, 1);
 
+        // Move channel 0 to phase 7 while it is disabled
+        reg_write(channel_address(0, 0), 7);
+        reg_expect_model(channel_address(0, 0), "channel 0 phase written while disabled");
+
         // N = 2: enable in a window's first turn, disable in its second
         wait_slot(4, 1200);
         progress("enable channel 0 in the first turn of a two-turn window");
@@ -2531,6 +2542,25 @@ module blm_tb;
         wait_slot(5, 1300);
         check_turn_sums(2, 4, 1'b0);
         reg_expect_model(ADDR_STATUS, "status with channel 1 disabled");
+
+        // Check that the read-out below compares channels 2 and 3 with the model
+        wait_slot(6, 2030);
+        for (int c = 2; c < 4; c++) begin
+            window_damage(window_previous, c, certain, possible);
+            if (possible || !channel_on[c]) fail($sformatf("bench: channel %0d is not compared in the read-out of window %0d", c,
+                                                           record_sequence[window_previous]));
+        end
+
+        // Disable channel 0 late in the read-out of window 3 and enable it again shortly after.
+        // The gap is counted between the presented writes, so that it holds wherever the turn starts.
+        axi_align();
+        disable_cycle = cycle;
+        progress("disable channel 0 at slot 2030 of turn 6, during a read-out");
+        reg_write(ADDR_CONTROL, 4'hC);
+        while (cycle < disable_cycle + REENABLE_GAP) axi_step();
+        if (cycle != disable_cycle + REENABLE_GAP) fail($sformatf("bench: enable presented %0d cycles after the disable", cycle - disable_cycle));
+        progress($sformatf("enable channel 0 %0d cycles after the disable, %0d before turn 7", REENABLE_GAP, turn_cycle(7) - cycle));
+        reg_write(ADDR_CONTROL, 4'hD);
         wait_windows(4);
     endtask
 
@@ -2842,6 +2872,9 @@ module blm_tb;
         // Configure and run
         reg_write(ADDR_STATUS, 32'hFFFFFFFF);
         configure(4'hF, 0, 1'b1);
+
+        // Slow baseline on channel 0, whose step then depends on the low 11 bits
+        reg_write(channel_address(0, 4), 11);
         for (int c = 0; c < 4; c++)
             for (int w = 0; w < 6; w++) set_threshold(c, w, 40'h7FFFFFFFFF);
         for (int e = 0; e < 512; e += 37) reg_expect_model(pattern_address(e), "pattern table");

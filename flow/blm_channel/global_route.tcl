@@ -2,6 +2,7 @@
 
 # Read the floorplan's routing settings again
 source $::env(FASTROUTE_TCL)
+source $::env(PROJECT_DIR)/flow/common/repair_margins.tcl
 
 # Give Metal3 more of its capacity for routing. The placer keeps the
 # floorplan's reserve of half, but with it the mouths of the RMW channels,

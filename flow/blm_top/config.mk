@@ -10,8 +10,7 @@ export TOP_FLOW_DIR
 export PROJECT_DIR
 
 # Partition views
-# The partition after its ECO stage
-CHANNEL_RESULTS ?= $(PROJECT_DIR)/build/blm_channel/results/$(PLATFORM)/blm_channel/eco
+CHANNEL_RESULTS ?= $(PROJECT_DIR)/build/blm_channel/results/$(PLATFORM)/blm_channel/base
 CHANNEL_STAND_IN ?= $(PROJECT_DIR)/build/blm_top/stand_in/blm_channel.lef
 
 # Take the partition's abstract when it has been written, else the LEF-only

@@ -2,6 +2,7 @@
 
 # Read the floorplan's routing settings again
 source $::env(FASTROUTE_TCL)
+source $::env(PROJECT_DIR)/flow/common/repair_margins.tcl
 
 # Give Metal3 more of its capacity for routing. With the floorplan's
 # reserve, the column between the AXI pins and the pattern table, where the

@@ -305,6 +305,85 @@ dict for {port pins} $::block_clock_pins {
     }
 }
 
+# Bring the registers outside the clock gates back to the gated ones'
+# latency. The tree builder delayed them to meet the gates' branches as it
+# built them, before the first buffers moved beside the gates, and the
+# ports' registers must lie within 0.5 ns of their mean.
+proc ::behind_gate {inst} {
+    set net [[::pin_of $inst CLK] getNet]
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+        set driver [::driver_of $net]
+        if {$driver eq "NULL"} {
+            return 0
+        }
+        set cell [$driver getInst]
+        if {[string match *lgcp* [[$cell getMaster] getName]]} {
+            return 1
+        }
+        set input [::pin_of $cell A]
+        if {$input eq "NULL"} {
+            return 0
+        }
+        set net [$input getNet]
+    }
+    return 0
+}
+
+proc ::register_split {block} {
+    set sums {0 0.0 0 0.0}
+    set free {}
+    dict for {clock pins} [::clock_arrival::latencies] {
+        dict for {pin corners} $pins {
+            set inst [sta::sta_to_db_inst [$pin instance]]
+            if {$inst eq "NULL" || [::pin_of $inst CLK] eq "NULL" || ![dict exists $corners slow]} continue
+            set time [expr {1e9 * [dict get $corners slow]}]
+            if {[::behind_gate $inst]} {
+                lset sums 0 [expr {[lindex $sums 0] + 1}]
+                lset sums 1 [expr {[lindex $sums 1] + $time}]
+            } else {
+                lset sums 2 [expr {[lindex $sums 2] + 1}]
+                lset sums 3 [expr {[lindex $sums 3] + $time}]
+                lappend free $inst
+            }
+        }
+    }
+    lassign $sums gated gated_sum free_count free_sum
+    if {!$gated || !$free_count} {
+        return {}
+    }
+    return [list [expr {$gated_sum / $gated}] [expr {$free_sum / $free_count}] [lindex $free 0]]
+}
+
+for {set round 0} {$round < 4} {incr round} {
+    set split [::register_split $block]
+    if {![llength $split]} break
+    lassign $split gated free sample
+    puts [format "Clock tree: registers behind gates at %.3f ns, the others at %.3f ns" $gated $free]
+    if {$free - $gated < 0.15} break
+
+    # Remove the tree builder's delay buffers above the free registers
+    set delays {}
+    set net [[::pin_of $sample CLK] getNet]
+    while {$net ne "NULL"} {
+        set driver [::driver_of $net]
+        if {$driver eq "NULL"} break
+        set cell [$driver getInst]
+        if {[string match delaybuf* [$cell getName]]} {
+            lappend delays [$cell getName]
+        }
+        set input [::pin_of $cell A]
+        if {$input eq "NULL"} break
+        set net [$input getNet]
+    }
+    set count [expr {min([llength $delays], max(1, int(($free - $gated) / 0.12)))}]
+    if {!$count} break
+    set names [lrange $delays 0 [expr {$count - 1}]]
+    remove_buffers {*}$names
+    puts "Clock tree: removed $count delay buffers above the free registers"
+    source $::env(LEVEL_SDC_FILE)
+    estimate_parasitics -placement
+}
+
 set ndr [$block findNonDefaultRule longlife_trunk]
 set trunks [::trunk_nets $block]
 foreach net $trunks {
@@ -313,6 +392,7 @@ foreach net $trunks {
 puts "Clock tree: [llength $trunks] trunk nets on rule longlife_trunk"
 
 # Repair setup and hold against the built tree, then legalize
+source $::env(PROJECT_DIR)/flow/common/repair_margins.tcl
 repair_timing_helper
 detailed_placement
 check_placement -verbose

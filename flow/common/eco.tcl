@@ -3,6 +3,11 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
 set block [ord::get_db_block]
+
+# Give every net its global route again. The detailed router rips up and
+# reroutes neighbours of the nets it changes, and without a guide such a
+# neighbour was left open.
+read_guides $::env(RESULTS_DIR)/route.guide
 set eco_results $::env(ECO_RESULTS_DIR)
 file mkdir $eco_results
 
@@ -107,6 +112,18 @@ puts "ECO: [llength $changed] cells changed, [dict size $nets] nets to route aga
 global_connect
 global_route -end_incremental
 
+# Take the long-life rule off the trunks while the router runs. It checks
+# every net again, and rerouting a trunk under its rule left some open;
+# the trunks' wires keep their width, and the rule goes back on after.
+set trunk_rules {}
+foreach net [$block getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL"} {
+        lappend trunk_rules $net $rule
+        $net setNonDefaultRule NULL
+    }
+}
+
 # Route the changed nets, repair antennas and fill
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
 if {[check_antennas]} {
@@ -115,6 +132,9 @@ if {[check_antennas]} {
 }
 foreach object $held {
     $object setDoNotTouch 0
+}
+foreach {net rule} $trunk_rules {
+    $net setNonDefaultRule $rule
 }
 filler_placement $::env(FILL_CELLS)
 global_connect
