@@ -581,12 +581,26 @@ clocks and resets at the centre.
 Clock tree
 ----------
 
-``clk_core`` enters at the south centre. A balanced trunk on Metal5 runs
-along the spine, with Metal4 risers, and feeds the four partition clock pins
-and the top's clusters. Inside a partition the root clock gate sits at the
-clock pin, a Metal4 trunk runs north beside the banks, and Metal5 branches
-cross the banks to their channels. The top balances its own registers to the
-partition's insertion delay as the partition's timing view gives it.
+``clk_core`` enters at the south centre. Each partition clock pin is fed from
+the port by a chain of its own, a buffer every 300 um up from the port and
+along the spine's top edge. The top's own registers hang on a tree that the
+tree builder makes for them alone, and one delay chain at its root brings
+their mean latency to that at which the partitions' registers see the clock:
+the arrival at the partition pin plus the mean of the shortest and longest
+insertion delay in the partition's slow view. Chains at single partition pins
+even out the four partitions. ``clk_axi`` gets a delay chain at its own root
+to the same latency, so that paths between the two clocks see little skew.
+Sharing one chain at each root keeps the common part of every clock path
+long, which the timer credits against the on-chip variation.
+
+Inside a partition the root clock gate sits at the clock pin, and the first
+buffer of its tree stands beside it, since the gate exists in one size only.
+The registers outside the gate are brought back to the gated registers'
+latency, because the ports' registers must lie within 0.5 ns of their mean.
+The SRAM clock pins are taken off the tree builder's macro tree, which
+clocked the banks 0.76 ns after their read registers, and each hangs on the
+register tree one level above its read registers' leaf, through a buffer of
+its own.
 
 Every trunk net, from the root to the last buffer level, is routed on Metal4
 and Metal5 at double width and double spacing (0.40 um wide at 0.42 um

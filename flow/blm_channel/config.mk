@@ -74,6 +74,9 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_si
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/common/clock_tree_pre.tcl
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/common/clock_tree.tcl
+# Slew margin after placement: at 40% an SRAM input still read 0.64 ns
+# against its 0.595 ns limit in sign-off
+export REPAIR_SLEW_MARGIN = 60
 export HOLD_SLACK_MARGIN = 0.05
 export SETUP_SLACK_MARGIN = 0.0
 
@@ -81,5 +84,6 @@ export SETUP_SLACK_MARGIN = 0.0
 # global routing and after detailed routing.
 # The floorplan's routing settings are read again before global routing
 export PRE_GLOBAL_ROUTE_TCL = $(CHANNEL_FLOW_DIR)/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/common/post_global_route.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 export SKIP_REPORT_METRICS = 1
