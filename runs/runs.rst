@@ -1,12 +1,13 @@
 Runs
 ====
 
-One row a run that decided something. Setup and hold are the slow corner's
-worst slack in ns, from the placed database with ideal clocks, in the
-mission view (``scan_en`` held low) unless the record says otherwise.
-Overflow is the global router's overflowed edges. No run has reached
-detailed routing, so no DRC count exists yet. Area is the standard-cell
-area without macros.
+One row a run that decided something. Setup and hold are the worst slack in
+ns in the mission view (``scan_en`` held low): for placed runs the slow
+corner with ideal clocks, for routed runs sign-off's figures over every
+corner and mode. Overflow is the global router's overflowed edges, DRC the
+sign-off deck's violations. Area is the standard-cell area without macros.
+``runs/signoff.csv`` holds the sign-off command's recorded figures of the
+routed runs.
 
 .. list-table::
    :header-rows: 1
@@ -62,5 +63,26 @@ area without macros.
      - not run
      - 491,579
 
-Records: taps-sizing, channel-p1, top-p1, channel-p2, top-p2,
-bench-trial and mutants-trial, each in a file of its run's name.
+   * - channel-p3
+     - blm_channel
+     - 4655be8
+     - GDS, full sign-off
+     - +0.226
+     - 0
+     - +0.023
+     - 0
+     - 0
+     - 257,521
+   * - top-p3
+     - blm_top
+     - 4655be8
+     - detailed routing, not ended
+     - -0.056 (global route)
+     - -0.056
+     - +0.009 (global route)
+     - 0
+     - 442 router violations, iteration 8
+     - 725,517
+
+Records: taps-sizing, channel-p1, top-p1, channel-p2, top-p2, channel-p3,
+top-p3, bench-trial and mutants-trial, each in a file of its run's name.

@@ -1,0 +1,16 @@
+name,figure,value
+blm_channel,bench_dropped_slots,0
+blm_channel,bench_permit_latency_cycles,16
+blm_channel,bench_slot_cycles,3
+blm_channel,cell_area_um2,257521
+blm_channel,core_area_um2,990749
+blm_channel,die_area_um2,1.01515e+06
+blm_channel,excepted_endpoints,0
+blm_channel,exceptions,2
+blm_channel,hold_slack_ns,0.022652
+blm_channel,period_ns,8.333
+blm_channel,power_mw,27.518
+blm_channel,setup_slack_ns,0.225546
+blm_channel,synth_cells,16918
+blm_channel,timed_endpoints,8798
+blm_channel,wire_length_um,761791
