@@ -81,7 +81,7 @@ routed runs.
      - -0.056
      - +0.009 (global route)
      - 0
-     - 442 router violations, iteration 8
+     - 81 router violations, iteration 12
      - 725,517
 
 Records: taps-sizing, channel-p1, top-p1, channel-p2, top-p2, channel-p3,

@@ -87,10 +87,25 @@ and fast views:
      - 0
 
 Detailed routing converges slowly. The violations after each iteration were
-37,845, 9,156, 8,456, 1,361, 816, 613, 471 and 442, mostly shorts and
-spacing on Metal2 to Metal5, and an iteration took up to nine minutes. The
-run had not ended when this record was written, so the top has no GDS and no
-full sign-off run yet.
+37,845, 9,156, 8,456, 1,361, 816, 613, 471, 442, 379, 228, 106 and 81,
+mostly shorts and spacing on Metal2 to Metal5, and an iteration took up to
+17 minutes. After iteration 5, 606 of the 613
+violations lay in one 200 by 100 um area of the spine, x 400 to 600 um and
+y 300 to 400 um, under partitions 0 and 1::
+
+    violation type: Short
+        srcs: net:net4694 net:clknet_0_u_running_sums.g_channel\[1\].g_window\[4\].length_clock
+        bbox = (571.1000, 329.6000) - (571.3000, 329.8000) on Layer Metal3
+
+About 24 of the running sums' clock gates stand there, each with the first
+buffer of its tree moved beside it and trunks at double width and spacing
+leaving it. The partition needed that move for its one long gate output.
+The clock hook now moves a buffer only where it stands more than 50 um from
+its gate, which moved 16 of the 119 at the top in a trial from the same
+placement; that trial had reached its third routing iteration (8,503
+violations, against 8,456 here) when this record was written. The run had not ended when
+this record was written (81 violations after iteration 12), so the top has
+no GDS and no full sign-off run yet.
 
 Open
 ----

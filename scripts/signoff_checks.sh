@@ -34,7 +34,7 @@ step signoff-blm_top signoff run signoff/blm_top.toml
 
 # Clock-path slew at every tree pin, each level, mode and corner
 declare -A spef=([slow]=slow_1p08V_125C [fast]=fast_1p32V_m40C)
-channel_views=build/blm_channel/results/ihp-sg13g2/blm_channel/eco
+channel_views=build/blm_channel/results/ihp-sg13g2/blm_channel/base
 for level in blm_channel blm_top; do
     for mode in func shift; do
         for corner in slow fast; do

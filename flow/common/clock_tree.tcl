@@ -114,10 +114,12 @@ foreach sram [$block getInsts] {
 puts "Clock tree: $sram_count SRAM clock pins moved onto the register tree"
 global_connect
 
-# Put the tree's first buffer below each clock gate right beside it. The
-# gate comes in one size only, and the tree builder placed that buffer at
-# the centre of the gated registers, so that the gate drove the long wire
-# with a slew of 0.76 ns at the slow corner.
+# Put the tree's first buffer below a clock gate right beside it where the
+# tree builder placed it more than 50 um away. The gate comes in one size
+# only, and the partition's root gate drove the long wire to that buffer
+# with a slew of 0.76 ns at the slow corner. Moved beside every gate at the
+# top, the buffers crowded the running sums' gates until detailed routing
+# stalled there.
 foreach gate [$block getInsts] {
     if {![string match sg13g2_*lgcp_1 [[$gate getMaster] getName]]} continue
     set net [[::pin_of $gate GCLK] getNet]
@@ -126,6 +128,8 @@ foreach gate [$block getInsts] {
         set load [$iterm getInst]
         if {$load eq $gate || ![string match sg13g2_buf_* [[$load getMaster] getName]]} continue
         set box [$gate getBBox]
+        set distance [expr {(abs([[$load getBBox] xMin] - [$box xMin]) + abs([[$load getBBox] yMin] - [$box yMin])) / double($dbu)}]
+        if {$distance < 50.0} continue
         $load setLocation [$box xMax] [$box yMin]
         $load setPlacementStatus PLACED
         puts "Clock tree: [$load getName] moved beside [$gate getName]"
