@@ -83,6 +83,17 @@ routed runs.
      - 0
      - 81 router violations, iteration 12
      - 725,517
+   * - top-p4
+     - blm_top
+     - the commit that adds its record
+     - GDS, full sign-off
+     - -0.303
+     - -5.85
+     - -0.065
+     - 0
+     - 0
+     - 715,340
 
 Records: taps-sizing, channel-p1, top-p1, channel-p2, top-p2, channel-p3,
-top-p3, bench-trial and mutants-trial, each in a file of its run's name.
+top-p3, top-p4, bench-trial and mutants-trial, each in a file of its run's
+name.

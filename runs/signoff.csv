@@ -14,3 +14,19 @@ blm_channel,setup_slack_ns,0.225546
 blm_channel,synth_cells,16918
 blm_channel,timed_endpoints,8798
 blm_channel,wire_length_um,761791
+blm_top,bench_dropped_slots,0
+blm_top,bench_permit_latency_cycles,16
+blm_top,bench_slot_cycles,3
+blm_top,cell_area_um2,715340
+blm_top,core_area_um2,5.70972e+06
+blm_top,die_area_um2,5.90013e+06
+blm_top,excepted_endpoints,16
+blm_top,exceptions,5
+blm_top,hold_slack_ns,-0.064662
+blm_top,max_delays_ns,24.999
+blm_top,period_ns,8.333
+blm_top,power_mw,158.102
+blm_top,setup_slack_ns,-0.303155
+blm_top,synth_cells,21786
+blm_top,timed_endpoints,40792
+blm_top,wire_length_um,3.36261e+06

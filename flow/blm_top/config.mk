@@ -60,7 +60,10 @@ export ADDITIONAL_GDS = $(foreach sram,$(TOP_SRAMS),$(SRAM_DIR)/gds/$(sram).gds)
 # derived from the partition's LEF and the synthesized area.
 export PRE_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/outline.tcl
 export CHANNEL_GAP = 40
-export SPINE_UTILIZATION = 0.42
+# Scan, the clock trees, hold buffers and repair grow the synthesized cells
+# by about 65% before routing. With the spine sized at 42%, its bins filled
+# to over 90% and detailed routing stalled.
+export SPINE_UTILIZATION = 0.35
 export SPINE_MIN_HEIGHT = 360
 export EDGE_MARGIN_X = 20.16
 export EDGE_MARGIN_Y = 18.90
@@ -88,7 +91,9 @@ export PRE_IO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/pins.tcl
 export IO_PLACER_H = Metal3 Metal5
 export IO_PLACER_V = Metal2 Metal4
 export PLACE_PINS_ARGS = -min_distance 2 -min_distance_in_tracks
-export PLACE_DENSITY = 0.60
+# Spread the logic over the whole spine, leaving room where the tree and
+# repair buffers go
+export PLACE_DENSITY = 0.50
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/common/supplies.tcl
 
 # The top's own chains, by clock domain. Chains 0 to 15 are the
