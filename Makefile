@@ -41,6 +41,7 @@ signoff:
 	$(MAKE) channel-final
 	$(MAKE) channel-abstract
 	$(MAKE) top-final
+	$(MAKE) top-abstract
 	scripts/signoff_checks.sh
 
 # Shift a pattern through every scan chain of both final netlists

@@ -43,8 +43,10 @@ checks on them. The views of each level are in
        separate module.
    * - SPEF
      - ``blm_channel``, ``blm_top``
-     - Slow and fast corner
-     - Extracted from the routed layout.
+     - One
+     - Extracted from the routed layout with the kit's nominal rules. The
+       sign-off timing scales its capacitance by 1.12 at the slow corner and
+       by 0.88 at the fast one.
    * - SDC
      - ``blm_channel``, ``blm_top``
      - ``func`` and ``shift``
@@ -99,9 +101,12 @@ generator's divide-by-two of it, with the edge relation given in the
 between the two domains, because the paths between them are timed. You must
 therefore deliver both from the same generator, keep their rising edges
 aligned at the block's pins, and never switch one to another source alone.
-The skew between them at the pins that the block's timing allows is to be
-filled from the first full pass, and so are the insertion delays of both
-clocks.
+Inside the block both clocks reach their registers at a mean of about
+2.4 ns after the pins at the slow corner (2.506 ns for ``clk_core`` and
+2.448 ns for ``clk_axi`` in the clock-tree stage of run top-p5). The
+block's timing was closed with the edges aligned at the pins and 0.25 ns of
+setup uncertainty, so any skew that you add between the two pins comes out
+of that uncertainty.
 
 The AXI4-Lite ports are timed against ``clk_axi``, so time your side of them
 on ``clk_axi`` and not on ``clk_core``. In the ``shift`` mode both clock ports
@@ -183,9 +188,9 @@ that count is zero at both levels. It is not zero yet (see below).
 Figures
 -------
 
-Each figure of the partition comes from the sign-off command's run on the
-routed partition, run channel-p3. The top had reached global routing in run
-top-p3, and its figures come from the flow's own reports of that stage.
+Each figure comes from the sign-off command's run on the routed level (runs
+channel-p4 and top-p5), or from the project's own checks on the same
+layouts where the command does not measure it.
 
 .. list-table::
    :header-rows: 1
@@ -195,34 +200,34 @@ top-p3, and its figures come from the flow's own reports of that stage.
      - ``blm_top``
    * - Die
      - 692.16 x 1,466.64 um
-     - 2,928.48 x 1,939.14 um
+     - 2,928.48 x 2,014.74 um
    * - Cells, cell area
-     - 19,111, 257,521 um2
-     - 32,723 at global route
-   * - Worst setup slack, func, slow corner
-     - +0.226 ns
-     - -0.056 ns at global route
+     - 19,250, 259,996 um2
+     - 33,335, 734,518 um2 (without the partitions)
+   * - Worst setup slack, slow corner
+     - +0.185 ns
+     - +0.336 ns
    * - Worst hold slack, any corner and mode
-     - +0.023 ns
-     - +0.009 ns at global route
+     - +0.013 ns
+     - -0.026 ns (``rst_axi_n`` in ``shift``), see the pending list
    * - Mean clock latency at the slow corner
-     - 1.634 ns (``clk_core``)
-     - 2.85 ns (``clk_core``), 2.89 ns (``clk_axi``), from the clock-tree stage
+     - 1.629 ns (``clk_core``)
+     - 2.412 ns
    * - Largest clock-path slew, slow corner
-     - 0.161 ns
-     - not yet routed
+     - 0.169 ns
+     - 0.160 ns
    * - Static IR drop
-     - 0.16%
-     - not yet routed
+     - 0.14%
+     - 0.10%
    * - Power at the workload's activity
-     - 27.5 mW
-     - not yet routed
-   * - Trunk rule departures
-     - 151 wires away from pins, 147 at pins
-     - not yet routed
+     - 27.6 mW
+     - 158.9 mW with the four partitions
+   * - Trunk rule departures, wires away from pins
+     - 79 (365 um)
+     - 844 (4,000 um)
 
-The partition's views give a clock insertion delay of 1.33 ns to 2.40 ns
-at the slow corner, from the registers outside the root gate to the
-farthest gated ones. ``clk_core`` and ``clk_axi`` are balanced inside the
-block to the same mean latency, so drive them with aligned edges at the pins
-as the *Coaldale-BLM interface* gives.
+The partition's slow view gives a clock insertion delay of 1.34 ns to
+1.99 ns (its shortest and longest clock tree path), from the registers
+outside the root gate to the farthest gated ones. ``clk_core`` and
+``clk_axi`` are balanced inside the block to the same mean latency, so drive
+them with aligned edges at the pins as the *Coaldale-BLM interface* gives.

@@ -604,7 +604,9 @@ its own.
 
 Every trunk net, from the root to the last buffer level, is routed on Metal4
 and Metal5 at double width and double spacing (0.40 um wide at 0.42 um
-spacing), and only leaf nets use other layers. Each level reports every
+spacing), and only leaf nets use other layers. A trunk net drives tree cells
+only, so registers that the tree builder hangs on a trunk net get a buffer
+of their own, and no tree net drives more than eight loads. Each level reports every
 trunk net's layers and widths, and the report must show no departure from
 this rule.
 

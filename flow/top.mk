@@ -16,7 +16,7 @@ CHANNEL_RESULTS = $(CHANNEL_WORK)/results/ihp-sg13g2/blm_channel/base
 CHANNEL_FLOW = $(MAKE) --no-print-directory -C $(PROJECT_DIR) -f $(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$(PROJECT_DIR)/flow/blm_channel/config.mk WORK_HOME=$(CHANNEL_WORK) NUM_CORES=$(NUM_CORES)
 
-.PHONY: top-synth top-netlist top-synth-netlist top-floorplan top-place top-cts top-route top-final top-eco top-stage-report top-place-report top-tm2-spacing top-picture top-congestion channel-abstract channel-stand-in clean-top
+.PHONY: top-synth top-netlist top-synth-netlist top-floorplan top-place top-cts top-route top-final top-eco top-stage-report top-place-report top-tm2-spacing top-picture top-congestion top-abstract channel-abstract channel-stand-in clean-top
 
 # Stages of the top
 top-synth:
@@ -80,7 +80,14 @@ top-congestion: top-place
 # clock-to-output and hide hold misses at the top.
 channel-abstract:
 	for corner in fast typ slow; do \
-	    $(CHANNEL_FLOW) FLOW_VARIANT=$(CHANNEL_VARIANT) CORNERS=$$corner RUN_SCRIPT=$(PROJECT_DIR)/flow/blm_top/channel_abstract.tcl \
+	    $(CHANNEL_FLOW) FLOW_VARIANT=$(CHANNEL_VARIANT) CORNERS=$$corner RUN_SCRIPT=$(PROJECT_DIR)/flow/common/abstract.tcl \
+	        RUN_LOG_NAME_STEM=abstract_$$corner run || exit 1; \
+	done
+
+# The top's abstract for the chip, one corner a session as above
+top-abstract: top-final
+	for corner in fast typ slow; do \
+	    $(TOP_FLOW) CORNERS=$$corner RUN_SCRIPT=$(PROJECT_DIR)/flow/common/abstract.tcl \
 	        RUN_LOG_NAME_STEM=abstract_$$corner run || exit 1; \
 	done
 

@@ -85,7 +85,7 @@ routed runs.
      - 725,517
    * - top-p4
      - blm_top
-     - the commit that adds its record
+     - 8942704
      - GDS, full sign-off
      - -0.303
      - -5.85
@@ -93,7 +93,27 @@ routed runs.
      - 0
      - 0
      - 715,340
+   * - channel-p4
+     - blm_channel
+     - the commit that adds its record
+     - GDS, full sign-off, SIGNOFF PASS
+     - +0.185
+     - 0
+     - +0.013
+     - 0
+     - 0
+     - 259,996
+   * - top-p5
+     - blm_top
+     - the commit that adds its record
+     - GDS, full sign-off
+     - +0.336
+     - 0
+     - -0.026
+     - 0
+     - 0
+     - 734,518
 
 Records: taps-sizing, channel-p1, top-p1, channel-p2, top-p2, channel-p3,
-top-p3, top-p4, bench-trial and mutants-trial, each in a file of its run's
-name.
+top-p3, top-p4, channel-p4, top-p5, bench-trial and mutants-trial, each in
+a file of its run's name.

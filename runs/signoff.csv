@@ -2,31 +2,31 @@ name,figure,value
 blm_channel,bench_dropped_slots,0
 blm_channel,bench_permit_latency_cycles,16
 blm_channel,bench_slot_cycles,3
-blm_channel,cell_area_um2,257521
+blm_channel,cell_area_um2,259996
 blm_channel,core_area_um2,990749
 blm_channel,die_area_um2,1.01515e+06
 blm_channel,excepted_endpoints,0
 blm_channel,exceptions,2
-blm_channel,hold_slack_ns,0.022652
+blm_channel,hold_slack_ns,0.013429
 blm_channel,period_ns,8.333
-blm_channel,power_mw,27.518
-blm_channel,setup_slack_ns,0.225546
+blm_channel,power_mw,27.5997
+blm_channel,setup_slack_ns,0.185293
 blm_channel,synth_cells,16918
 blm_channel,timed_endpoints,8798
-blm_channel,wire_length_um,761791
+blm_channel,wire_length_um,763558
 blm_top,bench_dropped_slots,0
 blm_top,bench_permit_latency_cycles,16
 blm_top,bench_slot_cycles,3
-blm_top,cell_area_um2,715340
+blm_top,cell_area_um2,734518
 blm_top,core_area_um2,5.70972e+06
 blm_top,die_area_um2,5.90013e+06
 blm_top,excepted_endpoints,16
 blm_top,exceptions,5
-blm_top,hold_slack_ns,-0.064662
+blm_top,hold_slack_ns,-0.025656
 blm_top,max_delays_ns,24.999
 blm_top,period_ns,8.333
-blm_top,power_mw,158.102
-blm_top,setup_slack_ns,-0.303155
+blm_top,power_mw,158.927
+blm_top,setup_slack_ns,0.336
 blm_top,synth_cells,21786
 blm_top,timed_endpoints,40792
-blm_top,wire_length_um,3.36261e+06
+blm_top,wire_length_um,3.40053e+06

@@ -34,6 +34,42 @@ lef = "build/blm_channel/results/ihp-sg13g2/blm_channel/base/blm_channel.lef"
 gds = "build/blm_channel/results/ihp-sg13g2/blm_channel/base/6_final.gds"
 lib = { slow = "build/blm_channel/results/ihp-sg13g2/blm_channel/base/blm_channel_slow.lib", fast = "build/blm_channel/results/ihp-sg13g2/blm_channel/base/blm_channel_fast.lib", typical = "build/blm_channel/results/ihp-sg13g2/blm_channel/base/blm_channel_typ.lib" }
 
+# AXI4-Lite answers OKAY or SLVERR only, on word-aligned registers
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the slave answers OKAY or SLVERR only, so bit 0 of each response is always zero"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awprot[0]", "s_axi_awprot[1]", "s_axi_awprot[2]", "s_axi_arprot[0]", "s_axi_arprot[1]", "s_axi_arprot[2]"]
+reason = "every register is a 32-bit word at an aligned address, and AWPROT and ARPROT are ignored"
+
+# Resets and partition outputs
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_core_reset_sync.stages"]
+reason = "asynchronous reset pin, asserted at once and released through the core reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_axi_n"]
+to = ["u_axi_reset_sync.stages"]
+reason = "asynchronous reset pin, asserted at once and released through the AXI reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n"]
+to = ["u_running_sums.prm_permit"]
+reason = "the permit registers are also cleared by the raw reset so that the permits fall without a clock; their input is low throughout a core reset and for the synchronizer's two cycles after it, and only the pins read them"
+
+[[crossing]]
+scheme = "static"
+from = ["u_channel*.cfg_read_data"]
+to = ["u_registers.cfg_write_data", "u_registers.response_read_data"]
+reason = "the partition ties cfg_read_data[31:20] to zero, since no channel register is wider than 20 bits, so its views give those outputs no clock"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -114,8 +114,9 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_si
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/common/clock_tree_pre.tcl
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/common/clock_tree.tcl
-# Slew margin after placement
-export REPAIR_SLEW_MARGIN = 40
+# Slew margin after placement. At 40 the sample bus read up to 1.27 ns in
+# sign-off against the 1 ns limit.
+export REPAIR_SLEW_MARGIN = 60
 export HOLD_SLACK_MARGIN = 0.05
 export SETUP_SLACK_MARGIN = 0.0
 

@@ -21,3 +21,13 @@ proc ::driver_of {net} {
 proc ::centre_um {box dbu} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
 }
+
+# Timer pins by database name, one at a time, since a list of names with
+# escaped brackets reaches get_pins escaped twice
+proc ::sta_pins {names} {
+    set pins {}
+    foreach name $names {
+        lappend pins {*}[get_pins $name]
+    }
+    return $pins
+}

@@ -231,23 +231,22 @@ proc ::block_latency {block pin} {
     return [expr {$arrival + [::block_insertion [[$inst getMaster] getName] $mterm]}]
 }
 
-# Insert delay stages ahead of a list of load pins: delay cells for the
-# bulk of the gap and buffers for the rest, so that few cells crowd the pins
+# Insert a delay stage ahead of a list of load pins: a delay cell for a
+# large gap, a buffer for a small one, and always a buffer at the loads,
+# since a delay cell there drove the clk_axi root with a slew of 0.61 ns.
+# The callers measure again after each stage and repeat.
 proc ::delay_loads {block loads gap location name} {
-    if {$gap > 0.5} {
-        set cell sg13g2_dlygate4sd3_1
-        set stages [expr {int($gap / 0.35)}]
-    } else {
-        set cell sg13g2_buf_8
-        set stages [expr {max(1, int($gap / 0.06))}]
-    }
-    for {set stage 0} {$stage < $stages} {incr stage} {
-        insert_buffer -buffer_cell $cell -load_pins [get_pins $loads] -location $location \
+    set cells [expr {$gap > 0.5 ? {sg13g2_buf_8 sg13g2_dlygate4sd3_1} : {sg13g2_buf_8}}]
+    set pins [::sta_pins $loads]
+    foreach cell $cells {
+        set load [sta::sta_to_db_pin [lindex $pins 0]]
+        insert_buffer -buffer_cell $cell -load_pins $pins -location $location \
             -buffer_name ${name}_$::delay_count -net_name ${name}_net_$::delay_count
-        set loads [list ${name}_$::delay_count/A]
+        set stage [[::driver_of [$load getNet]] getInst]
+        set pins [::sta_pins [list "[$stage getName]/A"]]
         incr ::delay_count
     }
-    return $stages
+    return [llength $cells]
 }
 
 # The load pins of a port's net other than the block feed: the register
@@ -265,7 +264,7 @@ proc ::register_roots {block port} {
 # Bring every clock's register tree to one target: the blocks' register
 # latency where blocks hang on the tree, else the latest clock's mean
 set ::delay_count 0
-for {set round 0} {$round < 6} {incr round} {
+for {set round 0} {$round < 8} {incr round} {
     set means [::mean_latencies]
     set target [tcl::mathfunc::max {*}[dict values $means]]
     dict for {port pins} $::block_clock_pins {
@@ -388,6 +387,76 @@ for {set round 0} {$round < 4} {incr round} {
     estimate_parasitics -placement
 }
 
+# Split the loads of tree nets with more than eight, the Liberty fanout
+# limit, into groups behind buffers of their own. The tree builder left two
+# gated roots of the top driving 32 and 16 registers.
+set fanout_count 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [::driver_of $net] eq "NULL"} continue
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] eq "INPUT"} {
+            lappend loads [list $iterm [lindex [::centre_um [[$iterm getInst] getBBox] $dbu] 0]]
+        }
+    }
+    if {[llength $loads] <= 8} continue
+    set loads [lsort -real -index 1 $loads]
+    set groups [expr {([llength $loads] + 7) / 8}]
+    set size [expr {([llength $loads] + $groups - 1) / $groups}]
+    for {set start 0} {$start < [llength $loads]} {incr start $size} {
+        set names {}
+        set x 0.0
+        set y 0.0
+        foreach load [lrange $loads $start [expr {$start + $size - 1}]] {
+            set iterm [lindex $load 0]
+            lappend names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+            lassign [::centre_um [[$iterm getInst] getBBox] $dbu] inst_x inst_y
+            set x [expr {$x + $inst_x}]
+            set y [expr {$y + $inst_y}]
+        }
+        set count [llength $names]
+        insert_buffer -buffer_cell sg13g2_buf_16 -load_pins [::sta_pins $names] \
+            -location [list [expr {$x / $count}] [expr {$y / $count}]] \
+            -buffer_name clkbuf_fanout_$fanout_count -net_name clknet_fanout_$fanout_count
+        [$iterm getNet] setSigType CLOCK
+        incr fanout_count
+    }
+}
+puts "Clock tree: $fanout_count buffers added below nets of more than eight loads"
+
+# Give the registers on a trunk net a buffer of their own. The tree builder
+# hangs a few registers on nets that also drive buffers, and the global
+# router takes every net with register pins for a leaf, so that such nets
+# left Metal4 and Metal5 for up to 130 um in the partition.
+set split_count 0
+foreach net [::trunk_nets $block] {
+    set loads {}
+    set x 0.0
+    set y 0.0
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] ne "INPUT"} continue
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {![$master isSequential] || [$master getName] in $::longlife_tree_cells} continue
+        lappend loads "[$inst getName]/[[$iterm getMTerm] getName]"
+        set first $iterm
+        lassign [::centre_um [$inst getBBox] $dbu] inst_x inst_y
+        set x [expr {$x + $inst_x}]
+        set y [expr {$y + $inst_y}]
+    }
+    if {![llength $loads]} continue
+    set count [llength $loads]
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [::sta_pins $loads] \
+        -location [list [expr {$x / $count}] [expr {$y / $count}]] \
+        -buffer_name clkbuf_split_$split_count -net_name clknet_split_$split_count
+    [$first getNet] setSigType CLOCK
+    incr split_count
+}
+if {$fanout_count || $split_count} {
+    detailed_placement
+}
+puts "Clock tree: registers on $split_count trunk nets moved behind buffers of their own"
+
 set ndr [$block findNonDefaultRule longlife_trunk]
 set trunks [::trunk_nets $block]
 foreach net $trunks {
@@ -397,6 +466,7 @@ puts "Clock tree: [llength $trunks] trunk nets on rule longlife_trunk"
 
 # Repair setup and hold against the built tree, then legalize
 source $::env(PROJECT_DIR)/flow/common/repair_margins.tcl
+estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
 check_placement -verbose

@@ -1,10 +1,49 @@
 # After global routing
 
+# Buffer SRAM pins whose estimated load is over about half the macro's
+# limit. Sign-off's extraction read bank nets at about twice the global
+# router's estimate (61 against 30 fF on one bank input), and the slew
+# repair judges a macro's input pin only where its driver fails as well.
+set sram_slew_limit 0.25
+set sram_load_limit 30e-15
+set sram_scene [sta::find_scene slow]
+set sram_buffers 0
+global_route -start_incremental
+foreach sram [get_cells -quiet -hierarchical -filter "ref_name =~ RM_IHPSG13_*"] {
+    foreach pin [get_pins -of_objects $sram] {
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net eq ""} continue
+        set iterm [sta::sta_to_db_pin $pin]
+        if {[[$iterm getNet] getSigType] ne "SIGNAL"} continue
+        set box [$iterm getBBox]
+        set location [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+            [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+        if {[get_property $pin direction] eq "input"} {
+            if {[get_property $pin slew_max] <= $sram_slew_limit} continue
+            insert_buffer -buffer_cell sg13g2_buf_4 -net $net -load_pins $pin -location $location \
+                -buffer_name sram_pin_buffer_$sram_buffers -net_name sram_pin_net_$sram_buffers
+        } else {
+            if {[$net capacitance $sram_scene max] <= $sram_load_limit} continue
+            insert_buffer -buffer_cell sg13g2_buf_4 -net $net -location $location \
+                -buffer_name sram_pin_buffer_$sram_buffers -net_name sram_pin_net_$sram_buffers
+        }
+        incr sram_buffers
+    }
+}
+puts "SRAM pins: $sram_buffers buffers inserted"
+
 # Repair slew and capacitance once more. The flow's timing repair after
 # global routing comes last and left buffers driving long nets with a slew
 # of up to 1.7 ns, which the slew repair before it never saw.
-global_route -start_incremental
 repair_design_helper
+detailed_placement
+global_route -end_incremental
+
+# Repair setup and hold again, since the slew repair sped up paths that the
+# hold repair had just met (a sample input missed by 0.065 ns in sign-off)
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_timing_helper
 detailed_placement
 global_route -end_incremental
 report_check_types -max_slew -max_capacitance -max_fanout -violators

@@ -8,3 +8,22 @@ set ::env(SETUP_SLACK_MARGIN) 0.08
 set ::env(HOLD_SLACK_MARGIN) 0.05
 set ::env(SLEW_MARGIN) $::env(REPAIR_SLEW_MARGIN)
 set ::env(CAP_MARGIN) 20
+
+# Scale the wire capacitance at the slow and fast corners as sign-off's
+# extraction does, at 1.12 and 0.88 times the kit's nominal rules. With the
+# nominal value at both, the flow read the top's slowest path, a chain of
+# small buffers, 0.4 ns better than sign-off did.
+set rc_file [open $::env(PLATFORM_DIR)/setRC.tcl]
+set rc_lines [split [read $rc_file] \n]
+close $rc_file
+foreach {corner factor} {slow 1.12 fast 0.88} {
+    foreach line $rc_lines {
+        if {![regexp {^set_(layer|wire)_rc\s} $line]} continue
+        set words [regexp -all -inline {\S+} $line]
+        set index [lsearch -exact $words -capacitance]
+        if {$index < 0} continue
+        incr index
+        lset words $index [expr {[lindex $words $index] * $factor}]
+        {*}$words -corner $corner
+    }
+}

@@ -1,11 +1,12 @@
-# Partition abstract for one corner
+# Abstract of a level for one corner
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 set corner $::env(CORNERS)
 set stem [expr {[env_var_exists_and_non_empty ABSTRACT_SOURCE] ? $::env(ABSTRACT_SOURCE) : "6_final"}]
 set stage [string index $stem 0]
-puts "Abstract of blm_channel from $stem at the $corner corner"
+set design $::env(DESIGN_NAME)
+puts "Abstract of $design from $stem at the $corner corner"
 
 # Copy the stage's SDC without its port drivers, since write_timing_model
 # would count the clock port's driving cell into every arc
@@ -38,7 +39,7 @@ if {$stage >= 4} {
 # corner's library gets its own name, since the timer takes a second
 # library of the same name for the first.
 set_clock_latency -source 0 [all_clocks]
-write_timing_model -scene $corner -library_name blm_channel_$corner -cell_name blm_channel \
-    $::env(RESULTS_DIR)/blm_channel_$corner.lib
-write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/blm_channel.lef
-puts "Wrote blm_channel_$corner.lib and blm_channel.lef"
+write_timing_model -scene $corner -library_name ${design}_$corner -cell_name $design \
+    $::env(RESULTS_DIR)/${design}_$corner.lib
+write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$design.lef
+puts "Wrote ${design}_$corner.lib and $design.lef"

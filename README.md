@@ -11,53 +11,56 @@ framer. It is built as one hardened partition, `blm_channel`, placed four
 times under `blm_top`, and closes at a long-life grade (aging derate,
 transition limits, clock-trunk rule).
 
-![Routed partition, run channel-p3](runs/pictures/channel-p3-routed.png)
+![Routed top, run top-p5](runs/pictures/top-p5-routed.png)
 
-The picture is the routed partition of run channel-p3: the four banks in
-two facing pairs along the west edge, their RMW channels between them, and
-the front end, deconvolver and read-out in the south band next to the pins.
+The picture is the routed top of run top-p5: the four partitions in a row
+along the north edge, the spine below them with the pattern table at its
+centre and the turn history at its east end, against the south edge. The
+routed partition of run channel-p3 is in `runs/pictures/channel-p3-routed.png`.
 
-**Status: not signed off.** The partition is routed to GDS, and the
-sign-off command has run on it in full, in `func` and `shift` at every
-corner: every check passes but the electrical one, on one SRAM input slew
-and three SRAM output loads, which stand in the pending list. The top is
-placed, scanned, clock-balanced and globally routed with no overflow, and
-its detailed routing had not converged when these figures were taken, so the
-top has no GDS and no full sign-off run yet. The figures below come from
-commit 4655be8; each names the run that made it, and the run records in
-`runs/` give each run's commit.
+**Status: not signed off.** Both levels are routed to GDS, and the sign-off
+command has run on each in full, in `func` and `shift` at every corner. The
+partition passes every check (SIGNOFF PASS, run channel-p4). At the top
+every check passes but four: slack (three hold endpoints, 0.026 ns at
+worst), electrical (two pins 1.029 and 1.004 ns against the 1 ns slew
+limit), levels (the top's run read the report of a trial run of the
+partition) and the general mutant draw, which stands in the pending list. The
+figures below come from commit FIGCOMMIT; each names the run that made it,
+and the run records in `runs/` give each run's commit.
 
 **RTL freeze** is declared at commit 43274d6, whose RTL the runs above
 implement. A later RTL change needs a reason from a report, a review or a
 failing test. The outline that 52% starting utilization gives from the
 measured areas (partition cells 195,141 um2 and banks 318,880 um2 before
-scan; the top's own cells 440,065 um2 and SRAMs 195,412 um2) is a partition
-core of 682.56 x 1,451.52 um (die 692.16 x 1,466.64 um), channels of
-39.84 um, a spine of 430.92 um and a die of 2,928.48 x 1,939.14 um.
+scan) is a partition core of 682.56 x 1,451.52 um (die 692.16 x
+1,466.64 um) with channels of 39.84 um. The spine is sized for the top's
+own cells (440,065 um2 synthesized) at 35% and its SRAMs (195,412 um2),
+since the cells grow by about 65% on the way to routing: 506.52 um, for a
+die of 2,928.48 x 2,014.74 um (1.45).
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, core | 8.333 ns (120 MHz) | met at the partition; top -0.056 ns at global route, not yet routed | channel-p3, top-p3 |
-| Setup, slow corner with 5% OCV and 8% aging | met | +0.226 ns (partition), -0.056 ns at global route (top) | channel-p3, top-p3 |
-| Hold, every corner and mode | met | +0.023 ns (partition), +0.009 ns at global route (top) | channel-p3, top-p3 |
-| Maximum transition, data | 1.0 ns | met at the partition; not yet measured at the top | channel-p3, top-p3 |
-| Maximum transition, clock paths | 0.5 ns | 0.161 ns worst at the partition, not yet measured at the top (project check, every tree pin) | channel-p3, top-p3 |
-| SRAM pin limits | within the macros' Liberty | one input slew (0.635 against 0.595 ns) and three output loads (68.3 against 64 fF) over in the partition | channel-p3 |
-| Clock trunks on Metal4 and Metal5 at double width and spacing | no departures | partition: 151 wires away from pins (1,945 um) and 147 at pins; top: not yet measured | channel-p3, top-p3 |
-| Throughput | one slot a channel every 3 cycles, no stall | 3 cycles a slot, 0 dropped slots | channel-p3 (bench) |
-| Latency, sample pins to permit | at most 24 cycles | 16 cycles | channel-p3 (bench) |
-| Partition size | about 15,000 cells (TAPS = 3) | 15,858 logic cells synthesized, 19,111 placed and routed | channel-p3 |
-| Top size | about 12,000 cells, ceiling 24,000 | 20,372 cells synthesized without buffers and ties, 32,723 placed with clock tree and repairs | top-p3 |
-| Starting utilization, partition | 52% | 51.9% | channel-p3 |
-| Outline | about 3:2, partitions in a row | 2,928.48 x 1,939.14 um (1.51) | top-p3 |
-| Channels between partitions | at most 40 um | 39.84 um | top-p3 |
-| Static IR drop | 1.5% partition, 1.0% top | 0.16% (partition), not run (top) | channel-p3, top-p3 |
-| DRC, LVS, antennas | clean | clean at the partition; not run at the top | channel-p3, top-p3 |
-| Coverage, lines and branches | 90% | 99.3% and 98.3% (top bench), 99.3% and 99.1% (partition) | channel-p3 |
-| Mutants | 26 of 30 and 14 of 20 | partition 27 and 18, top 25 and 20 | channel-p3, mutants in CI |
-| Scan | full scan, chains in one clock domain | 21 chains, every flop a scan flop; shift simulation passes at the partition; the top is not yet routed | channel-p3, top-p3 |
+| Clock, core | 8.333 ns (120 MHz) | met at both levels | channel-p4, top-p5 |
+| Setup, slow corner with 5% OCV and 8% aging | met | +0.185 ns (partition), +0.336 ns (top) | channel-p4, top-p5 |
+| Hold, every corner and mode | met | +0.013 ns (partition); top -0.026 ns (`rst_axi_n` in `shift`) and -0.011 ns (one scan path in `func`) | channel-p4, top-p5 |
+| Maximum transition, data | 1.0 ns | met at the partition; two pins at the top at 1.029 and 1.004 ns | channel-p4, top-p5 |
+| Maximum transition, clock paths | 0.5 ns | 0.169 ns (partition) and 0.160 ns (top) worst (project check, every tree pin) | channel-p4, top-p5 |
+| SRAM pin limits | within the macros' Liberty | met at both levels (0.365 ns and 49.6 fF worst in the partition) | channel-p4, top-p5 |
+| Clock trunks on Metal4 and Metal5 at double width and spacing | no departures | 97.0% and 96.4% of the trunk length there; 79 and 844 lower-layer wires away from pins (365 and 4,000 um), the rest at pins | channel-p4, top-p5 |
+| Throughput | one slot a channel every 3 cycles, no stall | 3 cycles a slot, 0 dropped slots | top-p5 (bench) |
+| Latency, sample pins to permit | at most 24 cycles | 16 cycles | top-p5 (bench) |
+| Partition size | about 15,000 cells (TAPS = 3) | 15,858 logic cells synthesized, 19,250 placed and routed | channel-p4 |
+| Top size | about 12,000 cells, ceiling 24,000 | 20,372 cells synthesized without buffers and ties, 33,335 placed and routed with clock tree and repairs | top-p5 |
+| Starting utilization, partition | 52% | 51.9% | channel-p4 |
+| Outline | about 3:2, partitions in a row | 2,928.48 x 2,014.74 um (1.45) | top-p5 |
+| Channels between partitions | at most 40 um | 39.84 um | top-p5 |
+| Static IR drop | 1.5% partition, 1.0% top | 0.14% (partition), 0.10% (top) | channel-p4, top-p5 |
+| DRC, LVS, antennas | clean | clean at both levels | channel-p4, top-p5 |
+| Coverage, lines and branches | 90% | 99.4% and 98.3% (top bench), 99.3% and 99.1% (partition) | channel-p4, top-p5 |
+| Mutants | 26 of 30 and 14 of 20 | partition 27 and 18, top 25 and 20 | channel-p4, top-p5 |
+| Scan | full scan, chains in one clock domain | 21 chains, every flop a scan flop; the shift simulation passes all chains at both levels | channel-p4, top-p5 |
 
 ## What is closed and what is open
 
@@ -71,24 +74,18 @@ Closed:
 - Constraints for both levels in `func` and `shift` with the generated
   long-life grade, and early sign-off of both levels in CI.
 - Full scan at both levels: four chains in each partition, five of the top
-  by clock domain, no chain ending on a synchronizer's first stage; the scan
-  shift simulation passes all four partition chains.
-- The partition through clock tree, routing, fill and GDS: setup, hold,
-  recovery, clocks, port skew, DRC, LVS, antennas, IR drop, equivalence,
-  gate-level simulation and crossings pass in sign-off, and clock-path slew
-  passes at every tree pin.
-- The top's clock structure: partitions fed by chains of their own, one
-  delay chain at each register tree's root, both clocks and the four
-  partitions within 0.09 ns of each other at the slow corner.
+  by clock domain, no chain ending on a synchronizer's first stage.
+- The partition through clock tree, routing, fill, GDS and its views, with
+  every sign-off check passing.
+- The top through clock tree, routing, fill, GDS and its views: DRC, LVS,
+  antennas, routing, the grid, IR drop, equivalence, gate-level simulation,
+  crossings, structure, power and setup pass in sign-off.
 
 Open (each miss with its figure is in `signoff/pending` or `runs/`):
 
-- The top's detailed routing, GDS, full sign-off run and the project's
-  checks on the routed top (clock slew, trunks, TopMetal2 spacing, flat
-  timing, targets, scan shift through the top's chains).
-- One SRAM input slew and three SRAM output loads in the partition.
-- The trunk rule: 151 lower-layer wires away from pins at the partition,
-  on fifth-level nets that drive leaf buffers and registers at once.
+- Three hold endpoints and two slews at the top (run top-p5).
+- The trunk rule: lower-layer wires where trunks reach tree cells' pins at
+  both levels.
 - The ECO stage leaves the `clk_core` port net open, so the signed
   databases are the flow's own.
 - The top's general mutant draw, one short of its bar (25 of 30).
@@ -105,7 +102,7 @@ read_slang, Verilator, Icarus Verilog, KLayout and the IHP SG13G2 kit in
 | `make ci` | The test command that CI runs: model checks, lock, bench with coverage and mutants, the four-state reset simulation, partition placement with its floorplan check, early sign-off of both levels |
 | `make signoff` | Both levels from a clean checkout to GDS, then `signoff run` on each and the project's own checks (`scripts/signoff_checks.sh`) |
 | `make channel-final`, `make top-final` | A level through clock tree, routing, fill, its final report and GDS |
-| `make channel-abstract` | The partition's LEF and Liberty, one corner a session |
+| `make channel-abstract`, `make top-abstract` | A level's LEF and Liberty, one corner a session |
 | `make channel-eco`, `make top-eco` | The ECO stage on the routed database against sign-off's extraction (open, see below) |
 | `make channel-stage-report REPORT_STAGE=4_cts`, `make top-stage-report ...` | Timing and size of one stage's database |
 | `make xcheck` | Four-state reset simulation of the RTL in Icarus |
@@ -118,8 +115,7 @@ read_slang, Verilator, Icarus Verilog, KLayout and the IHP SG13G2 kit in
 Build output goes to `build/`, which may be a link to a larger disk. The
 hand-off views of each level are in
 `build/LEVEL/results/ihp-sg13g2/LEVEL/base/`: `6_final.gds`, `6_final.v`,
-`6_final.spef`, `6_final.sdc`, and for the partition `blm_channel.lef` and
-`blm_channel_{slow,typ,fast}.lib`.
+`6_final.spef`, `6_final.sdc`, `LEVEL.lef` and `LEVEL_{slow,typ,fast}.lib`.
 
 ## Layout of the repository
 
