@@ -95,7 +95,7 @@ routed runs.
      - 715,340
    * - channel-p4
      - blm_channel
-     - the commit that adds its record
+     - 52b3c8c
      - GDS, full sign-off, SIGNOFF PASS
      - +0.185
      - 0
@@ -105,7 +105,7 @@ routed runs.
      - 259,996
    * - top-p5
      - blm_top
-     - the commit that adds its record
+     - 52b3c8c
      - GDS, full sign-off
      - +0.336
      - 0

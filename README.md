@@ -25,7 +25,7 @@ every check passes but four: slack (three hold endpoints, 0.026 ns at
 worst), electrical (two pins 1.029 and 1.004 ns against the 1 ns slew
 limit), levels (the top's run read the report of a trial run of the
 partition) and the general mutant draw, which stands in the pending list. The
-figures below come from commit FIGCOMMIT; each names the run that made it,
+figures below come from commit 52b3c8c; each names the run that made it,
 and the run records in `runs/` give each run's commit.
 
 **RTL freeze** is declared at commit 43274d6, whose RTL the runs above
