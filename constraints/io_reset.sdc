@@ -11,7 +11,12 @@ if {$timing_mode eq "func"} {
     # bound each to one cycle of its domain and drop hold and removal.
     set_max_delay -ignore_clock_latency $core_period -from [get_ports rst_core_n]
     set_max_delay -ignore_clock_latency $axi_period -from [get_ports rst_axi_n]
-    set_false_path -hold -from $reset_ports
+
+    # The flow keeps the hold checks, since the shift mode times the same
+    # paths with the synchronizers bypassed
+    if {![info exists ::env(SCAN_CONTROLS_FREE)]} {
+        set_false_path -hold -from $reset_ports
+    }
 } else {
     # With test_mode high the synchronizers are bypassed, and the resets are
     # timed like the other test inputs

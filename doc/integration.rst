@@ -103,7 +103,7 @@ therefore deliver both from the same generator, keep their rising edges
 aligned at the block's pins, and never switch one to another source alone.
 Inside the block both clocks reach their registers at a mean of about
 2.4 ns after the pins at the slow corner (2.506 ns for ``clk_core`` and
-2.448 ns for ``clk_axi`` in the clock-tree stage of run top-p5). The
+2.448 ns for ``clk_axi`` in the clock-tree stage of run top-p6). The
 block's timing was closed with the edges aligned at the pins and 0.25 ns of
 setup uncertainty, so any skew that you add between the two pins comes out
 of that uncertainty.
@@ -189,7 +189,7 @@ Figures
 -------
 
 Each figure comes from the sign-off command's run on the routed level (runs
-channel-p4 and top-p5), or from the project's own checks on the same
+channel-p4 and top-p6), or from the project's own checks on the same
 layouts where the command does not measure it.
 
 .. list-table::
@@ -203,28 +203,28 @@ layouts where the command does not measure it.
      - 2,928.48 x 2,014.74 um
    * - Cells, cell area
      - 19,250, 259,996 um2
-     - 33,335, 734,518 um2 (without the partitions)
+     - 34,485, 753,232 um2 (without the partitions)
    * - Worst setup slack, slow corner
      - +0.185 ns
-     - +0.336 ns
+     - +0.175 ns
    * - Worst hold slack, any corner and mode
      - +0.013 ns
-     - -0.026 ns (``rst_axi_n`` in ``shift``), see the pending list
+     - +0.023 ns
    * - Mean clock latency at the slow corner
      - 1.629 ns (``clk_core``)
-     - 2.412 ns
+     - 2.408 ns
    * - Largest clock-path slew, slow corner
      - 0.169 ns
-     - 0.160 ns
+     - 0.163 ns
    * - Static IR drop
      - 0.14%
-     - 0.10%
+     - 0.09%
    * - Power at the workload's activity
      - 27.6 mW
-     - 158.9 mW with the four partitions
+     - 159.0 mW with the four partitions
    * - Trunk rule departures, wires away from pins
      - 79 (365 um)
-     - 844 (4,000 um)
+     - 863 (3,999 um)
 
 The partition's slow view gives a clock insertion delay of 1.34 ns to
 1.99 ns (its shortest and longest clock tree path), from the registers

@@ -113,7 +113,17 @@ routed runs.
      - 0
      - 0
      - 734,518
+   * - top-p6
+     - blm_top
+     - the commit that adds its record
+     - GDS, full sign-off
+     - +0.175
+     - 0
+     - +0.023
+     - 0
+     - 0
+     - 753,232
 
 Records: taps-sizing, channel-p1, top-p1, channel-p2, top-p2, channel-p3,
-top-p3, top-p4, channel-p4, top-p5, bench-trial and mutants-trial, each in
-a file of its run's name.
+top-p3, top-p4, channel-p4, top-p5, top-p6, bench-trial and mutants-trial,
+each in a file of its run's name.

@@ -17,16 +17,16 @@ blm_channel,wire_length_um,763558
 blm_top,bench_dropped_slots,0
 blm_top,bench_permit_latency_cycles,16
 blm_top,bench_slot_cycles,3
-blm_top,cell_area_um2,734518
+blm_top,cell_area_um2,753232
 blm_top,core_area_um2,5.70972e+06
 blm_top,die_area_um2,5.90013e+06
 blm_top,excepted_endpoints,16
 blm_top,exceptions,5
-blm_top,hold_slack_ns,-0.025656
+blm_top,hold_slack_ns,0.022697
 blm_top,max_delays_ns,24.999
 blm_top,period_ns,8.333
-blm_top,power_mw,158.927
-blm_top,setup_slack_ns,0.336
+blm_top,power_mw,159.047
+blm_top,setup_slack_ns,0.174613
 blm_top,synth_cells,21786
 blm_top,timed_endpoints,40792
-blm_top,wire_length_um,3.40053e+06
+blm_top,wire_length_um,3.41662e+06

@@ -114,9 +114,12 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_si
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/common/clock_tree_pre.tcl
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/common/clock_tree.tcl
-# Slew margin after placement. At 40 the sample bus read up to 1.27 ns in
-# sign-off against the 1 ns limit.
-export REPAIR_SLEW_MARGIN = 60
+# Slew and hold margins after placement. With a slew margin of 40 the
+# sample bus read up to 1.27 ns in sign-off against the 1 ns limit, and 60
+# left two pins at 1.03 ns. A hold margin of 0.05 ns left one scan path
+# 0.011 ns short at the fast corner.
+export REPAIR_SLEW_MARGIN = 65
+export REPAIR_HOLD_MARGIN = 0.08
 export HOLD_SLACK_MARGIN = 0.05
 export SETUP_SLACK_MARGIN = 0.0
 

@@ -11,9 +11,9 @@ framer. It is built as one hardened partition, `blm_channel`, placed four
 times under `blm_top`, and closes at a long-life grade (aging derate,
 transition limits, clock-trunk rule).
 
-![Routed top, run top-p5](runs/pictures/top-p5-routed.png)
+![Routed top, run top-p6](runs/pictures/top-p6-routed.png)
 
-The picture is the routed top of run top-p5: the four partitions in a row
+The picture is the routed top of run top-p6: the four partitions in a row
 along the north edge, the spine below them with the pattern table at its
 centre and the turn history at its east end, against the south edge. The
 routed partition of run channel-p3 is in `runs/pictures/channel-p3-routed.png`.
@@ -21,12 +21,14 @@ routed partition of run channel-p3 is in `runs/pictures/channel-p3-routed.png`.
 **Status: not signed off.** Both levels are routed to GDS, and the sign-off
 command has run on each in full, in `func` and `shift` at every corner. The
 partition passes every check (SIGNOFF PASS, run channel-p4). At the top
-every check passes but four: slack (three hold endpoints, 0.026 ns at
-worst), electrical (two pins 1.029 and 1.004 ns against the 1 ns slew
-limit), levels (the top's run read the report of a trial run of the
-partition) and the general mutant draw, which stands in the pending list. The
-figures below come from commit 52b3c8c; each names the run that made it,
-and the run records in `runs/` give each run's commit.
+(run top-p6) setup, hold and every other check pass but two, which stand in
+the pending list: one pin at 1.018 ns against the 1 ns slew limit, and the
+general mutant draw at 25 of 30. Of the project's own checks, only the trunk
+report fails, at both levels. The figures below come from commit FIGCOMMIT;
+each names the run that made it, and the run records in `runs/` give each
+run's commit. `make signoff` has not been run from a clean checkout in one
+go: its stages were run one by one with the committed flow and
+configuration, each level from synthesis.
 
 **RTL freeze** is declared at commit 43274d6, whose RTL the runs above
 implement. A later RTL change needs a reason from a report, a review or a
@@ -42,25 +44,25 @@ die of 2,928.48 x 2,014.74 um (1.45).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, core | 8.333 ns (120 MHz) | met at both levels | channel-p4, top-p5 |
-| Setup, slow corner with 5% OCV and 8% aging | met | +0.185 ns (partition), +0.336 ns (top) | channel-p4, top-p5 |
-| Hold, every corner and mode | met | +0.013 ns (partition); top -0.026 ns (`rst_axi_n` in `shift`) and -0.011 ns (one scan path in `func`) | channel-p4, top-p5 |
-| Maximum transition, data | 1.0 ns | met at the partition; two pins at the top at 1.029 and 1.004 ns | channel-p4, top-p5 |
-| Maximum transition, clock paths | 0.5 ns | 0.169 ns (partition) and 0.160 ns (top) worst (project check, every tree pin) | channel-p4, top-p5 |
-| SRAM pin limits | within the macros' Liberty | met at both levels (0.365 ns and 49.6 fF worst in the partition) | channel-p4, top-p5 |
-| Clock trunks on Metal4 and Metal5 at double width and spacing | no departures | 97.0% and 96.4% of the trunk length there; 79 and 844 lower-layer wires away from pins (365 and 4,000 um), the rest at pins | channel-p4, top-p5 |
-| Throughput | one slot a channel every 3 cycles, no stall | 3 cycles a slot, 0 dropped slots | top-p5 (bench) |
-| Latency, sample pins to permit | at most 24 cycles | 16 cycles | top-p5 (bench) |
+| Clock, core | 8.333 ns (120 MHz) | met at both levels | channel-p4, top-p6 |
+| Setup, slow corner with 5% OCV and 8% aging | met | +0.185 ns (partition), +0.175 ns (top) | channel-p4, top-p6 |
+| Hold, every corner and mode | met | +0.013 ns (partition), +0.023 ns (top); flat across the hierarchy +0.013 ns (project check) | channel-p4, top-p6 |
+| Maximum transition, data | 1.0 ns | met at the partition; one pin at the top at 1.018 ns | channel-p4, top-p6 |
+| Maximum transition, clock paths | 0.5 ns | 0.169 ns (partition) and 0.163 ns (top) worst (project check, every tree pin) | channel-p4, top-p6 |
+| SRAM pin limits | within the macros' Liberty | met at both levels (0.365 ns and 49.6 fF worst in the partition) | channel-p4, top-p6 |
+| Clock trunks on Metal4 and Metal5 at double width and spacing | no departures | 97.0% and 96.4% of the trunk length there; 79 and 863 lower-layer wires away from pins (365 and 3,999 um), the rest at pins | channel-p4, top-p6 |
+| Throughput | one slot a channel every 3 cycles, no stall | 3 cycles a slot, 0 dropped slots | top-p6 (bench) |
+| Latency, sample pins to permit | at most 24 cycles | 16 cycles | top-p6 (bench) |
 | Partition size | about 15,000 cells (TAPS = 3) | 15,858 logic cells synthesized, 19,250 placed and routed | channel-p4 |
-| Top size | about 12,000 cells, ceiling 24,000 | 20,372 cells synthesized without buffers and ties, 33,335 placed and routed with clock tree and repairs | top-p5 |
+| Top size | about 12,000 cells, ceiling 24,000 | 20,372 cells synthesized without buffers and ties, 34,485 placed and routed with clock tree and repairs | top-p6 |
 | Starting utilization, partition | 52% | 51.9% | channel-p4 |
-| Outline | about 3:2, partitions in a row | 2,928.48 x 2,014.74 um (1.45) | top-p5 |
-| Channels between partitions | at most 40 um | 39.84 um | top-p5 |
-| Static IR drop | 1.5% partition, 1.0% top | 0.14% (partition), 0.10% (top) | channel-p4, top-p5 |
-| DRC, LVS, antennas | clean | clean at both levels | channel-p4, top-p5 |
-| Coverage, lines and branches | 90% | 99.4% and 98.3% (top bench), 99.3% and 99.1% (partition) | channel-p4, top-p5 |
-| Mutants | 26 of 30 and 14 of 20 | partition 27 and 18, top 25 and 20 | channel-p4, top-p5 |
-| Scan | full scan, chains in one clock domain | 21 chains, every flop a scan flop; the shift simulation passes all chains at both levels | channel-p4, top-p5 |
+| Outline | about 3:2, partitions in a row | 2,928.48 x 2,014.74 um (1.45) | top-p6 |
+| Channels between partitions | at most 40 um | 39.84 um | top-p6 |
+| Static IR drop | 1.5% partition, 1.0% top | 0.14% (partition), 0.09% (top) | channel-p4, top-p6 |
+| DRC, LVS, antennas | clean | clean at both levels | channel-p4, top-p6 |
+| Coverage, lines and branches | 90% | 99.4% and 98.3% (top bench), 99.3% and 99.1% (partition) | channel-p4, top-p6 |
+| Mutants | 26 of 30 and 14 of 20 | partition 27 and 18, top 25 and 20 | channel-p4, top-p6 |
+| Scan | full scan, chains in one clock domain | 21 chains, every flop a scan flop; the shift simulation passes all chains at both levels | channel-p4, top-p6 |
 
 ## What is closed and what is open
 
@@ -77,13 +79,14 @@ Closed:
   by clock domain, no chain ending on a synchronizer's first stage.
 - The partition through clock tree, routing, fill, GDS and its views, with
   every sign-off check passing.
-- The top through clock tree, routing, fill, GDS and its views: DRC, LVS,
-  antennas, routing, the grid, IR drop, equivalence, gate-level simulation,
-  crossings, structure, power and setup pass in sign-off.
+- The top through clock tree, routing, fill, GDS and its views: every
+  sign-off check but the two below passes, and clock-path slew, flat timing,
+  TopMetal2 spacing, the targets and the scan shift pass in the project's
+  checks.
 
 Open (each miss with its figure is in `signoff/pending` or `runs/`):
 
-- Three hold endpoints and two slews at the top (run top-p5).
+- One pin at the top 1.8% over the slew limit (run top-p6).
 - The trunk rule: lower-layer wires where trunks reach tree cells' pins at
   both levels.
 - The ECO stage leaves the `clk_core` port net open, so the signed
