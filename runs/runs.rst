@@ -115,7 +115,7 @@ routed runs.
      - 734,518
    * - top-p6
      - blm_top
-     - the commit that adds its record
+     - d1fc504
      - GDS, full sign-off
      - +0.175
      - 0

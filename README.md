@@ -24,7 +24,7 @@ partition passes every check (SIGNOFF PASS, run channel-p4). At the top
 (run top-p6) setup, hold and every other check pass but two, which stand in
 the pending list: one pin at 1.018 ns against the 1 ns slew limit, and the
 general mutant draw at 25 of 30. Of the project's own checks, only the trunk
-report fails, at both levels. The figures below come from commit FIGCOMMIT;
+report fails, at both levels. The figures below come from commit d1fc504;
 each names the run that made it, and the run records in `runs/` give each
 run's commit. `make signoff` has not been run from a clean checkout in one
 go: its stages were run one by one with the committed flow and
