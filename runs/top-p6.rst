@@ -50,13 +50,16 @@ Results
      - 159.0 mW
    * - Sign-off verdict
      - FAIL: slack, electrical, levels; mutants open
-     - every timing item passes; electrical open on one pin, mutants open
+     - OPEN: 28 checks pass; electrical (one pin) and mutants open
 
 Its first sign-off run (``--record``) failed only on two rows of the
 pending list that it had read at its start, for the misses of top-p5 that
 this run no longer has (``slack`` and ``levels``: "nothing fails under the
 pending row"). Every timing item passes at every corner and mode, and the
-levels check reads the partition's passing run.
+levels check reads the partition's passing run. With those rows removed, a
+second full run (``--record``, same figures) ends::
+
+    SIGNOFF OPEN blm_top (not signed off): 28 passed; open: mutants, electrical
 
 The project's own checks on this layout: clock-path slew passes at all
 10,748 tree pins (worst 0.163 ns), flat timing across the hierarchy passes

@@ -21,8 +21,8 @@ routed partition of run channel-p3 is in `runs/pictures/channel-p3-routed.png`.
 **Status: not signed off.** Both levels are routed to GDS, and the sign-off
 command has run on each in full, in `func` and `shift` at every corner. The
 partition passes every check (SIGNOFF PASS, run channel-p4). At the top
-(run top-p6) setup, hold and every other check pass but two, which stand in
-the pending list: one pin at 1.018 ns against the 1 ns slew limit, and the
+(run top-p6) the verdict is SIGNOFF OPEN: setup, hold and 26 other checks
+pass, and the two that do not stand in the pending list: one pin at 1.018 ns against the 1 ns slew limit, and the
 general mutant draw at 25 of 30. Of the project's own checks, only the trunk
 report fails, at both levels. The figures below come from commit d1fc504;
 each names the run that made it, and the run records in `runs/` give each
