@@ -17,43 +17,39 @@ set level [setting LEVEL]
 set odb [file normalize [setting ODB]]
 set report_file [file normalize [setting REPORT]]
 set config [file normalize [setting FLOW_CONFIG $root/flow/$level/config.mk]]
+file delete -force $report_file
 if {![file readable $odb]} {
     error "trunk_report: no file $odb"
 }
 
-# A lower-layer wire with both ends this close to one pin of its net is pin access
+# A lower-layer wire with both ends this close to one tree-cell pin or clock
+# port of its net is pin access
 set pin_reach_um 2.0
 
-# Take trunk_nets from the clock tree hook, without running the rest of the hook
-set handle [open $root/flow/common/clock_tree.tcl]
-set hook [read $handle]
-close $handle
-set command ""
-set found 0
-foreach line [split $hook \n] {
-    append command $line \n
-    if {![info complete $command]} continue
-    if {[regexp {^\s*proc\s+(::)?trunk_nets\s} $command]} {
-        uplevel #0 $command
-        set found 1
-        break
-    }
-    set command ""
+# Take trunk_nets from the flow
+if {![file readable $root/flow/common/trunk_nets.tcl]} {
+    error "trunk_report: no flow/common/trunk_nets.tcl"
 }
-if {!$found} {
-    error "trunk_report: flow/common/clock_tree.tcl defines no trunk_nets"
+source $root/flow/common/trunk_nets.tcl
+if {[info procs ::trunk_nets] eq ""} {
+    error "trunk_report: flow/common/trunk_nets.tcl defines no trunk_nets"
 }
 
 # Take the clock ports from the environment or the level's flow settings
 if {![info exists ::env(TREE_CLOCK_PORTS)] || $::env(TREE_CLOCK_PORTS) eq ""} {
+    if {![file readable $config]} {
+        error "trunk_report: no file $config"
+    }
     set handle [open $config]
     set settings [read $handle]
     close $handle
-    if {![regexp -line {^export\s+TREE_CLOCK_PORTS\s*\??=\s*(.*)$} $settings -> ports]} {
+    if {![regexp -line {^export\s+TREE_CLOCK_PORTS\s*\??=\s*(.*)$} $settings -> ports]
+            || [string trim $ports] eq ""} {
         error "trunk_report: no TREE_CLOCK_PORTS in the environment or in $config"
     }
     set ::env(TREE_CLOCK_PORTS) [string trim $ports]
 }
+set clock_ports $::env(TREE_CLOCK_PORTS)
 
 # Load the routed layout
 puts "trunk_report: $level: reading $odb"
@@ -63,16 +59,27 @@ set tech [ord::get_db_tech]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 set pin_reach [expr {$pin_reach_um * $dbu}]
 
-# Read the rule's name and widths from its file
+# Read the rule's name, widths and spacings from its file
 set rule_file $root/flow/longlife_ndr.tcl
 set handle [open $rule_file]
 set rule_text [read $handle]
 close $handle
 if {![regexp {create_ndr\s+-name\s+(\S+)} $rule_text -> rule_name]
-        || ![regexp {\s-width\s+\{([^\}]*)\}} $rule_text -> rule_widths]} {
-    error "trunk_report: no create_ndr with -name and -width in $rule_file"
+        || ![regexp {\s-width\s+\{([^\}]*)\}} $rule_text -> rule_widths]
+        || ![regexp {\s-spacing\s+\{([^\}]*)\}} $rule_text -> rule_spacings]} {
+    error "trunk_report: no create_ndr with -name, -width and -spacing in $rule_file"
 }
-puts "trunk_report: $level: rule $rule_name, widths $rule_widths um"
+foreach values [list $rule_widths $rule_spacings] {
+    if {[llength $values] == 0 || [llength $values] % 2} {
+        error "trunk_report: cannot read the layer values {$values} in $rule_file"
+    }
+    foreach {layer_name value} $values {
+        if {[$tech findLayer $layer_name] eq "NULL" || ![string is double -strict $value]} {
+            error "trunk_report: cannot read the layer values {$values} in $rule_file"
+        }
+    }
+}
+puts "trunk_report: $level: rule $rule_name, widths $rule_widths um, spacings $rule_spacings um"
 
 # Check that the database carries the rule, then take the trunk layers and
 # tree cells from the rule file, which creates nothing once the rule exists
@@ -81,35 +88,75 @@ if {$rule eq "NULL"} {
     error "trunk_report: the database has no rule $rule_name"
 }
 source $rule_file
+if {![info exists ::longlife_trunk_layers] || ![info exists ::longlife_tree_cells]} {
+    error "trunk_report: $rule_file sets no trunk layers or tree cells"
+}
 set trunk_layers $::longlife_trunk_layers
+
+# Check the rule against twice the kit's minimum width and spacing
 set rule_problems {}
-dict for {layer_name width} $rule_widths {
-    set layer_rule [$rule getLayerRule [$tech findLayer $layer_name]]
+set spacing_needed {}
+foreach layer_name $trunk_layers {
+    set layer [$tech findLayer $layer_name]
+    if {$layer eq "NULL" || ![dict exists $rule_widths $layer_name] || ![dict exists $rule_spacings $layer_name]} {
+        error "trunk_report: $rule_file gives no width and spacing on trunk layer $layer_name"
+    }
+    dict set spacing_needed $layer_name [expr {2 * [$layer getSpacing]}]
+    set width_file [expr {round([dict get $rule_widths $layer_name] * $dbu)}]
+    set spacing_file [expr {round([dict get $rule_spacings $layer_name] * $dbu)}]
+    if {$width_file < 2 * [$layer getWidth] || $spacing_file < 2 * [$layer getSpacing]} {
+        lappend rule_problems [format "%s in %s is under twice the kit's minimum on %s" \
+            $rule_name [file tail $rule_file] $layer_name]
+    }
+    set layer_rule [$rule getLayerRule $layer]
     if {$layer_rule eq "NULL"} {
-        lappend rule_problems "$rule_name has no width on $layer_name"
-    } elseif {[$layer_rule getWidth] < round($width * $dbu)} {
+        lappend rule_problems "$rule_name has no values on $layer_name"
+        continue
+    }
+    if {[$layer_rule getWidth] < $width_file} {
         lappend rule_problems [format "%s is %.3f um wide on %s, not %.3f um" $rule_name \
-            [expr {[$layer_rule getWidth] / $dbu}] $layer_name $width]
+            [expr {[$layer_rule getWidth] / $dbu}] $layer_name [expr {$width_file / $dbu}]]
+    }
+    if {[$layer_rule getSpacing] < $spacing_file} {
+        lappend rule_problems [format "%s has %.3f um spacing on %s, not %.3f um" $rule_name \
+            [expr {[$layer_rule getSpacing] / $dbu}] $layer_name [expr {$spacing_file / $dbu}]]
+    }
+}
+
+# List the routing layers below the trunk layers
+set trunk_levels {}
+foreach layer_name $trunk_layers {
+    lappend trunk_levels [[$tech findLayer $layer_name] getRoutingLevel]
+}
+set lowest_trunk [tcl::mathfunc::min {*}$trunk_levels]
+set lower_layers {}
+foreach layer [$tech getLayers] {
+    if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] < $lowest_trunk} {
+        lappend lower_layers [$layer getName]
     }
 }
 
 # Find the trunk nets
 set trunks [::trunk_nets $block]
 if {[llength $trunks] == 0} {
-    error "trunk_report: $level has no trunk net from $::env(TREE_CLOCK_PORTS)"
+    error "trunk_report: $level has no trunk net from $clock_ports"
 }
-puts "trunk_report: $level: [llength $trunks] trunk nets from $::env(TREE_CLOCK_PORTS)"
+set trunk_names {}
+foreach net $trunks {
+    dict set trunk_names [$net getName] 1
+}
+puts "trunk_report: $level: [llength $trunks] trunk nets from $clock_ports"
 
-# Pin of a net nearest to both ends of a segment, and its distance from the
-# farther end
+# Find the pin of a net nearest to both ends of a segment, and its distance
+# from the farther end
 proc nearest_pin {pins x0 y0 x1 y1} {
-    set best ""
+    set best [list "" inf]
     foreach {name left bottom right top} $pins {
         set far 0.0
         foreach {x y} [list $x0 $y0 $x1 $y1] {
             set far [expr {max($far, hypot(max(0, $left - $x, $x - $right), max(0, $bottom - $y, $y - $top)))}]
         }
-        if {$best eq "" || $far < [lindex $best 1]} {
+        if {$far < [lindex $best 1]} {
             set best [list $name $far]
         }
     }
@@ -128,9 +175,11 @@ set dummy_nets 0
 set without_rule {}
 set unrouted {}
 set away {}
+set away_vias {}
+set vias_on_away 0
 set narrow {}
 set access {}
-set patches {}
+set access_vias 0
 set total_length 0.0
 set trunk_length 0.0
 set layers_seen {}
@@ -140,23 +189,26 @@ foreach net $trunks {
 
     # Collect the net's pins, its driver and its tree cell loads. A tree
     # cell whose output drives nothing is a dummy load that the tree builder
-    # added for balance.
+    # added for balance. Only tree-cell pins and clock ports can take pin access.
     set pins {}
     set driver ""
     set loads 0
     set tree_loads 0
     set dummy_loads 0
     foreach iterm [$net getITerms] {
-        set box [$iterm getBBox]
         set inst [$iterm getInst]
         set pin_name [$inst getName]/[[$iterm getMTerm] getName]
-        lappend pins $pin_name [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+        set tree_cell [expr {[[$inst getMaster] getName] in $::longlife_tree_cells}]
+        if {$tree_cell} {
+            set box [$iterm getBBox]
+            lappend pins $pin_name [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+        }
         if {[$iterm getIoType] eq "OUTPUT"} {
             set driver $pin_name
             continue
         }
         incr loads
-        if {[[$inst getMaster] getName] in $::longlife_tree_cells} {
+        if {$tree_cell} {
             incr tree_loads
             set drives 0
             foreach out [$inst getITerms] {
@@ -174,9 +226,11 @@ foreach net $trunks {
         incr dummy_nets
     }
     foreach bterm [$net getBTerms] {
-        foreach bpin [$bterm getBPins] {
-            set box [$bpin getBBox]
-            lappend pins [$bterm getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+        if {[$bterm getName] in $clock_ports} {
+            foreach bpin [$bterm getBPins] {
+                set box [$bpin getBBox]
+                lappend pins [$bterm getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+            }
         }
         if {$driver eq ""} {
             set driver "port [$bterm getName]"
@@ -193,6 +247,8 @@ foreach net $trunks {
     # Walk the routed wire segment by segment
     set lengths {}
     set widths {}
+    set away_segments {}
+    set via_candidates {}
     set wire [$net getWire]
     if {$wire eq "NULL"} {
         lappend unrouted $name
@@ -222,6 +278,21 @@ foreach net $trunks {
             }
             VIA - TECH_VIA {
                 set layer [$decoder getLayer]
+                set via [expr {$opcode eq "VIA" ? [$decoder getVia] : [$decoder getTechVia]}]
+                set bottom [[$via getBottomLayer] getName]
+                set top [[$via getTopLayer] getName]
+                if {$previous eq "" || ($bottom in $trunk_layers && $top in $trunk_layers)} continue
+
+                # Take a via that reaches below the trunk layers as pin access
+                # near a pin, and any other as a departure
+                lassign $previous x y
+                lassign [nearest_pin $pins $x $y $x $y] pin far
+                set where [format "(%.2f %.2f)" [expr {$x / $dbu}] [expr {$y / $dbu}]]
+                if {$bottom in $lower_layers && $far <= $pin_reach} {
+                    incr access_vias
+                } else {
+                    lappend via_candidates $x $y [list $name "[$via getName] ($bottom to $top)" $where $pin $far]
+                }
             }
             POINT - POINT_EXT {
                 set point [lrange [expr {$opcode eq "POINT" ? [$decoder getPoint] : [$decoder getPoint_ext]}] 0 1]
@@ -242,20 +313,18 @@ foreach net $trunks {
                         dict set layers_seen $layer_name 1
                         set total_length [expr {$total_length + $length}]
                         lassign [nearest_pin $pins $x0 $y0 $x1 $y1] pin far
-                        set near [expr {$far <= $pin_reach}]
                         set where [format "(%.2f %.2f) to (%.2f %.2f)" [expr {$x0 / $dbu}] [expr {$y0 / $dbu}] [expr {$x1 / $dbu}] [expr {$y1 / $dbu}]]
                         set entry [list $name $layer_name $length $width $where $pin $kind]
-                        if {$layer_name ni $trunk_layers} {
-                            if {$near} {
-                                lappend access $entry
-                            } else {
-                                lappend away $entry
-                            }
-                        } else {
+                        if {$layer_name in $trunk_layers} {
                             set trunk_length [expr {$trunk_length + $length}]
                             if {round($width * $dbu) < round([dict get $rule_widths $layer_name] * $dbu)} {
                                 lappend narrow $entry
                             }
+                        } elseif {$layer_name in $lower_layers && $far <= $pin_reach} {
+                            lappend access $entry
+                        } else {
+                            lappend away $entry
+                            lappend away_segments $x0 $y0 $x1 $y1
                         }
                     }
                 }
@@ -265,16 +334,302 @@ foreach net $trunks {
                 if {$previous eq ""} {
                     error "trunk_report: net $name has a patch before any point"
                 }
-                if {[$layer getName] ni $trunk_layers} {
+
+                # Take a landing pad below the trunk layers as pin access near
+                # a pin, and any other off the trunk layers as a departure
+                set layer_name [$layer getName]
+                if {$layer_name ni $trunk_layers} {
                     lassign $previous x y
-                    set pin [lindex [nearest_pin $pins $x $y $x $y] 0]
-                    lappend patches [list $name [$layer getName] [format "(%.2f %.2f)" [expr {$x / $dbu}] [expr {$y / $dbu}]] $pin]
+                    lassign [nearest_pin $pins $x $y $x $y] pin far
+                    if {$layer_name in $lower_layers && $far <= $pin_reach} {
+                        incr access_vias
+                    } else {
+                        lappend via_candidates $x $y [list $name "pad on $layer_name" \
+                            [format "(%.2f %.2f)" [expr {$x / $dbu}] [expr {$y / $dbu}]] $pin $far]
+                    }
                 }
             }
         }
         if {$opcode eq "END_DECODE"} break
     }
+
+    # Count a via or pad on a wire that is already a departure with that wire
+    foreach {x y entry} $via_candidates {
+        set on_wire 0
+        foreach {x0 y0 x1 y1} $away_segments {
+            if {$x >= min($x0, $x1) && $x <= max($x0, $x1) && $y >= min($y0, $y1) && $y <= max($y0, $y1)} {
+                set on_wire 1
+                break
+            }
+        }
+        if {$on_wire} {
+            incr vias_on_away
+        } else {
+            lappend away_vias $entry
+        }
+    }
     lappend rows [list $name $driver $loads $kind $net_rule_name $lengths $widths]
+}
+puts "trunk_report: $level: walked the trunk wiring, [llength $away] wires away from pins, [llength $access] at pins"
+
+# Spacing on the trunk layers
+#
+# Every trunk shape (wire, via landing, patch) is put in a bucket grid with
+# a margin, and every other shape on the same layer is then looked up in
+# it. The margin is twice the rule spacing, so the closest distances are
+# exact up to there.
+
+# List the boxes of a via on the trunk layers, offset from its origin
+set via_cache {}
+proc via_boxes {via} {
+    if {![dict exists $::via_cache $via]} {
+        set boxes {}
+        foreach box [$via getBoxes] {
+            set layer [$box getTechLayer]
+            if {$layer ne "NULL" && [$layer getName] in $::trunk_layers} {
+                lappend boxes [$layer getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+            }
+        }
+        dict set ::via_cache $via $boxes
+    }
+    return [dict get $::via_cache $via]
+}
+
+# List the routed shapes of a net on the trunk layers
+set path_iterator [odb::dbWirePathItr]
+set path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
+proc net_shapes {net} {
+    set shapes {}
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        return $shapes
+    }
+    $::path_iterator begin $wire
+    while {[$::path_iterator getNextPath $::path]} {
+        while {[$::path_iterator getNextShape $::path_shape]} {
+            set shape [$::path_shape cget -shape]
+            if {[$shape isVia]} {
+                set via [expr {[$shape getType] == $odb::dbShape_TECH_VIA ? [$shape getTechVia] : [$shape getVia]}]
+                lassign [$shape getViaXY] x y
+                foreach {layer x0 y0 x1 y1} [via_boxes $via] {
+                    lappend shapes $layer [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}] via
+                }
+            } else {
+                set layer [[$::path_shape cget -layer] getName]
+                if {$layer in $::trunk_layers} {
+                    lappend shapes $layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] wire
+                }
+            }
+        }
+    }
+    return $shapes
+}
+
+# Fill the grid with the trunk shapes
+set search [expr {2 * [tcl::mathfunc::max {*}[dict values $spacing_needed]]}]
+set bucket [expr {round(5.0 * $dbu)}]
+array set grid {}
+array set trunk_shape {}
+array set nearest {}
+set shape_count 0
+foreach net $trunks {
+    set name [$net getName]
+    foreach {layer x0 y0 x1 y1 shape_kind} [net_shapes $net] {
+        set trunk_shape($shape_count) [list $name $layer $x0 $y0 $x1 $y1 $shape_kind]
+        set nearest($shape_count) [list inf ""]
+        for {set ix [expr {($x0 - $search) / $bucket}]} {$ix <= ($x1 + $search) / $bucket} {incr ix} {
+            for {set iy [expr {($y0 - $search) / $bucket}]} {$iy <= ($y1 + $search) / $bucket} {incr iy} {
+                lappend grid($layer,$ix,$iy) $shape_count
+            }
+        }
+        incr shape_count
+    }
+}
+puts "trunk_report: $level: $shape_count trunk shapes on [join $trunk_layers { and }], measuring spacing"
+
+# Measure one shape of another net or object against the trunk shapes near
+# it. A pair of trunk nets is listed once, under the net with the earlier name.
+array set close {}
+proc measure {layer net label x0 y0 x1 y1} {
+    upvar #0 grid grid trunk_shape trunk_shape nearest nearest close close
+    set step $::bucket
+    set other_trunk [dict exists $::trunk_names $net]
+    for {set ix [expr {$x0 / $step}]} {$ix <= $x1 / $step} {incr ix} {
+        for {set iy [expr {$y0 / $step}]} {$iy <= $y1 / $step} {incr iy} {
+            if {![info exists grid($layer,$ix,$iy)]} continue
+            foreach index $grid($layer,$ix,$iy) {
+                lassign $trunk_shape($index) trunk_net - left bottom right top
+                if {$trunk_net eq $net} continue
+                set dx [expr {max(0, $left - $x1, $x0 - $right)}]
+                set dy [expr {max(0, $bottom - $y1, $y0 - $top)}]
+                set distance [expr {hypot($dx, $dy)}]
+                if {$distance < [lindex $nearest($index) 0]} {
+                    set nearest($index) [list $distance $label]
+                }
+                if {$distance >= [dict get $::spacing_needed $layer]
+                        || ($other_trunk && [string compare $net $trunk_net] < 0)} continue
+
+                # Keep one entry for each pair of objects at one place
+                set where [format "(%.2f %.2f)" [expr {(max($x0, $left) + min($x1, $right)) / 2 / $::dbu}] \
+                    [expr {(max($y0, $bottom) + min($y1, $top)) / 2 / $::dbu}]]
+                set key [list $trunk_net $layer $label $where]
+                if {![info exists close($key)] || $distance < [lindex $close($key) 0]} {
+                    set close($key) [list $distance [lindex $trunk_shape($index) 6]]
+                }
+            }
+        }
+    }
+}
+
+# Measure the routed wires and vias of every net
+set measured 0
+foreach net [$block getNets] {
+    set name [$net getName]
+    foreach {layer x0 y0 x1 y1 shape_kind} [net_shapes $net] {
+        measure $layer $name $name $x0 $y0 $x1 $y1
+        incr measured
+    }
+}
+puts "trunk_report: $level: measured $measured routed shapes"
+
+# Measure the special wiring of the supply nets
+set special 0
+foreach net [$block getNets] {
+    set name [$net getName]
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia]} {
+                set via [expr {[$box getTechVia] ne "NULL" ? [$box getTechVia] : [$box getBlockVia]}]
+                lassign [$box getViaXY] x y
+                foreach {layer x0 y0 x1 y1} [via_boxes $via] {
+                    measure $layer $name $name [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}]
+                    incr special
+                }
+            } elseif {[[$box getTechLayer] getName] in $trunk_layers} {
+                measure [[$box getTechLayer] getName] $name $name [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+                incr special
+            }
+        }
+    }
+}
+puts "trunk_report: $level: measured $special special wiring shapes"
+
+# Map a master box into the block by the instance's orientation and origin
+proc place_box {orient origin_x origin_y x0 y0 x1 y1} {
+    switch -- $orient {
+        R0 {set box [list $x0 $y0 $x1 $y1]}
+        R90 {set box [list [expr {-$y1}] $x0 [expr {-$y0}] $x1]}
+        R180 {set box [list [expr {-$x1}] [expr {-$y1}] [expr {-$x0}] [expr {-$y0}]]}
+        R270 {set box [list $y0 [expr {-$x1}] $y1 [expr {-$x0}]]}
+        MY {set box [list [expr {-$x1}] $y0 [expr {-$x0}] $y1]}
+        MYR90 {set box [list [expr {-$y1}] [expr {-$x1}] [expr {-$y0}] [expr {-$x0}]]}
+        MX {set box [list $x0 [expr {-$y1}] $x1 [expr {-$y0}]]}
+        MXR90 {set box [list $y0 $x0 $y1 $x1]}
+        default {error "trunk_report: unknown orientation $orient"}
+    }
+    lassign $box x0 y0 x1 y1
+    return [list [expr {$x0 + $origin_x}] [expr {$y0 + $origin_y}] [expr {$x1 + $origin_x}] [expr {$y1 + $origin_y}]]
+}
+
+# Collect the pin and obstruction boxes of each master on the trunk layers
+set master_boxes {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set master_name [$master getName]
+    if {[dict exists $master_boxes $master_name]} continue
+    set boxes {}
+    foreach mterm [$master getMTerms] {
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                set layer [$box getTechLayer]
+                if {$layer ne "NULL" && [$layer getName] in $trunk_layers} {
+                    lappend boxes [$mterm getName] [$layer getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+                }
+            }
+        }
+    }
+    foreach box [$master getObstructions] {
+        set layer [$box getTechLayer]
+        if {$layer ne "NULL" && [$layer getName] in $trunk_layers} {
+            lappend boxes "" [$layer getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+        }
+    }
+    dict set master_boxes $master_name $boxes
+}
+
+# Measure the pins and obstructions of cells and macros
+set object_count 0
+foreach inst [$block getInsts] {
+    set boxes [dict get $master_boxes [[$inst getMaster] getName]]
+    if {![llength $boxes]} continue
+    set orient [$inst getOrient]
+    lassign [$inst getOrigin] origin_x origin_y
+    set inst_name [$inst getName]
+    foreach {pin layer x0 y0 x1 y1} $boxes {
+        set net ""
+        if {$pin eq ""} {
+            set label "obstruction of $inst_name"
+        } else {
+            set label "pin $inst_name/$pin"
+            set iterm [$inst findITerm $pin]
+            if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+                set net [[$iterm getNet] getName]
+            }
+        }
+        measure $layer $net $label {*}[place_box $orient $origin_x $origin_y $x0 $y0 $x1 $y1]
+        incr object_count
+    }
+}
+
+# Measure the level's own pins and blockages
+foreach bterm [$block getBTerms] {
+    set net [expr {[$bterm getNet] eq "NULL" ? "" : [[$bterm getNet] getName]}]
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            set layer [[$box getTechLayer] getName]
+            if {$layer in $trunk_layers} {
+                measure $layer $net "port [$bterm getName]" [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+                incr object_count
+            }
+        }
+    }
+}
+foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    set layer [[$box getTechLayer] getName]
+    if {$layer in $trunk_layers} {
+        measure $layer "" "blockage" [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+        incr object_count
+    }
+}
+puts "trunk_report: $level: measured $object_count pin, obstruction and blockage shapes"
+
+# Find the closest distance on each layer, for wires and via landings apart
+set worst {}
+foreach layer $trunk_layers {
+    foreach shape_kind {wire via} {
+        dict set worst $layer $shape_kind [list inf "" ""]
+    }
+    dict set worst $layer shapes 0
+    dict set worst $layer closer 0
+}
+for {set index 0} {$index < $shape_count} {incr index} {
+    lassign $trunk_shape($index) - layer - - - - shape_kind
+    set distance [lindex $nearest($index) 0]
+    dict set worst $layer shapes [expr {[dict get $worst $layer shapes] + 1}]
+    if {$distance < [dict get $spacing_needed $layer]} {
+        dict set worst $layer closer [expr {[dict get $worst $layer closer] + 1}]
+    }
+    if {$distance < [lindex [dict get $worst $layer $shape_kind] 0]} {
+        dict set worst $layer $shape_kind [list {*}$nearest($index) $index]
+    }
+}
+set spacing_list {}
+foreach key [array names close] {
+    lassign $key trunk_net layer label where
+    lassign $close($key) distance shape_kind
+    lappend spacing_list [list $trunk_net $shape_kind $layer $label $where [expr {$distance / $dbu}]]
 }
 
 # Order the layers of the table from the bottom up
@@ -291,8 +646,8 @@ set out [open $report_file w]
 puts $out "Clock trunk report of $level"
 puts $out ""
 puts $out "Database: $odb"
-puts $out "Rule: $rule_name, widths $rule_widths um, trunk layers [join $trunk_layers { and }]"
-puts $out "Clock ports: $::env(TREE_CLOCK_PORTS)"
+puts $out "Rule: $rule_name, widths $rule_widths um, spacings $rule_spacings um, trunk layers [join $trunk_layers { and }]"
+puts $out "Clock ports: $clock_ports"
 puts $out [format "Trunk nets: %d, %d of them with dummy loads only, routed length %.1f um, %.1f um on %s" \
     [llength $trunks] $dummy_nets $total_length $trunk_length [join $trunk_layers { and }]]
 puts $out ""
@@ -322,7 +677,7 @@ foreach row [lsort -index 0 $rows] {
     puts $out $line
 }
 
-# List each kind of departure
+# List wire segments with their lengths
 proc write_segments {out title entries} {
     puts $out ""
     puts $out "$title: [llength $entries]"
@@ -334,7 +689,7 @@ proc write_segments {out title entries} {
     foreach entry [lsort -real -decreasing -index 2 $entries] {
         lassign $entry name layer length width where pin kind
         set sum [expr {$sum + $length}]
-        puts $out [format "  %-44s %-6s %-7s %8.2f um  %.2f um wide  %s  next to %s" $name $kind $layer $length $width $where $pin]
+        puts $out [format "  %-44s %-6s %-9s %8.2f um  %.2f um wide  %s  nearest pin %s" $name $kind $layer $length $width $where $pin]
     }
     puts $out [format "  total %.2f um" $sum]
 }
@@ -354,15 +709,59 @@ foreach name $unrouted {
     puts $out "  $name"
 }
 write_segments $out "Wire on other layers, away from pins" $away
-write_segments $out "Wire narrower than the rule on [join $trunk_layers { and }]" $narrow
-write_segments $out [format "Pin access on other layers (both ends within %.1f um of one pin)" $pin_reach_um] $access
 puts $out ""
-puts $out "Patches on other layers: [llength $patches]"
-puts $out "These are minimum-area metal at via landings. They are listed but not counted as departures."
-foreach entry $patches {
-    lassign $entry name layer where pin
-    puts $out "  $name $layer $where next to $pin"
+puts $out "Vias and landing pads off the trunk layers, away from pins and from the wires above: [llength $away_vias]"
+puts $out "The $vias_on_away vias and pads on those wires are counted with them."
+foreach entry [lsort -real -decreasing -index 4 $away_vias] {
+    lassign $entry name what where pin far
+    puts $out [format "  %-44s %-36s %s  %.2f um from %s" $name $what $where [expr {$far / $dbu}] $pin]
 }
+write_segments $out "Wire narrower than the rule on [join $trunk_layers { and }]" $narrow
+
+puts $out ""
+puts $out [format "Spacing under twice the minimum on %s: %d" [join $trunk_layers { and }] [llength $spacing_list]]
+puts $out ""
+puts $out [format "Every trunk wire, via landing and patch is measured to the nearest shape of another net or object on its layer, up to %.2f um." [expr {$search / $dbu}]]
+puts $out ""
+puts $out [format "  %-7s %8s %7s %7s  %-10s %-10s  %s" layer needed shapes closer wire via closest]
+foreach layer $trunk_layers {
+    set closest {}
+    set closest_distance inf
+    foreach shape_kind {wire via} {
+        lassign [dict get $worst $layer $shape_kind] distance label index
+        if {$label eq ""} {
+            set text($shape_kind) "none"
+            continue
+        }
+        set text($shape_kind) [format "%.3f um" [expr {$distance / $dbu}]]
+        if {$distance < $closest_distance} {
+            set closest_distance $distance
+            lassign $trunk_shape($index) trunk_net - x0 y0 x1 y1
+            set closest [format "%s %s at (%.2f %.2f) to %s" $trunk_net $shape_kind \
+                [expr {($x0 + $x1) / 2 / $dbu}] [expr {($y0 + $y1) / 2 / $dbu}] $label]
+        }
+    }
+    puts $out [format "  %-7s %5.2f um %7d %7d  %-10s %-10s  %s" $layer [expr {[dict get $spacing_needed $layer] / $dbu}] \
+        [dict get $worst $layer shapes] [dict get $worst $layer closer] $text(wire) $text(via) $closest]
+}
+puts $out ""
+puts $out [format "A trunk shape with nothing within %.2f um is shown as none." [expr {$search / $dbu}]]
+if {[llength $spacing_list]} {
+    puts $out ""
+    foreach entry [lsort -real -increasing -index 5 $spacing_list] {
+        lassign $entry trunk_net shape_kind layer label where distance
+        puts $out [format "  %-44s %-4s %-7s %.3f um  %s  to %s" $trunk_net $shape_kind $layer $distance $where $label]
+    }
+}
+
+puts $out ""
+puts $out "Pin access"
+puts $out ""
+puts $out [format "Wire on %s is pin access where both its ends lie within %.1f um of one tree-cell pin or clock port of its net, and so are the vias and landing pads of a stack down to such a pin. They are allowed and listed here." \
+    [join $lower_layers {, }] $pin_reach_um]
+write_segments $out "Pin access wires" $access
+puts $out ""
+puts $out "Pin access vias and landing pads: $access_vias"
 
 # Sum up
 set access_length 0.0
@@ -374,18 +773,25 @@ foreach entry $away {
     set away_length [expr {$away_length + [lindex $entry 2]}]
 }
 set on_dummy 0
-foreach entry [concat $away $narrow $access] {
+foreach entry [concat $away $narrow] {
     if {[lindex $entry 6] eq "dummy"} {
         incr on_dummy
     }
 }
+set worst_text {}
+foreach layer $trunk_layers {
+    set distance [expr {min([lindex [dict get $worst $layer wire] 0], [lindex [dict get $worst $layer via] 0])}]
+    lappend worst_text [expr {$distance == Inf ? "$layer none within [format %.2f [expr {$search / $dbu}]] um" \
+        : [format "%s %.3f um" $layer [expr {$distance / $dbu}]]}]
+}
 set departures [expr {[llength $rule_problems] + [llength $without_rule] + [llength $unrouted] + [llength $away] \
-    + [llength $narrow] + [llength $access]}]
+    + [llength $away_vias] + [llength $narrow] + [llength $spacing_list]}]
 set verdict [expr {$departures ? "FAIL" : "PASS"}]
-set summary [format "%s: %d trunk nets (%d with dummy loads only), %.1f um routed, %.1f%% on %s; %d departures: %d rule, %d without rule, %d unrouted, %d on other layers (%.1f um), %d narrow, %d pin access (%.1f um), %d of these wires on dummy-load nets; %d patches" \
+set summary [format "%s: %d trunk nets (%d with dummy loads only), %.1f um routed, %.1f%% on %s, %d departures (%d rule, %d without rule, %d unrouted, %d wires away from pins (%.1f um), %d vias or pads away from pins, %d narrow, %d spacing, %d of the wires on dummy-load nets), closest spacing %s, pin access allowed: %d wires (%.1f um), %d vias and pads" \
     $verdict [llength $trunks] $dummy_nets $total_length [expr {$total_length > 0 ? 100.0 * $trunk_length / $total_length : 0.0}] \
     [join $trunk_layers /] $departures [llength $rule_problems] [llength $without_rule] [llength $unrouted] \
-    [llength $away] $away_length [llength $narrow] [llength $access] $access_length $on_dummy [llength $patches]]
+    [llength $away] $away_length [llength $away_vias] [llength $narrow] [llength $spacing_list] $on_dummy \
+    [join $worst_text {, }] [llength $access] $access_length $access_vias]
 puts $out ""
 puts $out $summary
 close $out
