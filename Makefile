@@ -12,6 +12,7 @@ all: signoff
 
 -include flow/channel.mk
 -include flow/top.mk
+-include flow/handoff.mk
 
 # Reference model and its generated test cases
 model-test:
@@ -59,4 +60,4 @@ channel-placed-odb:
 	@echo $(CHANNEL_RESULTS)/3_place.odb
 
 clean:
-	rm -rf $(BUILD)/blm_channel $(BUILD)/blm_top $(CI_OUT)
+	rm -rf $(BUILD)/blm_channel $(BUILD)/blm_top $(BUILD)/handoff $(CI_OUT)
