@@ -49,13 +49,19 @@ fall. The AXI slave stays up: it accepts no transfer while the core is in
 reset, and a transfer that it accepted but had not answered when the core
 entered reset is answered with SLVERR. The write of such a transfer may or
 may not have been done, and in both cases the register holds its reset
-value after the reset. A transfer presented in the first ``clk_axi`` cycle
-after the core reset ends is accepted and served normally.
+value after the reset. A transfer presented while the core is in reset
+waits, and it is accepted in the first ``clk_axi`` cycle after the core
+reset ends and served normally, as is a transfer first presented in that
+cycle. A ``tim_turn`` marker in the first two ``clk_core`` cycles after
+``rst_core_n`` rises is ignored. The pattern table and the history keep
+their contents through a core reset.
 
-An AXI reset alone clears the AXI slave. A transfer in progress is
-abandoned without a response. Its write is done either in whole or not at
-all, and no register of the core domain is ever changed in part. The core keeps running, and its
-registers keep their values.
+An AXI reset alone clears the AXI slave, which then holds ``awready``,
+``wready`` and ``arready`` low and takes no transfer until the reset ends.
+A transfer in progress is abandoned without a response. Its write is done
+either in whole or not at all, and no register of the core domain is ever
+changed in part. The core keeps running, and its registers keep their
+values.
 
 Samples and timing inputs
 -------------------------
@@ -119,6 +125,12 @@ of a new prologue turn. Realignment ends a read-out in progress at once
 with its trailer, drops the window that was accumulating without reading
 it out, and clears P, every H_w and every fill count of every channel. The
 window after the new prologue gets the next sequence number.
+
+A timing error in the last turn of a window follows the same rules. The
+window and the one after it are damaged on every channel. The window is
+read out in the next turn while the timer is unsure, and when the
+realignment falls in that turn, the read-out ends there with a truncated
+trailer.
 
 Bunch pattern
 -------------
@@ -228,7 +240,13 @@ unsure state. P, every H_w and every C_w are held at zero while the
 channel is not armed, and a channel that stops meeting these conditions
 is disarmed at once. A write of LENGTH_w clears H_w and C_w of that window
 of that channel. A write of LENGTH_w or THRESHOLD_w is in effect for the
-compares within 128 ``clk_core`` cycles of its response.
+compares within 128 ``clk_core`` cycles of its response. Before that, a
+compare uses either the old or the new value of the register, and the
+order is free. THRESHOLD_LO and THRESHOLD_HI are separate registers, so
+the compares between the two writes use the new half with the old one. To
+lower a threshold, you write THRESHOLD_LO first, and to raise it,
+THRESHOLD_HI first, so that no compare in between sees a threshold below
+both the old and the new one.
 
 A trip is latched. A channel also trips on loss of signal, when two
 consecutive slots are bad. Trips are only detected while the channel is
@@ -324,6 +342,9 @@ is cleared when an event damages the window:
   not valid;
 * a timing error (every channel).
 
+A damaged window is read out like any other, and the sums that it
+carries for a damaged channel are not specified.
+
 An event in turn n damages the windows that hold turn n or turn n+1 and,
 when turn n is a window's first turn, the window before it, whose
 read-out runs in turn n. A channel that is disabled for all or part of a
@@ -333,19 +354,26 @@ boundary may be counted in either turn.
 A FIFO of 16 words covers stalls of ``ro_ready``, and the sums never
 wait. One entry is always kept free for the trailer. A header or data
 word that finds no room beyond that entry is dropped, and so is every
-later header and data word of the same window. The trailer is always
-sent, with the drop count and the truncated flag.
+later header and data word of the same window. The trailer is sent with
+the drop count and the truncated flag, and it is written to the FIFO even
+when every other entry is full. The one exception is a stall so long that
+the previous window's trailer still waits in that entry when the next
+trailer is due. That trailer is lost as well, so the window leaves no
+word in the stream, and its 4,097 header and data words are counted in
+``DROPPED``.
 
 Registers
 ---------
 
 AXI4-Lite with 16-bit addresses and 32-bit data, on ``clk_axi``. The slave
-serves one transfer at a time. When a read and a write are both waiting,
-the write is served first. A read of an unmapped address returns zero with
-SLVERR, and a write to one is ignored with SLVERR. A write to a read-only
-register is ignored with OKAY, except in the history window, where it
-gets SLVERR. ``WSTRB`` selects bytes. ``AWPROT`` and ``ARPROT`` are
-ignored.
+serves one transfer at a time, and a transfer that arrives while another
+is served waits for its response. When a read and a write are both
+waiting, the write is served first, so a read presented in the same cycle
+as a write to the same register returns the written value. A read of an
+unmapped address returns zero with SLVERR, and a write to one is ignored
+with SLVERR. A write to a read-only register is ignored with OKAY, except
+in the history window, where it gets SLVERR. ``WSTRB`` selects bytes.
+``AWPROT`` and ``ARPROT`` are ignored.
 
 .. list-table::
    :header-rows: 1
@@ -486,6 +514,9 @@ count goes on through a realignment. Every turn end after the first
 alignment writes both entries of its turn, with T(n) = 0 for a channel
 that is not armed.
 Before a turn has been written, its entry holds whatever the SRAM held.
+A HISTORY read of the entry that a turn end is writing returns the old or
+the new turn sum, and the order is free. A timing error in the cycle of a
+write of 1 to ``STATUS`` bit 1 leaves the bit set.
 
 Test
 ----

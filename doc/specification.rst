@@ -402,6 +402,85 @@ running, because every reset acts at a clock edge. The
 testbench applies each reset at its minimum length, alone and together, from
 a random start state.
 
+Core reset alone
+~~~~~~~~~~~~~~~~
+
+A core reset alone is a pulse of ``rst_core_n`` of at least 8 ``clk_core``
+cycles while both clocks run and ``rst_axi_n`` stays high. The AXI slave
+sees the synchronized reset first and closes its ports. Two ``clk_core``
+cycles later the reset reaches every register of the core domain and of the
+four partitions, four cycles after the pin fell. The permits are the
+exception and fall at once. The table gives the state that each unit keeps
+or loses, for every register whose value can reach an output.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - State after a core reset alone
+   * - ``blm_axi_slave``
+     - Not reset. It accepts no transfer from two ``clk_core`` cycles after
+       the pin falls until the first ``clk_axi`` edge after the core has
+       left reset. A transfer that it accepted and had not answered is
+       answered with SLVERR. Its request toggle is held at zero, so the
+       core finds no request when it comes out of reset.
+   * - ``blm_registers``
+     - ``CONTROL``, ``WINDOW_TURNS`` and ``INJECT_TURNS`` at zero, the
+       timing error bit and ``TIMING_ERRORS`` at zero, the request
+       handshake idle. Every channel is disabled.
+   * - ``blm_running_sums``
+     - Every LENGTH at zero (L = 1) and every THRESHOLD at its reset value.
+       P, every H_w and every C_w at zero, every channel disarmed, every
+       trip latch clear, the trip levels at their never-trip value, the
+       permits low.
+   * - ``blm_slot_timer``
+     - Unaligned, with the unsure state and the prologue cleared, window
+       sequence zero, no injection window open or pending, and every
+       ``slot_`` flag low.
+   * - ``blm_turn_history``
+     - Sweep idle, turn count zero. Turns are numbered again from 0 at the
+       next prologue.
+   * - ``blm_readout``
+     - FIFO empty and ``ro_valid`` low from the fourth cycle of the reset.
+       A read-out in progress ends without its trailer. ``DROPPED`` and
+       the damage flags at zero.
+   * - ``blm_channel`` (4)
+     - Every register at its reset value, the channel registers included
+       (``PHASE`` 0, taps 0, ``BASELINE_SHIFT`` 4, baseline invalid). The
+       root clock gate is closed, and ``dcv_valid``, ``dcv_ready`` and
+       ``rd_valid`` are low.
+
+The SRAM contents are not reset:
+
+- The pattern table keeps every entry, and the slot flags use it as soon as
+  the timer aligns. You need not write it again after a core reset.
+- The history keeps the turn sums of the run before the reset. You can read
+  them through ``HISTORY`` until the new run overwrites their entries, but
+  they never enter a running sum, because nothing is subtracted before C_w
+  reaches L_w.
+- The per-bunch sums of a channel that is enabled before the first marker
+  are never read out. The prologue has no read-out, and the first turn of
+  window 0 clears every entry before its read-out.
+
+A marker on ``tim_turn`` in the first two ``clk_core`` cycles after
+``rst_core_n`` rises comes while the core is still in reset and is ignored.
+A marker from the third cycle on can align the timer. A transfer presented
+in the first ``clk_axi`` cycle after the reset ends is served normally.
+
+After a core reset alone the design therefore behaves exactly as after
+power-up followed by a write of the whole pattern table. With the same
+settings and the same samples from the first marker on, every readout word,
+turn sum and permit is the same.
+
+A channel that is first enabled after the timer has aligned restarts its
+datapath from the reset values in the middle of a slot. Its first slots
+carry no real sample data, and its per-bunch sums may still hold values from
+before the reset. The enable damages the windows that it overlaps (see the
+*Coaldale-BLM interface*, Readout stream), and the channel arms only at a
+slot 0 after its baseline has become valid. The sums that such a window
+reads out for that channel are not specified. Only its valid flag, which is
+clear, is.
+
 Modes
 -----
 
@@ -604,11 +683,27 @@ its own.
 
 Every trunk net, from the root to the last buffer level, is routed on Metal4
 and Metal5 at double width and double spacing (0.40 um wide at 0.42 um
-spacing), and only leaf nets use other layers. A trunk net drives tree cells
+spacing), and only leaf nets use other layers. A trunk net is a clock net
+that drives at least one buffer, inverter, delay cell or clock gate of the
+tree, and the level's clock port net is one. A trunk net drives tree cells
 only, so registers that the tree builder hangs on a trunk net get a buffer
-of their own, and no tree net drives more than eight loads. Each level reports every
-trunk net's layers and widths, and the report must show no departure from
-this rule.
+of their own, and no tree net drives more than eight loads.
+
+The tree cells have their pins on Metal1, so a trunk reaches each of them,
+and the level's clock port, through a via stack (Via1 to Via3) with landing
+pads on Metal2 and Metal3. Wire on Metal1 to Metal3 is allowed there only
+where both its ends lie within 2.0 um of that pin, which is the reach of
+the pin's access points. The report lists this pin access with its count
+and length, and it is not a departure. Any other wire off Metal4 and Metal5
+is a departure, and so is a gap under 0.42 um between a trunk shape on
+Metal4 or Metal5 (wire, via landing or patch) and any shape of another net
+or object on that layer.
+
+The flow routes the trunks alone on Metal4 and Metal5 before any other net,
+and holds them out of the detailed router while the rest is routed, with
+obstructions in their place that are widened to the rule's spacing. Each
+level reports every trunk net's layers, widths and spacing, and the report
+must show no departure from this rule.
 
 The SRAM clock pins get a slew of about 0.2 ns, well under the clock limit,
 because the read access grows with the clock slew. The SRAMs may be clocked

@@ -69,7 +69,9 @@ module blm_turn_history
     // catches up with the turn that ended and reads T(n - L); the turn's sums
     // are then written, so that later sweeps can read T(n + 1 - L) for L = 1.
     // Later sweeps alternate between the trip levels of this turn and the
-    // levels for the next one.
+    // levels for the next one, this turn's first. Starting with the next
+    // turn's levels left channels 2 and 3 without a next-turn sweep late in
+    // some turns, so a THRESHOLD write took up to 143 cycles to act.
     assign restart = turn_start | realign;
     assign engine_issue = issue_slot & ~restart;
     assign sweep_end = (sweep_channel == 2'(CHANNELS - 1)) && (sweep_window == 3'(WINDOWS - 1));
@@ -100,7 +102,7 @@ module blm_turn_history
                     if (write_half) begin
                         writing <= 1'b0;
                         catch_up <= 1'b0;
-                        next_sweep <= 1'b1;
+                        next_sweep <= 1'b0;
                     end
                 end else if (sweep_end) begin
                     sweep_channel <= '0;

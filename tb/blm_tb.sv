@@ -14,6 +14,9 @@ module blm_tb;
     localparam int OTHER_SETTLE = 40;
     // THRESHOLD and LENGTH writes reach the compares within 128 cycles of their response
     localparam int CONFIG_SETTLE = 128;
+    // Start of the late THRESHOLD write before a turn start, which puts its response after the running
+    // sums' last sweep of the next turn's levels for channel 3
+    localparam int LATE_WRITE_LEAD = 92;
     localparam int PERMIT_LIMIT = 24;
     localparam int EDGE_MARGIN = 32;
     localparam int WRITE_MARGIN = 64;
@@ -434,6 +437,7 @@ module blm_tb;
     int     queue_record [32];
     int     queue_head, queue_tail;
     int     reset_epoch = 0;
+    int     file_epoch = -1;
     longint dropped_total = 0;
 
     // Saturating arithmetic
@@ -1279,7 +1283,7 @@ module blm_tb;
         end
 
         // Words of the workload against the reference model's file
-        if (workload_checks && expected_lines == WORKLOAD_WORDS && window_number >= 1 && window_number <= 3 && record_epoch[record] == 1) begin
+        if (expected_lines == WORKLOAD_WORDS && window_number >= 1 && window_number <= 3 && record_epoch[record] == file_epoch) begin
             base = (window_number - 1) * 4098;
             if (!rx_header_seen || rx_header != expected_stream[base])
                 fail($sformatf("window %0d: header %016h, file has %016h", window_number, rx_header, expected_stream[base]));
@@ -2093,6 +2097,7 @@ module blm_tb;
         longint target, pulse_cycle;
         real slot_cycles;
         workload_checks = 1'b1;
+        file_epoch = 1;
         data_strict = 1'b0;
         flags_strict = expected_lines != WORKLOAD_WORDS;
         if (expected_lines == WORKLOAD_WORDS) progress("windows 1 to 3 are compared with tests/cases/workload_readout.hex");
@@ -2204,15 +2209,20 @@ module blm_tb;
         reg_expect(ADDR_INJECT_TURNS, 32'h9, "write right after a core reset ending between clk_axi edges");
         reg_write(ADDR_INJECT_TURNS, 32'h0);
 
-        // Restart and check the design runs as after power-up
+        // Restart with channels 1 and 2 held off, then enable them in mid-turn. Their partition
+        // registers last took a word before the reset, so the enable shows what the reset left there.
         base = windows_checked;
-        windows_needed = base + 2;
-        configure(4'hF, 0, 1'b0);
+        windows_needed = base + 3;
+        configure(4'h9, 0, 1'b0);
         schedule_marker(16);
+        wait_slot(1, 700);
+        progress("enable channels 1 and 2 in mid-turn, first enable since the core reset");
+        reg_write(ADDR_CONTROL, 4'hF);
         wait_slot(3, 200);
         reg_expect_model(ADDR_STATUS, "armed after the restart");
         reg_expect_model(ADDR_WINDOW_COUNT, "window count after the restart");
-        wait_windows(base + 2);
+        check_turn_sums(2, 2, 1'b0);
+        wait_windows(base + 3);
     endtask
 
     task automatic run_reset_axi();
@@ -2296,6 +2306,24 @@ module blm_tb;
         join
         judge_axi_traffic("AXI reset", previous_value);
 
+        // Reads and writes back to back, with zero to three idle cycles between them, on the channel
+        // port and the pattern table, where the core acts on the direction last
+        progress("back-to-back reads and writes with short idle gaps");
+        for (int gap = 0; gap < 4; gap++) begin
+            value = 32'(gap + 9);
+            reg_write(channel_address(1, 4), value);
+            repeat (gap) axi_step();
+            reg_expect(channel_address(1, 4), value, "BASELINE_SHIFT read right after its write");
+            repeat (gap) axi_step();
+            reg_write(pattern_address(300 + gap), {16'h0, pattern_entry(300 + gap) ^ 16'h8888});
+            repeat (gap) axi_step();
+            reg_expect(pattern_address(300 + gap), {16'h0, pattern_entry(300 + gap) ^ 16'h8888}, "pattern entry read right after its write");
+            repeat (gap) axi_step();
+            reg_expect(channel_address(1, 4), value, "BASELINE_SHIFT read right after a table read");
+        end
+        reg_write(channel_address(1, 4), SHIFT_SETTING[(1 + rotation) % 4]);
+        for (int gap = 0; gap < 4; gap++) reg_write(pattern_address(300 + gap), {16'h0, pattern_entry(300 + gap)});
+
         // The core ran on
         check_model_registers("after the AXI resets");
         reg_expect_model(ADDR_STATUS, "status after the AXI resets");
@@ -2304,7 +2332,7 @@ module blm_tb;
 
     task automatic run_reset_both();
         logic [31:0] previous_value;
-        int base;
+        int base, delay;
         rotation = 3;
         scratch_address = length_address(3, 5) + 4;
         start_run(1'b1);
@@ -2356,6 +2384,42 @@ module blm_tb;
         wait_slot(3, 300);
         reg_expect_model(ADDR_STATUS, "status after both resets");
         wait_windows(base + 2);
+
+        // Core reset alone at a random cycle, with samples, a read-out and AXI traffic in flight
+        delay = $urandom_range(0, TURN_CYCLES - 1);
+        progress($sformatf("core reset alone %0d cycles into turn %0d", (timer_position + delay) % TURN_CYCLES,
+                           relative_turn() + (timer_position + delay) / TURN_CYCLES));
+        traffic_stop = 1'b0;
+        fork
+            traffic_loop();
+            begin
+                wait_cycles(delay);
+                #1;
+                rst_core_n = 1'b0;
+                progress("rst_core_n low for 8 cycles");
+                repeat (8) @(posedge clk_core);
+                #1;
+                rst_core_n = 1'b1;
+                wait_cycles(7);
+                traffic_stop = 1'b1;
+            end
+        join
+        wait_cycles(8);
+        judge_core_traffic("random core reset");
+        check_reset_values("after the random core reset", scratch_address);
+        for (int e = 3; e < 512; e += 61) reg_expect_model(pattern_address(e), "pattern table kept through the core reset");
+
+        // Run the workload again: windows 1 to 3 and T(2) to T(4) must equal the reference model's
+        base = windows_checked;
+        windows_needed = base + 4;
+        rotation = 0;
+        file_epoch = reset_epoch;
+        configure(4'hF, 0, 1'b0);
+        schedule_marker(16);
+        wait_slot(5, 100);
+        check_turn_sums(2, 4, 1'b1);
+        reg_expect_model(ADDR_STATUS, "status in the workload after the random core reset");
+        wait_windows(base + 4);
     endtask
 
     task automatic run_reset_crossing();
@@ -2566,6 +2630,7 @@ module blm_tb;
 
     task automatic run_markers();
         longint missing, first, second, early, late, shifted;
+        int turn;
         longint reference_total;
         logic [31:0] baseline_before [4];
         logic [31:0] data;
@@ -2667,6 +2732,30 @@ module blm_tb;
         wait_slot_rearming(1, 3000);
         reg_expect_model(ADDR_STATUS, "after the last realignment");
         reg_expect_model(ADDR_WINDOW_COUNT, "window count after four realignments");
+
+        // Early marker in the last turn of a two-turn window; the realignment a turn later ends its read-out
+        reg_write(ADDR_WINDOW_TURNS, 1);
+        turn = relative_turn();
+        if (window_current < 0 || record_last_turn(window_current) != timer_turn)
+            fail("bench: the window that holds the WINDOW_TURNS write does not end in this turn");
+        early = turn_cycle(turn + 2) + 4500;
+        first = early + 1001;
+        second = first + TURN_CYCLES;
+        marker_periodic = 1'b0;
+        marker_extra[3] = early;
+        marker_extra[4] = first;
+        marker_extra[5] = second;
+        windows_needed = windows_checked + 3;
+        progress($sformatf("early marker at cycle %0d, in the second turn of a two-turn window", early));
+        wait_slot(turn + 2, 1600);
+        reg_expect_model(ADDR_STATUS, "after an early marker in the last turn of a window");
+        while (cycle < second + 40) @(posedge clk_core);
+        marker_reference = second;
+        marker_periodic = 1'b1;
+        stim_reference = second;
+        check_timing_errors("early marker in the last turn of a window");
+        reg_expect_model(ADDR_WINDOW_COUNT, "window count after the realignment in a read-out");
+        wait_windows(windows_needed);
     endtask
 
     task automatic check_timing_errors(input string label);
@@ -2683,7 +2772,7 @@ module blm_tb;
 
     task automatic run_readout_stall();
         logic [31:0] data;
-        windows_needed = 5;
+        windows_needed = 7;
         rotation = 2;
         overflow_mask = (1 << 1) | (1 << 3) | (1 << 4);
         bump_first_slot[0][0] = 200;
@@ -2734,6 +2823,20 @@ module blm_tb;
         progress("stall across windows 3 and 4");
         check_turn_sums(2, 4, 1'b0);
         wait_windows(5);
+
+        // A stall from the middle of window 5's read-out until after window 6's: window 5's trailer
+        // waits in the full FIFO, so window 6 leaves no word, and window 7 loses its header and data
+        stall_first = turn_cycle(7) + 3000;
+        stall_last = turn_cycle(9) + 1000;
+        overflow_mask |= (1 << 5) | (1 << 7);
+        progress("stall over the whole read-out of window 6");
+        wait_slot(8, 1000);
+        for (int record = 0; record < RECORDS; record++)
+            if (record_epoch[record] == reset_epoch && record_sequence[record] == 6) begin
+                record_dropped[record] = 1'b1;
+                dropped_total += 4097;
+            end
+        wait_windows(7);
         reg_read(ADDR_DROPPED, data);
         if (data !== 32'(dropped_total)) fail($sformatf("DROPPED reads %0d, trailers count %0d", data, dropped_total));
         progress($sformatf("DROPPED reads %0d", data));
@@ -2942,6 +3045,8 @@ module blm_tb;
         reg_expect_model(channel_address(0, 5), "baseline after the new gap bits apply");
         if (data === baseline_old) fail("baseline of channel 0 did not learn from the new gap slots");
 
+        check_late_threshold();
+
         // Sticky timing error, write 1 to clear
         progress("timing error and its write-1-to-clear");
         marker_extra[0] = cycle + 30;
@@ -2956,6 +3061,58 @@ module blm_tb;
         if (data[1] !== 1'b0) fail("STATUS timing error bit not cleared by writing 1");
         reg_read(ADDR_TIMING_ERRORS, data);
         if (data < errors_least || data > errors_most) fail($sformatf("TIMING_ERRORS reads %0d", data));
+    endtask
+
+    // THRESHOLD written in the last cycles of a turn, where the running sums sweep the next
+    // turn's levels last, and a pulse in the next turn whose compare comes over 128 cycles later.
+    // A full-scale TAP1 cancels the pulse in the following slot, so only that slot can trip.
+    task automatic check_late_threshold();
+        longint start, begin_cycle, pulse, level;
+        int turn, lead, slot, last_word, low_cycles, after;
+        progress("THRESHOLD of channel 3 window 0 written late in a turn, pulse early in the next");
+        permit_unchecked[3] = 1'b1;
+        reg_write(channel_address(3, 1), 32'hFFFF);
+        turn = relative_turn();
+        begin_cycle = turn_cycle(turn + 1);
+        while (cycle < begin_cycle - 400) @(posedge clk_core);
+
+        // Set the low word first, which leaves the threshold out of reach
+        level = partial[3] + 150000;
+        reg_write(length_address(3, 0) + 4, level[31:0]);
+        start = begin_cycle - LATE_WRITE_LEAD;
+        while (cycle < start) @(posedge clk_core);
+        reg_write(length_address(3, 0) + 8, {24'h0, level[39:32]});
+        lead = int'(begin_cycle - cycle);
+
+        // Pulse the first slot whose last word is on the pins more than 128 cycles after the response
+        last_word = (int'(reg_phase[3]) + 23) / 8;
+        slot = (CONFIG_SETTLE + 2 - lead - last_word + 2) / 3;
+        if (slot < 0) slot = 0;
+        after = lead + 3 * slot + last_word;
+        pulse = begin_cycle + 3 * slot;
+        override_first[3] = 8 * pulse + reg_phase[3];
+        override_last[3] = override_first[3] + 23;
+        override_value[3] = 16383;
+        progress($sformatf("response %0d cycles before turn %0d, pulse at slot %0d, its last word %0d cycles after the response", lead,
+                           turn + 1, slot, after));
+        low_cycles = 0;
+        while (cycle < pulse + 3 * 6 + 2 * PERMIT_LIMIT) begin
+            @(posedge clk_core);
+            if (prm_permit[3] === 1'b0) low_cycles++;
+        end
+        if (!tripped[3]) fail("bench: the late THRESHOLD pulse did not trip channel 3 in the model");
+        if (low_cycles == 0)
+            fail($sformatf("THRESHOLD written %0d cycles before a turn start is not in effect for slot %0d, whose last word came %0d cycles after the response",
+                           lead, slot, after));
+        else progress("late THRESHOLD in effect for the pulse");
+
+        // Undo the settings and the trip
+        set_threshold(3, 0, 40'h7FFFFFFFFF);
+        reg_write(channel_address(3, 1), TAP_SETTING[0]);
+        wait_cycles(CONFIG_SETTLE);
+        reg_write(ADDR_REARM, 32'h8);
+        wait_cycles(OTHER_SETTLE + 5);
+        permit_unchecked[3] = 1'b0;
     endtask
 
     task automatic run_turn_edges();
