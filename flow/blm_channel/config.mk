@@ -85,5 +85,9 @@ export SETUP_SLACK_MARGIN = 0.0
 # The floorplan's routing settings are read again before global routing
 export PRE_GLOBAL_ROUTE_TCL = $(CHANNEL_FLOW_DIR)/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/common/post_global_route.tcl
+# The clock trunks are routed alone on Metal4 and Metal5 first, then held
+# out of the router while every other net is routed
+export PRE_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/common/detail_route_pre.tcl
+export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/common/detail_route_post.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 export SKIP_REPORT_METRICS = 1

@@ -416,6 +416,23 @@ foreach net $trunks {
 }
 puts "Clock tree: [llength $trunks] trunk nets on rule longlife_trunk"
 
+# Keep two sites free on each side of every tree cell. The trunks reach its
+# Metal1 pins through via stacks routed ahead of the other nets, and with
+# neighbours abutting, their landing pads blocked the neighbours' pin access
+# (7 shorts that the router could not clear in the partition).
+set tree_cells {}
+foreach net $trunks {
+    foreach iterm [$net getITerms] {
+        dict set tree_cells [[$iterm getInst] getName] 1
+    }
+}
+set padded {}
+foreach name [dict keys $tree_cells] {
+    lappend padded {*}[get_cells $name]
+}
+set_placement_padding -instances $padded -left 2 -right 2
+puts "Clock tree: [llength $padded] tree cells padded by two sites"
+
 # Repair setup and hold against the built tree, then legalize
 source $::env(PROJECT_DIR)/flow/common/repair_margins.tcl
 estimate_parasitics -placement

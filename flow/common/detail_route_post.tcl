@@ -1,0 +1,4 @@
+# After detailed routing
+
+# Put the held clock trunks back
+::release_trunks

@@ -1,0 +1,7 @@
+# Before detailed routing
+
+# Route the clock trunks alone, then hold them while the rest is routed
+source $::env(PROJECT_DIR)/flow/common/trunk_hold.tcl
+set block [ord::get_db_block]
+::route_trunks_first $block $::env(RESULTS_DIR) $::env(NUM_CORES)
+::hold_trunks $block
