@@ -9,8 +9,9 @@ PROJECT_DIR := $(abspath $(TOP_FLOW_DIR)/../..)
 export TOP_FLOW_DIR
 export PROJECT_DIR
 
-# Partition views
-CHANNEL_RESULTS ?= $(PROJECT_DIR)/build/blm_channel/results/$(PLATFORM)/blm_channel/base
+# Partition views, from the variant that the ECO stage writes and sign-off signs
+CHANNEL_VARIANT ?= eco
+CHANNEL_RESULTS ?= $(PROJECT_DIR)/build/blm_channel/results/$(PLATFORM)/blm_channel/$(CHANNEL_VARIANT)
 CHANNEL_STAND_IN ?= $(PROJECT_DIR)/build/blm_top/stand_in/blm_channel.lef
 
 # Take the partition's abstract when it has been written, else the LEF-only
@@ -119,6 +120,13 @@ export POST_CTS_TCL = $(PROJECT_DIR)/flow/common/clock_tree.tcl
 # left two pins at 1.03 ns. A hold margin of 0.05 ns left one scan path
 # 0.011 ns short at the fast corner.
 export REPAIR_SLEW_MARGIN = 65
+# Raise Metal5 to what sign-off extracts in the spine. The platform gives
+# Metal5 half the capacitance of Metal4, while the extraction of run top-p6
+# reads 0.22 fF/um (2.3 times) and 0.9 ohm/um (1.3 times) on long Metal5
+# nets, mostly coupling between the buses. At the platform value the flow
+# estimated a 1,030 um sample-bus net at 0.34 ns, which sign-off read at
+# 1.02 ns.
+export REPAIR_METAL5_RC = 2.3 1.3
 export REPAIR_HOLD_MARGIN = 0.08
 export HOLD_SLACK_MARGIN = 0.05
 export SETUP_SLACK_MARGIN = 0.0
@@ -126,5 +134,9 @@ export SETUP_SLACK_MARGIN = 0.0
 # Routing and fill, without decap cells
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/common/post_global_route.tcl
+# The clock trunks are routed alone on Metal4 and Metal5 first, then held
+# out of the router while every other net is routed
+export PRE_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/common/detail_route_pre.tcl
+export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/common/detail_route_post.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 export SKIP_REPORT_METRICS = 1

@@ -17,14 +17,30 @@ set ::env(CAP_MARGIN) 20
 set rc_file [open $::env(PLATFORM_DIR)/setRC.tcl]
 set rc_lines [split [read $rc_file] \n]
 close $rc_file
-foreach {corner factor} {slow 1.12 fast 0.88} {
+
+# Take a level's Metal5 factors for capacitance and resistance, if it sets them
+set metal5_factors {1.0 1.0}
+if {[info exists ::env(REPAIR_METAL5_RC)]} {
+    set metal5_factors $::env(REPAIR_METAL5_RC)
+}
+
+foreach {corner corner_factor} {slow 1.12 fast 0.88} {
     foreach line $rc_lines {
         if {![regexp {^set_(layer|wire)_rc\s} $line]} continue
         set words [regexp -all -inline {\S+} $line]
         set index [lsearch -exact $words -capacitance]
         if {$index < 0} continue
+        lassign {1.0 1.0} capacitance_factor resistance_factor
+        if {[lindex $words [lsearch -exact $words -layer]+1] eq "Metal5"} {
+            lassign $metal5_factors capacitance_factor resistance_factor
+        }
         incr index
-        lset words $index [expr {[lindex $words $index] * $factor}]
+        lset words $index [expr {[lindex $words $index] * $corner_factor * $capacitance_factor}]
+        set index [lsearch -exact $words -resistance]
+        if {$index >= 0} {
+            incr index
+            lset words $index [expr {[lindex $words $index] * $resistance_factor}]
+        }
         {*}$words -corner $corner
     }
 }
