@@ -35,29 +35,30 @@ ci:
 xcheck:
 	scripts/xcheck.sh
 
-# Both levels from a clean checkout to GDS, then the sign-off command on
-# each and the project's own checks. The ECO stages stay out until they
-# leave the clock trunks whole.
+# Both levels from a clean checkout to GDS, each through the ECO stage, then
+# the sign-off command on each, recorded, and the project's own checks
 signoff:
 	$(MAKE) channel-final
+	$(MAKE) channel-eco
 	$(MAKE) channel-abstract
 	$(MAKE) top-final
+	$(MAKE) top-eco
 	$(MAKE) top-abstract
-	scripts/signoff_checks.sh
+	SIGNOFF_RECORD=1 scripts/signoff_checks.sh
 
 # Shift a pattern through every scan chain of both final netlists
 scan-flush: channel-final top-final
 	scripts/scan_flush.py --level blm_channel --netlist $(CHANNEL_RESULTS)/6_final.v --out $(BUILD)/scan_flush/blm_channel
-	scripts/scan_flush.py --level blm_top --netlist $(TOP_RESULTS)/6_final.v \
+	scripts/scan_flush.py --level blm_top --netlist $(TOP_ECO_RESULTS)/6_final.v \
 	    --channel-netlist $(CHANNEL_RESULTS)/6_final.v --out $(BUILD)/scan_flush/blm_top
 
 # Floorplan, pin, macro and scan targets of the placed partition
 channel-floorplan-check: channel-place
-	LEVEL=blm_channel SYNTH_ODB=$(CHANNEL_RESULTS)/1_synth.odb PLACED_ODB=$(CHANNEL_RESULTS)/3_place.odb \
+	LEVEL=blm_channel SYNTH_ODB=$(CHANNEL_BASE)/1_synth.odb PLACED_ODB=$(CHANNEL_BASE)/3_place.odb \
 	    FLOW_CONFIG=flow/blm_channel/config.mk openroad -exit -no_init scripts/check_floorplan.tcl
 
 channel-placed-odb:
-	@echo $(CHANNEL_RESULTS)/3_place.odb
+	@echo $(CHANNEL_BASE)/3_place.odb
 
 clean:
 	rm -rf $(BUILD)/blm_channel $(BUILD)/blm_top $(BUILD)/handoff $(CI_OUT)

@@ -5,6 +5,8 @@ FLOW_HOME ?= /opt/orfs/flow
 CHANNEL_WORK ?= $(CHANNEL_ROOT)/build/blm_channel
 CHANNEL_CORES := 8
 CHANNEL_RESULTS = $(CHANNEL_WORK)/results/ihp-sg13g2/blm_channel/base
+CHANNEL_BASE = $(CHANNEL_WORK)/results/ihp-sg13g2/blm_channel/base
+CHANNEL_TOML ?= signoff/blm_channel.toml
 CHANNEL_ECO_RESULTS = $(CHANNEL_WORK)/results/ihp-sg13g2/blm_channel/eco
 CHANNEL_ECO_PARASITICS = $(CHANNEL_ROOT)/build/eco/blm_channel
 
@@ -31,7 +33,7 @@ channel-place: channel-floorplan
 # Slack, bank read paths, size and a picture of the placed partition
 channel-timing: channel-place
 	$(CHANNEL_ORFS) run RUN_SCRIPT=$(CHANNEL_ROOT)/flow/blm_channel/placed_timing.tcl RUN_LOG_NAME_STEM=3_timing
-	PICTURE_ODB=$(abspath $(CHANNEL_RESULTS))/3_place.odb PICTURE_PNG=$(abspath $(CHANNEL_WORK))/blm_channel_placed.png \
+	PICTURE_ODB=$(abspath $(CHANNEL_BASE))/3_place.odb PICTURE_PNG=$(abspath $(CHANNEL_WORK))/blm_channel_placed.png \
 	    QT_QPA_PLATFORM=offscreen openroad -gui -no_splash -exit $(CHANNEL_ROOT)/flow/blm_channel/picture.tcl
 
 .PHONY: channel-cts channel-route channel-final channel-eco channel-stage-report
@@ -48,7 +50,7 @@ channel-final: channel-route
 # Repair the routed partition against sign-off's extraction, as a variant
 # of its own with its final report and GDS
 channel-eco: channel-final
-	signoff run signoff/blm_channel.toml -D variant=base --only parasitics --out $(CHANNEL_ECO_PARASITICS)
+	signoff run $(CHANNEL_TOML) -D variant=base --only parasitics --out $(CHANNEL_ECO_PARASITICS)
 	ECO_SPEF_DIR=$(CHANNEL_ECO_PARASITICS)/parasitics ECO_RESULTS_DIR=$(CHANNEL_ECO_RESULTS) \
 	    $(CHANNEL_ORFS) run RUN_SCRIPT=$(CHANNEL_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco
 	$(CHANNEL_ORFS) FLOW_VARIANT=eco do-6_report do-gds

@@ -1,9 +1,11 @@
 # Hand-off views, pin orders and their read-back
 
+# The views come from the variant that the ECO stage writes and sign-off signs
+
 HANDOFF_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 FLOW_HOME ?= /opt/orfs/flow
-CHANNEL_RESULTS ?= $(HANDOFF_ROOT)/build/blm_channel/results/ihp-sg13g2/blm_channel/base
-TOP_RESULTS ?= $(HANDOFF_ROOT)/build/blm_top/results/ihp-sg13g2/blm_top/base
+CHANNEL_SIGNED ?= $(HANDOFF_ROOT)/build/blm_channel/results/ihp-sg13g2/blm_channel/eco
+TOP_SIGNED ?= $(HANDOFF_ROOT)/build/blm_top/results/ihp-sg13g2/blm_top/eco
 SIGNOFF_OUT ?= $(HANDOFF_ROOT)/build/signoff
 SIGNOFF_CHECKS_OUT ?= $(HANDOFF_ROOT)/build/signoff_checks
 HANDOFF_OUT ?= $(HANDOFF_ROOT)/build/handoff
@@ -17,21 +19,21 @@ TOP_RUN ?= top-r1
 
 # Views of both levels, each in its own folder with a manifest
 handoff:
-	cd $(HANDOFF_ROOT) && RESULTS=$(CHANNEL_RESULTS) SIGNOFF_DIR=$(SIGNOFF_OUT)/blm_channel \
+	cd $(HANDOFF_ROOT) && RESULTS=$(CHANNEL_SIGNED) SIGNOFF_DIR=$(SIGNOFF_OUT)/blm_channel \
 	    TRUNKS=$(SIGNOFF_CHECKS_OUT)/blm_channel_trunks.txt OUT=$(HANDOFF_OUT)/blm_channel LOGS=$(HANDOFF_OUT)/logs \
 	    RUN=$(CHANNEL_RUN) THREADS=$(HANDOFF_THREADS) FLOW_HOME=$(FLOW_HOME) scripts/handoff.sh blm_channel
-	cd $(HANDOFF_ROOT) && RESULTS=$(TOP_RESULTS) CHANNEL_RESULTS=$(CHANNEL_RESULTS) SIGNOFF_DIR=$(SIGNOFF_OUT)/blm_top \
+	cd $(HANDOFF_ROOT) && RESULTS=$(TOP_SIGNED) CHANNEL_RESULTS=$(CHANNEL_SIGNED) SIGNOFF_DIR=$(SIGNOFF_OUT)/blm_top \
 	    TRUNKS=$(SIGNOFF_CHECKS_OUT)/blm_top_trunks.txt OUT=$(HANDOFF_OUT)/blm_top LOGS=$(HANDOFF_OUT)/logs \
 	    RUN=$(TOP_RUN) THREADS=$(HANDOFF_THREADS) FLOW_HOME=$(FLOW_HOME) scripts/handoff.sh blm_top
 
 # Write the top's pin orders into doc/pins from its routed database
 handoff-pins:
-	cd $(HANDOFF_ROOT) && PIN_MODE=write ODB=$(TOP_RESULTS)/6_final.odb WORK=$(HANDOFF_OUT)/logs/pins FLOW_HOME=$(FLOW_HOME) \
+	cd $(HANDOFF_ROOT) && PIN_MODE=write ODB=$(TOP_SIGNED)/6_final.odb WORK=$(HANDOFF_OUT)/logs/pins FLOW_HOME=$(FLOW_HOME) \
 	    openroad -exit -no_init -threads $(HANDOFF_THREADS) scripts/pin_order.tcl
 
 # Compare the routed top's pins with doc/pins
 handoff-pins-check:
-	cd $(HANDOFF_ROOT) && PIN_MODE=check ODB=$(TOP_RESULTS)/6_final.odb WORK=$(HANDOFF_OUT)/logs/pins FLOW_HOME=$(FLOW_HOME) \
+	cd $(HANDOFF_ROOT) && PIN_MODE=check ODB=$(TOP_SIGNED)/6_final.odb WORK=$(HANDOFF_OUT)/logs/pins FLOW_HOME=$(FLOW_HOME) \
 	    openroad -exit -no_init -threads $(HANDOFF_THREADS) scripts/pin_order.tcl
 
 # Load the views alone and compare their timing with sign-off's

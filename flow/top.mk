@@ -11,8 +11,8 @@ TOP_FLOW = $(MAKE) --no-print-directory -C $(PROJECT_DIR) -f $(FLOW_HOME)/Makefi
     DESIGN_CONFIG=$(PROJECT_DIR)/flow/blm_top/config.mk WORK_HOME=$(TOP_WORK) NUM_CORES=$(NUM_CORES)
 
 CHANNEL_WORK ?= $(PROJECT_DIR)/build/blm_channel
-CHANNEL_VARIANT ?= base
-CHANNEL_RESULTS = $(CHANNEL_WORK)/results/ihp-sg13g2/blm_channel/base
+CHANNEL_VARIANT ?= eco
+CHANNEL_RESULTS = $(CHANNEL_WORK)/results/ihp-sg13g2/blm_channel/$(CHANNEL_VARIANT)
 CHANNEL_FLOW = $(MAKE) --no-print-directory -C $(PROJECT_DIR) -f $(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$(PROJECT_DIR)/flow/blm_channel/config.mk WORK_HOME=$(CHANNEL_WORK) NUM_CORES=$(NUM_CORES)
 
@@ -48,9 +48,10 @@ top-final: top-route
 # Repair the routed top against sign-off's extraction, as a variant of its
 # own with its final report and GDS
 TOP_ECO_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/blm_top/eco
+TOP_TOML ?= signoff/blm_top.toml
 TOP_ECO_PARASITICS = $(PROJECT_DIR)/build/eco/blm_top
 top-eco: top-final
-	signoff run signoff/blm_top.toml -D variant=base --only parasitics --out $(TOP_ECO_PARASITICS)
+	signoff run $(TOP_TOML) -D variant=base --only parasitics --out $(TOP_ECO_PARASITICS)
 	ECO_SPEF_DIR=$(TOP_ECO_PARASITICS)/parasitics ECO_RESULTS_DIR=$(TOP_ECO_RESULTS) \
 	    $(TOP_FLOW) run RUN_SCRIPT=$(PROJECT_DIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco
 	$(TOP_FLOW) FLOW_VARIANT=eco do-6_report do-gds
@@ -87,7 +88,7 @@ channel-abstract:
 # The top's abstract for the chip, one corner a session as above
 top-abstract: top-final
 	for corner in fast typ slow; do \
-	    $(TOP_FLOW) CORNERS=$$corner RUN_SCRIPT=$(PROJECT_DIR)/flow/common/abstract.tcl \
+	    $(TOP_FLOW) FLOW_VARIANT=eco CORNERS=$$corner RUN_SCRIPT=$(PROJECT_DIR)/flow/common/abstract.tcl \
 	        RUN_LOG_NAME_STEM=abstract_$$corner run || exit 1; \
 	done
 
@@ -95,7 +96,7 @@ top-abstract: top-final
 # work before its abstract exists
 channel-stand-in:
 	mkdir -p $(TOP_WORK)/stand_in
-	CHANNEL_FLOORPLAN=$(CHANNEL_RESULTS)/2_floorplan.odb STAND_IN_LEF=$(TOP_WORK)/stand_in/blm_channel.lef \
+	CHANNEL_FLOORPLAN=$(CHANNEL_BASE)/2_floorplan.odb STAND_IN_LEF=$(TOP_WORK)/stand_in/blm_channel.lef \
 	    openroad -exit -no_init -threads $(NUM_CORES) $(PROJECT_DIR)/flow/blm_top/stand_in.tcl
 
 clean-top:

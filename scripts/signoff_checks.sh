@@ -29,12 +29,16 @@ step() {
 }
 
 # The sign-off command, partition first, since the top's levels check reads its run
-step signoff-blm_channel signoff run signoff/blm_channel.toml
-step signoff-blm_top signoff run signoff/blm_top.toml
+record=()
+if [ "${SIGNOFF_RECORD:-0}" = 1 ]; then
+    record=(--record)
+fi
+step signoff-blm_channel signoff run signoff/blm_channel.toml "${record[@]}"
+step signoff-blm_top signoff run signoff/blm_top.toml "${record[@]}"
 
 # Clock-path slew at every tree pin, each level, mode and corner
 declare -A spef=([slow]=slow_1p08V_125C [fast]=fast_1p32V_m40C)
-channel_views=build/blm_channel/results/ihp-sg13g2/blm_channel/base
+channel_views=build/blm_channel/results/ihp-sg13g2/blm_channel/eco
 for level in blm_channel blm_top; do
     for mode in func shift; do
         for corner in slow fast; do
@@ -74,6 +78,10 @@ done
 step targets env CHANNEL_FLOORPLAN=build/blm_channel/results/ihp-sg13g2/blm_channel/base/2_floorplan.odb \
     CHANNEL_ODB=$signoff_out/blm_channel/layout/final.odb TOP_ODB=$signoff_out/blm_top/layout/final.odb \
     openroad -exit -no_init -threads $threads scripts/targets.tcl
+
+# Pin orders of the top's edges against the committed tables
+step pin-order env PIN_MODE=check ODB=$signoff_out/blm_top/layout/final.odb WORK=$out/pins \
+    openroad -exit -no_init -threads $threads scripts/pin_order.tcl
 
 # Scan shift through every chain, and no unknown control output after reset
 step scan-flush-blm_channel scripts/scan_flush.py --level blm_channel \

@@ -3,9 +3,9 @@ include = "signoff/blm_channel.limits.toml"
 design = "designs/blm_channel.json"
 patience = 3
 
-# The flow's routed database; eco is the variant after the ECO stage
+# The routed database after the ECO stage; base is the flow's own
 [vars]
-variant = "base"
+variant = "eco"
 
 [files]
 synth = "build/blm_channel/results/ihp-sg13g2/blm_channel/base/1_2_yosys.v"

@@ -6,10 +6,15 @@ patience = 4
 # clk_axi is clk_core divided by two with aligned edges, timed together
 related_clocks = [["clk_core", "clk_axi"]]
 
+# The routed databases after the ECO stage; base is the flow's own
+[vars]
+variant = "eco"
+channel_variant = "eco"
+
 [files]
 synth = "build/blm_top/results/ihp-sg13g2/blm_top/base/1_2_yosys.v"
-odb = "build/blm_top/results/ihp-sg13g2/blm_top/base/6_final.odb"
-gds = "build/blm_top/results/ihp-sg13g2/blm_top/base/6_final.gds"
+odb = "build/blm_top/results/ihp-sg13g2/blm_top/$variant/6_final.odb"
+gds = "build/blm_top/results/ihp-sg13g2/blm_top/$variant/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -30,9 +35,9 @@ name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 
 [[macro]]
 name = "blm_channel"
-lef = "build/blm_channel/results/ihp-sg13g2/blm_channel/base/blm_channel.lef"
-gds = "build/blm_channel/results/ihp-sg13g2/blm_channel/base/6_final.gds"
-lib = { slow = "build/blm_channel/results/ihp-sg13g2/blm_channel/base/blm_channel_slow.lib", fast = "build/blm_channel/results/ihp-sg13g2/blm_channel/base/blm_channel_fast.lib", typical = "build/blm_channel/results/ihp-sg13g2/blm_channel/base/blm_channel_typ.lib" }
+lef = "build/blm_channel/results/ihp-sg13g2/blm_channel/$channel_variant/blm_channel.lef"
+gds = "build/blm_channel/results/ihp-sg13g2/blm_channel/$channel_variant/6_final.gds"
+lib = { slow = "build/blm_channel/results/ihp-sg13g2/blm_channel/$channel_variant/blm_channel_slow.lib", fast = "build/blm_channel/results/ihp-sg13g2/blm_channel/$channel_variant/blm_channel_fast.lib", typical = "build/blm_channel/results/ihp-sg13g2/blm_channel/$channel_variant/blm_channel_typ.lib" }
 
 # AXI4-Lite answers OKAY or SLVERR only, on word-aligned registers
 [[allow]]

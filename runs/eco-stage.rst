@@ -1,0 +1,117 @@
+ECO stage on the routed partition (eco-stage)
+=============================================
+
+The ECO stage (``flow/common/eco.tcl``) was run on a copy of the
+partition's routed database of run channel-p4 with sign-off's parasitics
+of that database, at 4 threads, through the flow's ``run`` target as
+``make channel-eco`` calls it. The top was not run.
+
+Cause
+-----
+
+The detailed router reads every regular net of the database and writes
+every one back. With the trunk rule taken off for the run, as the script
+did, the trunks came back at the default width (``TAPER`` on every
+segment), and the Metal4 riser of ``clk_core`` from the port to its first
+via collapsed to a point::
+
+    - clk_core ( PIN clk_core ) ( delaybuf_0_clk_core A ) ( clkbuf_0_clk_core A ) + USE CLOCK + NONDEFAULTRULE longlife_trunk
+      + ROUTED Metal5 TAPER ( 268800 14280 200 ) ( 278400 * 200 )
+      NEW Metal4 TAPER ( 268800 420 0 )
+
+Sign-off's routing check on that result::
+
+    fail opens: 1 of 19421 signal nets open: clk_core (port clk_core on Metal4 at 268.800 0.400 um does not reach clkbuf_0_clk_core/A)
+
+The script also repaired against its own margins and OpenSTA's fanout
+count, which includes antenna diodes. On this database, which passes
+sign-off, it added 11 hold buffers and one fanout buffer.
+
+Fix
+---
+
+* The stage first reads the slack, slew and capacitance that sign-off
+  judges. When nothing fails, it writes the database unchanged.
+* Otherwise it repairs only what fails, takes the wires off the nets of
+  changed cells and routes them again. Every trunk keeps its rule and is
+  made a special net for the detailed route, with its shapes as special
+  wires, so the router treats it as fixed metal. Its own wire and guides
+  are set aside and put back afterwards.
+* The access points of the routed design are cleared before the route.
+  With special signal nets the router otherwise crashed while writing
+  them (signal 11 in ``dbITerm::setAccessPoint``).
+* The router runs once a session. A second ``detailed_route`` in the same
+  session rejected guides that a fresh session accepted (DRT-0218), so
+  antennas on the new wires are reported and not repaired.
+
+Holding every untouched net, and not only the trunks, was tried first. The
+router then could not reach some pins next to held wires and left four
+shorts on Metal2. Freeing the nets beside those pins gave up to 459
+spacing violations against the special wires, which the router judges
+differently from regular ones.
+
+Results
+-------
+
+The repair case was forced with a copy of the script that repairs hold
+below 0.05 ns, since the partition passes sign-off (hold +0.013 ns at the
+fast corner). Nets are compared by their DEF entries.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Script before
+     - Now, nothing to repair
+     - Now, repair forced
+   * - Cells added
+     - 12
+     - 0
+     - 11
+   * - Nets changed, of 19,409
+     - every trunk rewritten
+     - 0 (ODB and DEF byte-identical)
+     - 37 (22 rerouted, 15 moved aside)
+   * - Trunk nets changed, of 93
+     - 93 (width lost)
+     - 0
+     - 0
+   * - Router violations at its end
+     - 0
+     - not run
+     - 0
+   * - Sign-off routing check
+     - 1 open, 1 minimum area
+     - not run, database unchanged
+     - 0 open, 0 shorts, 2 spacing
+   * - Sign-off antenna check
+     - not run
+     - not run
+     - 1 net (ratio 239, limit 200)
+   * - Run time
+     - 2 min
+     - 12 s
+     - 2 min 18 s
+
+Open
+----
+
+In the forced run the router put two moved neighbours closer to a held
+trunk than the LEF spacing (Metal2 at 428.160 848.165 um, Metal4 at
+477.120 915.785 um), although it reported no violation. A new hold buffer
+net breaks the antenna rule. Neither the top, where one pin is over the
+slew limit, nor a full sign-off run on an ECO result was run, and the
+flow's final report and GDS of the ``eco`` variant were not made.
+
+Shared hold
+-----------
+
+The stage now holds the trunks with the procedure that the detailed-routing
+stage uses (``flow/common/trunk_hold.tcl``), in place of its own copy. That
+procedure takes each patch's extent from the encoded wire: the wire path
+iterator gives a patch the size of its via's landing, so a copy made from it
+left the patches' real ends out of the router's view, and in a trial of the
+partition's detailed routing the router ran other nets into them (6 shorts
+and 14 spacing faults in sign-off's routing check, against none once the
+extent was read). ``make signoff`` runs the stage on both levels, and
+sign-off, the abstracts and the hand-off read its variant ``eco``.
