@@ -1,233 +1,506 @@
 Coaldale-BLM integration notes
 ==============================
 
-Coaldale-BLM is handed over as one hard block, ``blm_top``, which contains
-four placements of the hardened partition ``blm_channel``. Both levels close
-at the long-life grade in IHP SG13G2. These notes give what you need to place
-the block on the chip, connect it and time it. The behaviour at the ports is
-given in the *Coaldale-BLM interface*, and the design, the floorplan and the
-budgets in the *Coaldale-BLM specification*.
+Coaldale-BLM is delivered as one hard block, ``blm_top``, in IHP SG13G2. It
+holds four placements of the channel partition ``blm_channel`` in a row along
+its north edge, and the top's own logic in a spine along its south edge, with
+the pattern table at the spine's centre and the turn history at its east end.
+Both levels are closed at 120 MHz at the long-life grade. What the block
+does at its ports and registers is given in the *Coaldale-BLM interface*, and
+how it is built in the *Coaldale-BLM specification*.
 
-Hand-off views
---------------
+Figures that name a run come from runs channel-p4 (partition) and top-p6
+(top). They are measured again on the release run.
 
-``make signoff`` builds every view below from a clean checkout, with both
-levels routed to GDS, and runs the sign-off command and the project's own
-checks on them. The views of each level are in
-``build/LEVEL/results/ihp-sg13g2/LEVEL/base/``.
+Placing the block
+-----------------
 
 .. list-table::
    :header-rows: 1
 
-   * - View
-     - Levels
-     - Variants
-     - Notes
-   * - GDS
-     - ``blm_channel``, ``blm_top``
-     - One
-     - Layers up to Metal5 and TopMetal1 in the partition, up to TopMetal2 at
-       the top.
-   * - LEF
-     - ``blm_channel``, ``blm_top``
-     - One
-     - Abstract with pins, supply pins and obstructions.
-   * - Liberty
-     - ``blm_channel``, ``blm_top``
-     - Slow, typical and fast corners
-     - Timing model of the routed level.
-   * - Verilog netlist
-     - ``blm_channel``, ``blm_top``
-     - One
-     - Routed, with scan. The top's netlist instantiates ``blm_channel`` as a
-       separate module.
-   * - SPEF
-     - ``blm_channel``, ``blm_top``
-     - One
-     - Extracted from the routed layout with the kit's nominal rules. The
-       sign-off timing scales its capacitance by 1.12 at the slow corner and
-       by 0.88 at the fast one.
-   * - SDC
-     - ``blm_channel``, ``blm_top``
-     - ``func`` and ``shift``
-     - Each mode sources the long-life grade's constraint file, which holds
-       the derates, the transition limits and the trunk rule.
+   * - Item
+     - Value
+   * - Outline
+     - 2,928.48 x 2,014.74 um (5.90 mm2)
+   * - Orientation
+     - R0 only
+   * - Layers
+     - Metal1 to TopMetal2
+   * - Signal pins
+     - 454 on the west edge and 71 on the east edge, on Metal3, and 168 on
+       the south edge, on Metal2
+   * - Supply pins
+     - ``VDD`` and ``VSS`` on TopMetal2 (see Supplies)
 
-The partition's Liberty views are written from its routed database with the
-long-life constraints loaded, so their arcs carry the derate. Apply the
-derate once along any path, either in the views or in your constraints.
+Place the block in R0. The pin edges are part of the specification, and any
+other orientation moves the sample bus, the link-framer ports or the
+AXI4-Lite ports off their edges. The pin orders in ``doc/pins/`` hold for R0.
+
+The abstract obstructs every layer from Metal1 to TopMetal2 over the outline
+from y = 0 to 1,992.06 um, so none of your wiring can cross the block. The
+strip of 22.68 um along the north edge is left open in the abstract and holds
+no shapes in the layout. The block's rows start 20.16 um inside the west and
+east edges and 18.90 um inside the south edge, so the block needs no placement
+halo.
+
+Inside the block, the partitions and SRAMs leave the following layers free
+above them. The top uses them for its grid and its wiring, which is why the
+abstract obstructs all layers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Object
+     - Lower-left corner (um), orientation
+     - Size (um)
+     - Obstructed
+     - Free above, used by the top
+   * - ``u_channel0`` to ``u_channel3``
+     - (20.16, 525.42), (752.16, 525.42), (1,484.16, 525.42),
+       (2,216.16, 525.42), R0
+     - 692.16 x 1,466.64, with 39.84 um channels between them
+     - Metal1 to TopMetal1
+     - TopMetal2, for the supply straps alone
+   * - Pattern table (512x16)
+     - (1,197.60, 18.90), MX
+     - 236.80 x 191.34
+     - Metal1 to Metal4
+     - Metal5 (a macro grid of 1.6 um straps at 24 um pitch, and signals),
+       TopMetal1 and TopMetal2
+   * - Turn history (512x64)
+     - (2,123.52, 18.90), MX
+     - 784.48 x 191.34
+     - Metal1 to Metal4
+     - As for the pattern table
 
 Pins
 ----
 
-The block's pins are on three edges. Their exact positions are in the LEF
-view.
+``doc/pins/`` gives the pins of each edge in order, with position, layer,
+clock and budget, for your side and for the front-end and link-framer sides.
+The groups lie as follows.
 
 .. list-table::
    :header-rows: 1
 
-   * - Edge
-     - Ports
-     - Order
-   * - West, within the spine's height at the south end
-     - ``smp_data``, ``smp_valid``, ``tim_turn``, ``tim_inject``
-     - From north to south: channel 0 to channel 3, then ``tim_turn`` and
-       ``tim_inject``. Within a channel, the data bits run in the order of
-       the partition's ``smp_data`` pins from west to east, followed by the
-       channel's valid.
-   * - East, at the south end
-     - ``prm_permit``, ``ro_valid``, ``ro_last``, ``ro_ready``, ``ro_data``
-     - From north to south: ``prm_permit`` bit 0 to 3, ``ro_valid``,
-       ``ro_last``, ``ro_ready``, then ``ro_data`` bit 0 to 63.
-   * - South
-     - ``s_axi_*``, clocks, resets, ``scan_en``, ``test_mode``, ``scan_in``,
-       ``scan_out``
-     - Clocks, resets, ``scan_en`` and ``test_mode`` at the centre, with the
-       AXI4-Lite group beside them. The scan ports of chains 4c to 4c+3 lie
-       below partition c, and those of chains 16 to 20 at the centre.
+   * - Group
+     - Edge
+     - Span (um)
+   * - ``tim_turn``, ``tim_inject``
+     - West
+     - y = 33.6 to 34.4
+   * - Channel c samples (``smp_data[112c+111:112c]``) and ``smp_valid[c]``
+     - West
+     - y = 60.5 to 154.6 for channel 0, then 120.96 higher for each channel,
+       up to 423.4 to 517.4 for channel 3
+   * - ``ro_*`` and ``prm_permit[3:0]``
+     - East
+     - y = 246.1 to 462.0
+   * - ``s_axi_*``
+     - South
+     - x = 1,028.2 to 1,187.5
+   * - ``clk_core``, ``clk_axi``, ``rst_core_n``, ``rst_axi_n``
+     - South
+     - x = 1,449.6 to 1,452.5
+   * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - South
+     - x = 1,485.1 to 1,563.8
 
-Pins are on Metal3 and Metal5 on the west and east edges, and on Metal2 and
-Metal4 on the south edge. Place your side of the sample bus in the same order
-as the west edge, so that the bus enters without crossings, and keep the link
-framer's pins in the order of the east edge. The port budgets that your side
-must meet are in the *Coaldale-BLM specification*, Constraints.
+The sample pins stand 0.84 um apart, two Metal3 tracks. Bring the sample bus
+in at that pitch and in the order of ``doc/pins/``, so that it enters
+without crossings.
+
+Supplies
+--------
+
+The block has one supply pair, ``VDD`` and ``VSS``, at 1.2 V. The SRAMs'
+logic and array supplies are joined to ``VDD`` inside. The supply pins are
+horizontal TopMetal2 straps that cross the whole block, with ``VDD`` and
+``VSS`` alternating every 30 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Straps
+     - Width
+     - Pitch
+     - Centre of the lowest and highest strap
+     - Extent
+   * - ``VSS``
+     - 33
+     - 10 um
+     - 60 um
+     - y = 28.9 and 1,948.9 um
+     - x = 20.16 to 2,908.32 um
+   * - ``VDD``
+     - 33
+     - 10 um
+     - 60 um
+     - y = 58.9 and 1,978.9 um
+     - x = 20.16 to 2,908.32 um
+
+Inside the block the straps drop to the spine's TopMetal1 straps (4 um wide
+at 60 um pitch) and to the partitions' TopMetal1 supply pins (2.2 um wide,
+``VDD`` and ``VSS`` 30 um apart).
+
+Join your grid at the strap ends. Continue each strap on TopMetal2, at the
+same height and width, across the 20.16 um margin to your grid at both the
+west and the east edge. Feed both ends, because the block's IR-drop figures
+were taken with each strap held at 1.2 V along its whole length. A strap has
+4.2 ohm end to end (14.5 mohm per square) and carries about 4.0 mA of the
+block's 132.5 mA. Fed from both ends it adds about 2.1 mV (0.18%) at its
+middle, and fed from one end about 8.4 mV (0.70%).
+
+Note that the abstract obstructs TopMetal2 over the whole outline, the
+margins included, although the layout holds no TopMetal2 beyond the strap
+ends. If your grid tool will not draw the extensions there, trim that
+obstruction to x = 20.16 to 2,908.32 um, which matches the layout.
+
+Where a TopMetal2 line wider than 5 um runs beside another for more than
+50 um, the two must be at least 5 um apart (the kit's rule TM2.bR). The
+extensions keep the 20 um gaps of the straps. The outer straps lie 23.9 um
+from the south edge and 30.84 um from the north edge, so your lines outside
+the outline meet the rule.
+
+The specification's static IR-drop limit of 2.5% on each rail is shared
+between the block's levels, because their drops add. Each level is measured
+from its supply pins at the workload's activity, at which the block draws
+159.0 mW (27.6 mW in each partition).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Share
+     - Measured
+     - Run
+   * - ``blm_channel``
+     - 1.5%
+     - 0.14% (1.73 mV)
+     - channel-p4
+   * - ``blm_top``
+     - 1.0%
+     - 0.09% (1.12 mV)
+     - top-p6
+
+The drop in your grid down to the straps, and along the straps from where
+you feed them, adds to these. With the measured figures it may reach 2.26%
+(27.1 mV) before the total at the block's cells passes 2.5%.
 
 Clocks
 ------
 
-``clk_core`` comes from the chip PLL, and ``clk_axi`` is the clock
-generator's divide-by-two of it, with the edge relation given in the
-*Coaldale-BLM interface*, Clocks and resets. The block has no synchronizer
-between the two domains, because the paths between them are timed. You must
-therefore deliver both from the same generator, keep their rising edges
-aligned at the block's pins, and never switch one to another source alone.
-Inside the block both clocks reach their registers at a mean of about
-2.4 ns after the pins at the slow corner (2.506 ns for ``clk_core`` and
-2.448 ns for ``clk_axi`` in the clock-tree stage of run top-p6). The
-block's timing was closed with the edges aligned at the pins and 0.25 ns of
-setup uncertainty, so any skew that you add between the two pins comes out
-of that uncertainty.
+``clk_core`` and ``clk_axi`` enter side by side at the south centre
+(x = 1,452.48 and 1,451.52 um, Metal2). ``clk_core`` comes from the chip PLL
+at 8.333 ns. ``clk_axi`` must be ``clk_core`` divided by two in the clock
+generator, with each of its rising edges on a rising edge of ``clk_core`` at
+the pins, as the *Coaldale-BLM specification*, Clocks, gives. The block has
+no synchronizer between the two domains, because their paths are timed. Both
+clocks must therefore come from the same generator, and neither may be
+switched to another source alone. In the ``shift`` mode both pins take the
+same 40 ns clock.
 
-The AXI4-Lite ports are timed against ``clk_axi``, so time your side of them
-on ``clk_axi`` and not on ``clk_core``. In the ``shift`` mode both clock ports
-take the same 40 ns clock.
+The block is timed with the two edges aligned at the pins. Skew that you
+leave between the pins comes out of the slack of the paths between the
+domains. The worst of these at the fast corner (run top-p6) are 0.070 ns of
+hold from ``clk_axi`` to ``clk_core`` and 0.231 ns of hold from ``clk_core``
+to ``clk_axi``. ``clk_core`` may therefore reach its pin at most 0.07 ns after
+``clk_axi``, and ``clk_axi`` at most 0.23 ns after ``clk_core``.
+
+The insertion delay from each clock pin to the registers is given below,
+with the long-life derate as the block is signed off. Each cell gives the
+smallest and largest latency, with the mean in parentheses.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock, registers
+     - Slow (ns)
+     - Typical (ns)
+     - Fast (ns)
+   * - ``clk_core``, top (6,377)
+     - 1.903 to 2.870 (2.408)
+     - 1.228 to 1.841 (1.550)
+     - 0.853 to 1.279 (1.082)
+   * - ``clk_core``, partitions (4 x 1,380)
+     - 2.197 to 3.082 (2.483)
+     - 1.432 to 1.981 (1.619)
+     - 1.003 to 1.397 (1.140)
+   * - ``clk_axi``, top (99)
+     - 2.167 to 2.599 (2.381)
+     - 1.368 to 1.646 (1.506)
+     - 0.932 to 1.127 (1.029)
+
+These figures (run top-p6) were read in OpenSTA from the routed netlist with
+sign-off's extraction at each corner, the ``func`` constraints and the
+partition's Liberty view as its model. Each is the clock arrival at a
+register's clock pin less the arrival at the clock port. The partition rows
+add the partition's own latency, read the same way from its routed netlist,
+to the arrival at its clock pins, which lies between 0.768 and 0.945 ns at
+the slow corner. The top means agree with the clock arrival figures in the
+sign-off report.
+
+The port budgets count from the clock edge at the block's registers, at the
+mean latency of the top's registers on that clock, not from the clock pins.
+Your registers on these interfaces must see the clock at that time, so your
+tree must reach the block's clock pins earlier by that mean. Without the
+derate, the means at the slow corner are 2.32 ns (``clk_core``, top), 2.39 ns
+(``clk_core``, partitions) and 2.29 ns (``clk_axi``), which you can give your
+tree builder as the insertion delay behind each clock pin.
+
+Interfaces and budgets
+----------------------
+
+The budgets below are the share of the clock period that your side may use
+outside the block, from the *Coaldale-BLM specification*, Port budgets. The
+minimum delay is zero on all ports with a budget, so the block holds for data
+that changes no earlier than the clock edge at its registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Ports
+     - Edge
+     - Clock
+     - Budget outside the block
+   * - Samples and timing
+     - ``smp_data[447:0]``, ``smp_valid[3:0]``, ``tim_turn``, ``tim_inject``
+     - West
+     - ``clk_core``
+     - Input 40% (3.333 ns)
+   * - Readout stream
+     - ``ro_data[63:0]``, ``ro_valid``, ``ro_last``, ``ro_ready``
+     - East
+     - ``clk_core``
+     - Input and output 65% (5.416 ns)
+   * - Permits
+     - ``prm_permit[3:0]``
+     - East
+     - ``clk_core``
+     - Output 65% (5.416 ns)
+   * - AXI4-Lite
+     - ``s_axi_*``, 16-bit address, 32-bit data
+     - South
+     - ``clk_axi``
+     - Input and output 45% (7.500 ns)
+   * - Test
+     - ``scan_en``, ``test_mode``, ``scan_in[20:0]``, ``scan_out[20:0]``
+     - South
+     - Chain 20 on ``clk_axi``, the rest on ``clk_core``
+     - Input and output 40%
+   * - Resets
+     - ``rst_core_n``, ``rst_axi_n``
+     - South
+     - Each in its domain
+     - Asynchronous, at most one period of its domain to the synchronizer
+
+The readout stream does not hold back the sums. A 16-word FIFO covers a stall
+of ``ro_ready`` of about 20 cycles from empty, and a longer stall drops
+words, which the window's trailer counts. The transfer rules of the
+interfaces are in the *Coaldale-BLM interface*.
 
 Resets
-------
+~~~~~~
 
-Both reset pins are synchronized inside the block, so you can assert and
-release them at any time, alone or together. The minimum lengths and what a
-reset of one domain alone does are given in the *Coaldale-BLM interface*,
-Clocks and resets. Both clocks must run while a reset is low, because every
-reset acts at a clock edge.
+Both resets are synchronized inside the block, so you can assert and release
+them at any time, alone or together, while both clocks run. ``rst_core_n``
+must stay low for at least 8 ``clk_core`` cycles and ``rst_axi_n`` for at
+least 4 ``clk_axi`` cycles. The AXI slave follows ``rst_axi_n`` two
+``clk_axi`` cycles after the pin, and the core follows ``rst_core_n`` four
+``clk_core`` cycles after it, so the slave closes its ports before the core
+enters reset. What a reset of one domain alone does is given in the
+*Coaldale-BLM interface*, Clocks and resets.
 
-A low pulse on ``rst_core_n`` that is shorter than the minimum length may
-reset part of the design, and it drops the permits at once (see below). The
-reset that you drive must therefore be free of glitches.
-
-After a core reset the permits stay low until each channel is armed again.
-That needs the first turn marker, a prologue turn, a valid baseline from a
-gap in the following turn, and the next slot 0. The permits of an enabled
-channel therefore come up two turns after the first marker at the earliest.
-The machine-protection system will see them low for that time after every
+``prm_permit`` falls as soon as ``rst_core_n`` is low, without a clock, so the
+reset that you drive must be free of glitches. After a core reset the permits
+stay low until each enabled channel is armed again. That takes the first
+``tim_turn``, a prologue turn, a valid baseline from the gap slots of the next
+turn, and the following slot 0, so the permits come back two turns
+(12,288 ``clk_core`` cycles, 102 us) after the first marker at the earliest.
+The machine-protection system will see them low for that time after each
 core reset.
 
-Permit clear
-------------
-
-``prm_permit`` falls as soon as ``rst_core_n`` is low, without a clock. The
-permit registers are cleared asynchronously by the raw reset pin, and this is
-the only asynchronous path through the block. It is constrained by a maximum
-delay with no hold check. Keep ``rst_core_n`` high during scan shift, or the permit registers
-will not shift.
-
 Scan
-----
+~~~~
 
-The block has 21 chains, listed in the *Coaldale-BLM interface*, Test. Chains
-0 to 15 are the partitions' own chains, brought to the top ports unchanged,
-and each chain lies in one clock domain. To shift, do the following:
+The block has 21 chains, assigned as the *Coaldale-BLM interface*, Test,
+gives. Chains 0 to 15 hold 345 flops each, chains 16 to 18 hold 1,594,
+chain 19 holds 1,595 and chain 20 holds 99. To shift, do the following:
 
-1. Hold ``rst_core_n`` and ``rst_axi_n`` high.
+1. Hold ``rst_core_n`` and ``rst_axi_n`` high, because ``test_mode`` bypasses
+   the synchronizers and a low reset would clear the chains.
 2. Set ``test_mode`` and ``scan_en`` high.
-3. Drive ``clk_core`` and ``clk_axi`` with the same 40 ns clock.
-4. Shift for the length of the longest chain, then set ``scan_en`` low for
-   the capture cycles.
+3. Drive both clock pins with the same 40 ns clock.
+4. Shift for 1,595 cycles, then set ``scan_en`` low for the capture cycles.
 
-``test_mode`` bypasses the reset synchronizers, so the resets follow the pins
-while it is high. The root clock gates of the partitions are opened by
-``scan_en``, so every chain shifts whatever ``CONTROL`` holds. Chains 0 to 15 hold 345 flops each, chains 16 to 18 hold 1,594, chain 19
-holds 1,595 and chain 20 (``clk_axi``) holds 99, so a full shift takes 1,595
-cycles. The project's scan shift simulation passes a pattern through every
-chain of the routed netlist.
+``scan_en`` opens the partitions' root clock gates, so the chains shift
+whatever ``CONTROL`` holds. Hold ``scan_en`` and ``test_mode`` low in mission
+mode.
 
-Power
------
+Long-life grade and trunk rule
+------------------------------
 
-The block has one supply pair, ``VDD`` and ``VSS``, and the SRAMs' logic and
-array supplies are both joined to ``VDD``. The supply pins are the
-horizontal TopMetal2 straps of the top, which cross the whole die.
+The block is closed at the long-life grade of the *Coaldale-BLM
+specification*, Constraints, at every corner. The grade is a late cell derate
+of 1.134 (5% OCV and 8% aging), an early cell derate of 0.95, net derates of
+1.05 and 0.95, and a maximum transition of 1.0 ns on data nets and 0.5 ns on
+clock nets. The standalone SDC files carry the derates and the transition
+limits. The Liberty views carry no derate, because the timing-model writer
+ignores it, so apply the grade's derate to the block's instance as to your own
+cells.
 
-The block's static IR-drop limit is used up inside the block, measured from
-the TopMetal2 pins and shared between its levels as the *Coaldale-BLM
-specification*, Power, gives. The drop in your grid down to those pins adds
-to it, so you must budget it on your side. Your TopMetal2 lines over or
-beside the block must keep the kit's TM2.bR spacing to the block's straps.
-The block's power at the workload's activity is given below.
+Every clock trunk net, from the clock pin to the last buffer level, is routed
+on Metal4 and Metal5 at 0.40 um width and 0.42 um spacing, twice the kit's
+minimum, and only leaf nets use other layers. Each level is handed over with
+a trunk report. It lists each trunk net with its driver, load count, routing
+rule, routed length on each layer and the widths used. It then lists each
+wire that departs from the rule, split into wires away from pins and
+pin-access wires within 2 um of a tree cell's pin, and it ends with a PASS or
+FAIL line and the totals. If your chip is closed at the same grade, route the
+nets that feed ``clk_core`` and ``clk_axi`` as trunks under the same rule,
+because the block's report stops at its clock pins.
 
-Clock-trunk report
-------------------
-
-Each level is handed over with a report that lists every clock trunk net,
-from the root to the last buffer level, with the layers and widths of its
-routing. The rule is Metal4 and Metal5 at double width and double spacing,
-given in the *Coaldale-BLM specification*, Clock tree. The report counts the
-departures from the rule at each level, and the block is complete only when
-that count is zero at both levels. It is not zero yet (see below).
-
-Figures
--------
-
-Each figure comes from the sign-off command's run on the routed level (runs
-channel-p4 and top-p6), or from the project's own checks on the same
-layouts where the command does not measure it.
+Latency and throughput
+----------------------
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - ``blm_channel``
-     - ``blm_top``
-   * - Die
-     - 692.16 x 1,466.64 um
-     - 2,928.48 x 2,014.74 um
-   * - Cells, cell area
-     - 19,250, 259,996 um2
-     - 34,485, 753,232 um2 (without the partitions)
-   * - Worst setup slack, slow corner
-     - +0.185 ns
-     - +0.175 ns
-   * - Worst hold slack, any corner and mode
-     - +0.013 ns
-     - +0.023 ns
-   * - Mean clock latency at the slow corner
-     - 1.629 ns (``clk_core``)
-     - 2.408 ns
-   * - Largest clock-path slew, slow corner
-     - 0.169 ns
-     - 0.163 ns
-   * - Static IR drop
-     - 0.14%
-     - 0.09%
-   * - Power at the workload's activity
-     - 27.6 mW
-     - 159.0 mW with the four partitions
-   * - Trunk rule departures, wires away from pins
-     - 79 (365 um)
-     - 863 (3,999 um)
+     - Requirement
+     - Measured (testbench, run top-p6)
+   * - Latency from the first sample of a slot at the pins to the permit
+     - At most 24 ``clk_core`` cycles
+     - 16 cycles, at phase 7, where the wait for the slot's last word is
+       longest
+   * - Throughput
+     - One slot per channel every 3 cycles, four channels, no stall
+     - 3 cycles a slot, 0 dropped slots
 
-The partition's slow view gives a clock insertion delay of 1.34 ns to
-1.99 ns (its shortest and longest clock tree path), from the registers
-outside the root gate to the farthest gated ones. ``clk_core`` and
-``clk_axi`` are balanced inside the block to the same mean latency, so drive
-them with aligned edges at the pins as the *Coaldale-BLM interface* gives.
+Hand-off views
+--------------
+
+``make handoff`` writes ``build/handoff/LEVEL/`` for ``blm_channel`` and
+``blm_top`` from the routed databases that sign-off read, with the trunk
+report of the project's checks. It stops when the pin orders in ``doc/pins/``
+no longer match the routed top. ``MANIFEST.txt`` in each folder lists the
+files with their checksums.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - View
+     - Contents
+   * - ``LEVEL.gds``
+     - GDS
+     - Full layout. The top's contains the partitions and SRAMs.
+   * - ``LEVEL.lef``
+     - LEF
+     - Abstract with pins, supply pins and an obstruction over the outline
+   * - ``LEVEL_slow.lib``, ``LEVEL_typ.lib``, ``LEVEL_fast.lib``
+     - Liberty
+     - Timing model of the routed level, without derate. The top's views
+       rest on the partition's Liberty model and are estimates.
+   * - ``LEVEL.v``
+     - Verilog netlist
+     - Routed, with scan, without fill, decap and tap cells. The top's
+       netlist instantiates ``blm_channel`` as a separate module.
+   * - ``LEVEL_slow.spef``, ``LEVEL_fast.spef``
+     - SPEF
+     - Sign-off's extraction. The top's covers the top's nets, and the
+       partition's covers the inside of each placement.
+   * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - SDC
+     - Standalone constraints resolved on the routed layout, with the
+       long-life derates, the transition limits and the port budgets. Port
+       delays name a register near the mean clock latency as their
+       reference. Enable recovery and removal checks in your timer.
+   * - ``LEVEL_trunks.txt``
+     - Trunk report
+     - As described under Long-life grade and trunk rule
+   * - ``pins/``
+     - Pin orders
+     - The three files of ``doc/pins/``, at the top only
+
+Each SRAM has slow, typical and fast views in the kit, so no figure rests on
+a typical-only SRAM model. Note that the SRAMs' fast views are characterized
+at -55 C and the standard cells' fast corner at -40 C, and the fast timing
+uses both as they are. The top's sign-off timing uses the partition's
+Liberty model. The project's flat timing across the hierarchy, which reads
+both routed netlists, passes in both modes at both corners, with a worst hold
+slack of +0.013 ns (run top-p6).
+
+Rebuilding and re-signing
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - What it does
+   * - ``make signoff``
+     - Builds both levels to GDS with their abstracts, partition first, then
+       runs the sign-off command on each level and the project's own checks.
+       It takes hours.
+   * - ``make handoff``
+     - Writes the hand-off folders from the routed databases.
+   * - ``signoff run signoff/blm_channel.toml``, then
+       ``signoff run signoff/blm_top.toml``
+     - Runs the sign-off command alone on the current databases. Run the
+       partition first, because the top's levels check reads its run.
+       Add ``--release`` for the release bars.
+
+If you change the partition, rebuild it and its abstract before the top,
+because the top reads the partition's LEF and Liberty. A level is signed off
+when its run ends with ``SIGNOFF PASS``. ``SIGNOFF OPEN`` means that each
+failure is on the pending list in ``signoff/pending``.
+
+Open at hand-off
+----------------
+
+The partition is signed off (``SIGNOFF PASS``, run channel-p4). The top ends
+``SIGNOFF OPEN`` (run top-p6), and the trunk report fails at both levels, so
+the block is not signed off. The last column of the table is filled from the
+release run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Required
+     - Current (run)
+     - Release run
+   * - Data transition at the top
+     - 1.0 ns
+     - One pin at 1.018 ns, ``place14255/A`` at the end of a 1,025 um net
+       along the spine (top-p6)
+     - Not run
+   * - Trunk rule, partition
+     - No departures
+     - 79 wires away from pins (365 um) and 103 pin-access wires (157 um)
+       (channel-p4)
+     - Not run
+   * - Trunk rule, top
+     - No departures
+     - 863 wires away from pins (3,999 um) and 1,009 pin-access wires
+       (1,253 um) (top-p6)
+     - Not run
+   * - Mutants at the top, general draw
+     - 26 of 30
+     - 25 of 30 (top-p6)
+     - Not run
+   * - ECO stage
+     - Leaves the routed database whole
+     - Leaves the ``clk_core`` port net open, so the signed databases are
+       the flow's own (channel-p3)
+     - Not run
+   * - ``make signoff`` from a clean checkout in one go
+     - Passes at both levels
+     - Not run. The stages were run one by one with the committed flow.
+     - Not run
+
+The trunk departures lie where trunks reach the tree cells' pins, which are
+on Metal1.
