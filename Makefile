@@ -36,7 +36,8 @@ xcheck:
 	scripts/xcheck.sh
 
 # Both levels from a clean checkout to GDS, each through the ECO stage, then
-# the sign-off command on each, recorded, and the project's own checks
+# the sign-off command on each at the release bars, recorded, and the
+# project's own checks
 signoff:
 	$(MAKE) channel-final
 	$(MAKE) channel-eco
@@ -44,7 +45,7 @@ signoff:
 	$(MAKE) top-final
 	$(MAKE) top-eco
 	$(MAKE) top-abstract
-	SIGNOFF_RECORD=1 scripts/signoff_checks.sh
+	SIGNOFF_RELEASE=1 scripts/signoff_checks.sh
 
 # Shift a pattern through every scan chain of both final netlists
 scan-flush: channel-final top-final
