@@ -188,3 +188,16 @@ Open
   measured. Shapes added to the GDS after the database are not seen.
 * The changed databases and the short odb scripts that made them were kept
   in the build folder only. They are not part of the repository.
+
+Patch extents
+-------------
+
+The wire path iterator gives a patch the size of its via's landing, while
+the DEF of the same wire shows the patch running 0.57 um along the track
+(``RECT ( -570 -100 0 100 )``). The report now takes every net's shapes
+from the flow's own procedure (``wire_shapes`` in
+``flow/common/trunk_hold.tcl``), which reads each patch's extent from the
+encoded wire. On the layout of top-p6 the spacing departures rise from 4 to
+7 and the closest gap on Metal4 stays 0.275 um. The bad inputs above were
+read again with the change and each still fails on its own fault (80 away
+wires against 79, 1 narrow wire, 5 and 2 spacing departures).

@@ -395,33 +395,18 @@ proc via_boxes {via} {
     return [dict get $::via_cache $via]
 }
 
-# List the routed shapes of a net on the trunk layers
-set path_iterator [odb::dbWirePathItr]
-set path [odb::dbWirePath]
-set path_shape [odb::dbWirePathShape]
+# List the routed shapes of a net on the trunk layers, with the patches'
+# extents read from the encoded wire by the flow's own procedure
+if {![file readable $root/flow/common/trunk_hold.tcl]} {
+    error "trunk_report: no flow/common/trunk_hold.tcl"
+}
+set ::env(PROJECT_DIR) $root
+source $root/flow/common/trunk_hold.tcl
 proc net_shapes {net} {
     set shapes {}
-    set wire [$net getWire]
-    if {$wire eq "NULL"} {
-        return $shapes
-    }
-    $::path_iterator begin $wire
-    while {[$::path_iterator getNextPath $::path]} {
-        while {[$::path_iterator getNextShape $::path_shape]} {
-            set shape [$::path_shape cget -shape]
-            if {[$shape isVia]} {
-                set via [expr {[$shape getType] == $odb::dbShape_TECH_VIA ? [$shape getTechVia] : [$shape getVia]}]
-                lassign [$shape getViaXY] x y
-                foreach {layer x0 y0 x1 y1} [via_boxes $via] {
-                    lappend shapes $layer [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}] via
-                }
-            } else {
-                set layer [[$::path_shape cget -layer] getName]
-                if {$layer in $::trunk_layers} {
-                    lappend shapes $layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] wire
-                }
-            }
-        }
+    foreach {kind object x0 y0 x1 y1} [::wire_shapes $net] {
+        if {$kind eq "via" || [$object getName] ni $::trunk_layers} continue
+        lappend shapes [$object getName] $x0 $y0 $x1 $y1 [expr {$kind eq "landing" ? "via" : "wire"}]
     }
     return $shapes
 }

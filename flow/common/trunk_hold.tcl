@@ -3,8 +3,8 @@
 source $::env(PROJECT_DIR)/flow/longlife_ndr.tcl
 source $::env(PROJECT_DIR)/flow/common/trunk_nets.tcl
 
-# List a routed net's shapes: each via, and layer boxes of wire segments,
-# patches and the vias' metal. The wire path iterator gives patches the size of
+# List a routed net's shapes: each via, layer boxes of wire segments and
+# patches (box), and layer boxes of the vias' metal (landing). The wire path iterator gives patches the size of
 # the via's landing, so their extent is read from the encoded wire.
 proc ::wire_shapes {net} {
     set shapes {}
@@ -77,7 +77,7 @@ proc ::wire_shapes {net} {
                 foreach box [$via getBoxes] {
                     set box_layer [$box getTechLayer]
                     if {$box_layer eq "NULL" || [$box_layer getType] ne "ROUTING"} continue
-                    lappend shapes box $box_layer [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+                    lappend shapes landing $box_layer [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
                         [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]
                 }
                 set layer [$decoder getLayer]
