@@ -76,39 +76,60 @@ abstract obstructs all layers.
 Pins
 ----
 
-``doc/pins/`` gives the pins of each edge in order, with position, layer,
-clock and budget, for your side and for the front-end and link-framer sides.
-The groups lie as follows.
+Every bus is placed in bit order along its edge, so that the front-end
+deserializer, the link framer and the interconnect can reach it without
+crossings. ``doc/pins/`` gives each edge pin by pin, with direction,
+position from the block's origin, layer, width, pitch, and the clock and
+budget that time it. The tables are written from the routed top by
+``make handoff-pins``, and ``make signoff`` fails when the routed pins
+differ from them.
 
 .. list-table::
    :header-rows: 1
 
    * - Group
-     - Edge
+     - Edge, layer
      - Span (um)
-   * - ``tim_turn``, ``tim_inject``
-     - West
-     - y = 33.6 to 34.4
-   * - Channel c samples (``smp_data[112c+111:112c]``) and ``smp_valid[c]``
-     - West
-     - y = 60.5 to 154.6 for channel 0, then 120.96 higher for each channel,
-       up to 423.4 to 517.4 for channel 3
-   * - ``ro_*`` and ``prm_permit[3:0]``
-     - East
-     - y = 246.1 to 462.0
-   * - ``s_axi_*``
-     - South
-     - x = 1,028.2 to 1,187.5
-   * - ``clk_core``, ``clk_axi``, ``rst_core_n``, ``rst_axi_n``
-     - South
-     - x = 1,449.6 to 1,452.5
-   * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
-     - South
-     - x = 1,485.1 to 1,563.8
+     - Order
+   * - ``tim_inject``, ``tim_turn``
+     - West, Metal3
+     - y = 33.60 to 34.44
+     - ``tim_turn`` to the north
+   * - Channel c: ``smp_data[112c]`` to ``smp_data[112c+111]``, then
+       ``smp_valid[c]``
+     - West, Metal3
+     - y = 59.64 to 153.72 for channel 0, 120.12 higher for each further
+       channel, up to 420.00 to 514.08 for channel 3
+     - Bits ascending from south to north, the channels in order from south
+       to north
+   * - ``ro_data[0]`` to ``ro_data[63]``, ``ro_valid``, ``ro_last``,
+       ``ro_ready``, ``prm_permit[0]`` to ``prm_permit[3]``
+     - East, Metal3
+     - y = 278.04 to 336.84
+     - South to north
+   * - AXI4-Lite: AW, W, B, AR and R channels
+     - South, Metal2
+     - x = 1,028.16 to 1,142.40
+     - Channels from west to east, each bus ascending
+   * - ``rst_core_n``, ``rst_axi_n``, ``clk_axi``, ``clk_core``
+     - South, Metal2
+     - x = 1,449.60 to 1,452.48
+     - West to east
+   * - ``scan_en``, ``test_mode``, ``scan_in[0]`` to ``scan_in[20]``,
+       ``scan_out[0]`` to ``scan_out[20]``
+     - South, Metal2
+     - x = 1,485.12 to 1,526.40
+     - West to east
 
-The sample pins stand 0.84 um apart, two Metal3 tracks. Bring the sample bus
-in at that pitch and in the order of ``doc/pins/``, so that it enters
-without crossings.
+The samples come in on the west edge, one quarter of the spine for each
+channel. Channel 3, whose partition stands farthest east, has the northern
+quarter, so that its bus passes above the pattern table at the spine's
+centre rather than over it, where only Metal5 is free. The permits and the
+readout leave on the east edge next to the history and the readout logic,
+and the AXI4-Lite, clock, reset and test pins sit on the south edge at the
+spine's centre, where the slot timer, the registers and the clock roots
+are. The sample pins stand 0.84 um apart (two Metal3 tracks) and the south
+pins 0.96 um apart (two Metal2 tracks).
 
 Supplies
 --------
