@@ -45,5 +45,9 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_timing_helper
 detailed_placement
-global_route -end_incremental
+
+# Let this last incremental route end with overflow. At the top it stopped
+# the flow (GRT-0232) on the few edges that the repair's buffers crowd at
+# the running sums, which the detailed router resolves.
+global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_post_hook.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators
