@@ -8,7 +8,12 @@ set sram_slew_limit 0.25
 set sram_load_limit 30e-15
 set sram_scene [sta::find_scene slow]
 set sram_buffers 0
-global_route -start_incremental
+
+# Let the incremental routes of this hook end with overflow. At the top the
+# repair's buffers crowd a few edges at the running sums, and the global
+# router then stopped the flow (GRT-0232) inside repair_timing's parasitic
+# update; the detailed router resolves such overflow.
+global_route -start_incremental -allow_congestion
 foreach sram [get_cells -quiet -hierarchical -filter "ref_name =~ RM_IHPSG13_*"] {
     foreach pin [get_pins -of_objects $sram] {
         set net [get_nets -quiet -of_objects $pin]
@@ -37,17 +42,13 @@ puts "SRAM pins: $sram_buffers buffers inserted"
 # of up to 1.7 ns, which the slew repair before it never saw.
 repair_design_helper
 detailed_placement
-global_route -end_incremental
+global_route -end_incremental -allow_congestion
 
 # Repair setup and hold again, since the slew repair sped up paths that the
 # hold repair had just met (a sample input missed by 0.065 ns in sign-off)
 estimate_parasitics -global_routing
-global_route -start_incremental
+global_route -start_incremental -allow_congestion
 repair_timing_helper
 detailed_placement
-
-# Let this last incremental route end with overflow. At the top it stopped
-# the flow (GRT-0232) on the few edges that the repair's buffers crowd at
-# the running sums, which the detailed router resolves.
 global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_post_hook.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators
