@@ -80,9 +80,13 @@ foreach inst [$block getInsts] {
 # the new nets
 remove_fillers
 
-# Give every net its global route again, for the routes that the router
-# may move
-read_guides $::env(RESULTS_DIR)/route.guide
+# Load the global routes kept in the database. The flow's route.guide
+# predates the repairs after global routing and names nets that are gone.
+source $::env(PROJECT_DIR)/flow/common/trunk_hold.tcl
+::guides_from_wires $block
+if {![grt::have_routes]} {
+    error "ECO: the database has no global routes"
+}
 global_route -start_incremental
 if {$slew || $capacitance} {
     repair_design
@@ -139,7 +143,6 @@ global_route -end_incremental
 # rewrites every regular net that it reads, and so opened the clk_core port
 # net, left trunks open under their rule, and dropped the rule's width
 # where the rule was taken off.
-source $::env(PROJECT_DIR)/flow/common/trunk_hold.tcl
 ::hold_trunks $block
 
 # Route the open nets, and let the router move other nets out of their

@@ -189,10 +189,15 @@ proc ::hold_trunks {block} {
             dict set ::held_cells $inst [$inst getPlacementStatus]
             $inst setPlacementStatus LOCKED
         }
+        set guides {}
+        foreach guide [$net getGuides] {
+            lappend guides [$guide getLayer] [$guide getViaLayer] [$guide getBox] \
+                [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]
+        }
         $net clearGuides
         $wire detach
         $net setSpecial
-        lappend ::held_trunks $net $wire
+        lappend ::held_trunks $net $wire $guides
     }
 
     # Clear the pins' access points. The router crashed writing its own over
@@ -213,23 +218,75 @@ proc ::hold_trunks {block} {
             }
         }
     }
-    puts "Trunks: [expr {[llength $::held_trunks] / 2}] trunk nets held as special wires"
+    puts "Trunks: [expr {[llength $::held_trunks] / 3}] trunk nets held as special wires"
 }
 
 # Give the held trunks their wires back
 proc ::release_trunks {} {
-    foreach {net wire} $::held_trunks {
+    foreach {net wire guides} $::held_trunks {
         $net destroySWires
         $net clearSpecial
         if {[$net getWire] ne "NULL"} {
             error "Trunks: the router gave held net [$net getName] a wire"
         }
         $wire attach $net
+
+        # Give the guides back, since the global router loads the routes of
+        # a later session only when every routed net has them
+        foreach {layer via_layer box congested jumper to_term} [::reverse_guides $guides] {
+            set guide [odb::dbGuide_create $net $layer $via_layer $box $congested]
+            $guide setIsJumper $jumper
+            $guide setIsConnectedToTerm $to_term
+        }
     }
     dict for {inst status} $::held_cells {
         $inst setPlacementStatus $status
     }
-    puts "Trunks: [expr {[llength $::held_trunks] / 2}] trunk nets released"
+    puts "Trunks: [expr {[llength $::held_trunks] / 3}] trunk nets released"
     set ::held_trunks {}
     set ::held_cells {}
+}
+
+# Reverse a list of guides, six fields each. A new guide goes to the head of
+# its net's list, so they are made in reverse to keep their order.
+proc ::reverse_guides {guides} {
+    set reversed {}
+    for {set index [expr {[llength $guides] - 6}]} {$index >= 0} {incr index -6} {
+        lappend reversed {*}[lrange $guides $index [expr {$index + 5}]]
+    }
+    return $reversed
+}
+
+# Give every routed net without a guide (the trunks of a database routed
+# before their guides were kept) guides from its wire, each box widened to
+# whole global-routing cells
+proc ::guides_from_wires {block} {
+    set step 0
+    foreach net [$block getNets] {
+        foreach guide [$net getGuides] {
+            set box [$guide getBox]
+            set size [expr {min([$box xMax] - [$box xMin], [$box yMax] - [$box yMin])}]
+            if {$step == 0 || $size < $step} {
+                set step $size
+            }
+        }
+        if {$step > 0} break
+    }
+    if {$step <= 0} {
+        error "Trunks: no guide in the database to take the cell size from"
+    }
+    set count 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {SIGNAL CLOCK} || [$net isSpecial]} continue
+        if {[$net getWire] eq "NULL" || [llength [$net getGuides]]} continue
+        foreach {kind object x0 y0 x1 y1} [::wire_shapes $net] {
+            if {$kind eq "via"} continue
+            set box [odb::Rect]
+            $box init [expr {$x0 / $step * $step}] [expr {$y0 / $step * $step}] \
+                [expr {($x1 + $step - 1) / $step * $step}] [expr {($y1 + $step - 1) / $step * $step}]
+            odb::dbGuide_create $net $object $object $box 0
+        }
+        incr count
+    }
+    puts "Trunks: guides made from the wires of $count nets"
 }
