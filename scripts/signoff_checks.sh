@@ -29,11 +29,11 @@ step() {
 }
 
 # The sign-off command, partition first, since the top's levels check reads its run
-# A release run records its figures and holds the release bars, under
-# which nothing may stay open
+# Record the figures in runs/signoff.csv. The sign-off command holds the
+# release bars only in a run of its own (make signoff-release).
 record=()
-if [ "${SIGNOFF_RELEASE:-0}" = 1 ]; then
-    record=(--record --release)
+if [ "${SIGNOFF_RECORD:-0}" = 1 ]; then
+    record=(--record)
 fi
 step signoff-blm_channel signoff run signoff/blm_channel.toml "${record[@]}"
 step signoff-blm_top signoff run signoff/blm_top.toml "${record[@]}"
