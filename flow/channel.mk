@@ -53,6 +53,8 @@ channel-eco: channel-final
 	signoff run $(CHANNEL_TOML) -D variant=base --only parasitics --out $(CHANNEL_ECO_PARASITICS)
 	ECO_SPEF_DIR=$(CHANNEL_ECO_PARASITICS)/parasitics ECO_RESULTS_DIR=$(CHANNEL_ECO_RESULTS) \
 	    $(CHANNEL_ORFS) run RUN_SCRIPT=$(CHANNEL_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco
+	ECO_RESULTS_DIR=$(CHANNEL_ECO_RESULTS) \
+	    $(CHANNEL_ORFS) run RUN_SCRIPT=$(CHANNEL_ROOT)/flow/common/eco_antenna.tcl RUN_LOG_NAME_STEM=6_eco_antenna
 	$(CHANNEL_ORFS) FLOW_VARIANT=eco do-6_report do-gds
 
 # Timing and size of one stage's database (REPORT_STAGE, for example 4_cts)

@@ -54,6 +54,8 @@ top-eco: top-final
 	signoff run $(TOP_TOML) -D variant=base --only parasitics --out $(TOP_ECO_PARASITICS)
 	ECO_SPEF_DIR=$(TOP_ECO_PARASITICS)/parasitics ECO_RESULTS_DIR=$(TOP_ECO_RESULTS) \
 	    $(TOP_FLOW) run RUN_SCRIPT=$(PROJECT_DIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco
+	ECO_RESULTS_DIR=$(TOP_ECO_RESULTS) \
+	    $(TOP_FLOW) run RUN_SCRIPT=$(PROJECT_DIR)/flow/common/eco_antenna.tcl RUN_LOG_NAME_STEM=6_eco_antenna
 	$(TOP_FLOW) FLOW_VARIANT=eco do-6_report do-gds
 
 # Report timing, size and SRAM read paths of the placed top
