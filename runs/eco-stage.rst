@@ -115,3 +115,18 @@ partition's detailed routing the router ran other nets into them (6 shorts
 and 14 spacing faults in sign-off's routing check, against none once the
 extent was read). ``make signoff`` runs the stage on both levels, and
 sign-off, the abstracts and the hand-off read its variant ``eco``.
+
+In the release run
+------------------
+
+On the partition (channel-r1) the stage read setup +0.169 ns and hold
++0.031 ns from sign-off's extraction and wrote the database unchanged. On
+the top (top-r1) it read hold -0.020 ns at the fast corner, changed 22
+cells, took the wires off 44 nets and routed them again with the 752 trunks
+held (101 violations in the first pass, 0 in the fourth). One rerouted net
+(``smp_data[320]``, at ``hold20892/A``) then broke the antenna rule on
+Metal5 at a ratio of 552 against 200, which the stage cannot repair in its
+own session. The antenna step (``flow/common/eco_antenna.tcl``), added for
+it and run in a session of its own, put in one diode and routed it with no
+violation and no antenna left. Sign-off of the result passes every check
+(hold +0.044 ns).

@@ -218,3 +218,7 @@ Open and unchecked
   routed order.
 * The manifest names the run and its commit from the run table. The
   databases themselves carry no commit, so that link is not checked.
+
+The read-back of the release run's views is in the release record
+(release-1.0): both manifests checked, the top's netlist linked with no
+missing view, and all 16 slack figures within 0.30% of sign-off's.

@@ -123,7 +123,41 @@ routed runs.
      - 0
      - 0
      - 753,232
+   * - top-q1
+     - blm_top
+     - 0ec3ab9 (from the tree)
+     - GDS, sign-off of timing, routing and LVS
+     - +0.308
+     - 0
+     - +0.014
+     - 0
+     - not run
+     - not read
+   * - channel-r1
+     - blm_channel
+     - 0ec3ab9, signed at 041e9b2
+     - GDS, ECO stage, full sign-off
+     - +0.169
+     - 0
+     - +0.031
+     - 0
+     - 0
+     - 259,737
+   * - top-r1
+     - blm_top
+     - 52ad598 to 041e9b2
+     - GDS, ECO stage, full sign-off
+     - +0.133
+     - 0
+     - +0.044
+     - 0 after the hook (overflow allowed)
+     - 0
+     - 769,935
 
 Records: taps-sizing, channel-p1, top-p1, channel-p2, top-p2, channel-p3,
-top-p3, top-p4, channel-p4, top-p5, top-p6, bench-trial and mutants-trial,
-each in a file of its run's name.
+top-p3, top-p4, channel-p4, top-p5, top-p6, top-q1, bench-trial and
+mutants-trial, each in a file of its run's name; channel-r1 and top-r1 in
+release-1.0. The trials of the trunk procedure, the ECO stage, the top's
+slew, the trunk report, the mutants and the hand-off read-back are in
+trunks-first, eco-stage, top-p6-slew, trunk-report, mutants-top and
+handoff-readback.
