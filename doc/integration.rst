@@ -9,8 +9,10 @@ Both levels are closed at 120 MHz at the long-life grade. What the block
 does at its ports and registers is given in the *Coaldale-BLM interface*, and
 how it is built in the *Coaldale-BLM specification*.
 
-Figures that name a run come from runs channel-p4 (partition) and top-p6
-(top). They are measured again on the release run.
+Figures that name a run come from the release run (channel-r1 for the
+partition, top-r1 for the top) unless they name runs channel-p4 or top-p6,
+which had the same partition, clock tree and constraints; those were not
+measured again on the release layout.
 
 Placing the block
 -----------------
@@ -21,7 +23,7 @@ Placing the block
    * - Item
      - Value
    * - Outline
-     - 2,928.48 x 2,014.74 um (5.90 mm2)
+     - 2,928.48 x 2,010.96 um (5.89 mm2, run top-r1)
    * - Orientation
      - R0 only
    * - Layers
@@ -37,9 +39,9 @@ other orientation moves the sample bus, the link-framer ports or the
 AXI4-Lite ports off their edges. The pin orders in ``doc/pins/`` hold for R0.
 
 The abstract obstructs every layer from Metal1 to TopMetal2 over the outline
-from y = 0 to 1,992.06 um, so none of your wiring can cross the block. The
-strip of 22.68 um along the north edge is left open in the abstract and holds
-no shapes in the layout. The block's rows start 20.16 um inside the west and
+from y = 0 to 1,988.28 um (run top-r1), so none of your wiring can cross the
+block. The strip of 22.68 um along the north edge is left open in the
+abstract. The block's rows start 20.16 um inside the west and
 east edges and 18.90 um inside the south edge, so the block needs no placement
 halo.
 
@@ -198,12 +200,12 @@ from its supply pins at the workload's activity, at which the block draws
      - Run
    * - ``blm_channel``
      - 1.5%
-     - 0.14% (1.73 mV)
-     - channel-p4
+     - 0.15% (1.76 mV)
+     - channel-r1
    * - ``blm_top``
      - 1.0%
-     - 0.09% (1.12 mV)
-     - top-p6
+     - 0.09% (1.05 mV)
+     - top-r1
 
 The drop in your grid down to the straps, and along the straps from where
 you feed them, adds to these. With the measured figures it may reach 2.26%
@@ -452,7 +454,7 @@ at -55 C and the standard cells' fast corner at -40 C, and the fast timing
 uses both as they are. The top's sign-off timing uses the partition's
 Liberty model. The project's flat timing across the hierarchy, which reads
 both routed netlists, passes in both modes at both corners, with a worst hold
-slack of +0.013 ns (run top-p6).
+slack of +0.031 ns (run top-r1).
 
 Rebuilding and re-signing
 -------------------------
@@ -482,46 +484,28 @@ failure is on the pending list in ``signoff/pending``.
 Open at hand-off
 ----------------
 
-The partition is signed off (``SIGNOFF PASS``, run channel-p4). The top ends
-``SIGNOFF OPEN`` (run top-p6), and the trunk report fails at both levels, so
-the block is not signed off. The last column of the table is filled from the
-release run.
+Both levels sign off in the release run: ``signoff run --record`` ends
+``SIGNOFF PASS`` on the partition (channel-r1) and on the top (top-r1), and
+the project's checks, the trunk report with no departure among them, pass.
+What stays open is listed below, with the run that shows it.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Required
-     - Current (run)
      - Release run
-   * - Data transition at the top
-     - 1.0 ns
-     - One pin at 1.018 ns, ``place14255/A`` at the end of a 1,025 um net
-       along the spine (top-p6)
-     - Not run
-   * - Trunk rule, partition
-     - No departures
-     - 79 wires away from pins (365 um) and 103 pin-access wires (157 um)
-       (channel-p4)
-     - Not run
-   * - Trunk rule, top
-     - No departures
-     - 863 wires away from pins (3,999 um) and 1,009 pin-access wires
-       (1,253 um) (top-p6)
-     - Not run
-   * - Mutants at the top, general draw
-     - 26 of 30
-     - 25 of 30 (top-p6)
-     - Not run
-   * - ECO stage
-     - Leaves the routed database whole
-     - Leaves the ``clk_core`` port net open, so the signed databases are
-       the flow's own (channel-p3)
-     - Not run
    * - ``make signoff`` from a clean checkout in one go
      - Passes at both levels
-     - Not run. The stages were run one by one with the committed flow.
-     - Not run
-
-The trunk departures lie where trunks reach the tree cells' pins, which are
-on Metal1.
+     - Not met as one run. The top stopped twice in global routing and once
+       in the ECO stage; each stop was mended and the remaining steps run in
+       the same checkout (see the release record in ``runs/``).
+   * - Interface cases without a bench run
+     - Every case run
+     - A timing error in the same cycle as a write of 1 to ``STATUS`` bit 1,
+       and a ``HISTORY`` read of the entry that a turn end writes, are stated
+       in the *Coaldale-BLM interface* but not run
+   * - ECO stage repair
+     - Clean on any repair
+     - Clean on the top's hold repair of top-r1; a forced repair of the
+       partition left two spacing faults

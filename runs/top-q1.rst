@@ -1,5 +1,5 @@
 Top trial with trunks first and Metal5 calibrated (top-q1)
-=========================================================
+==========================================================
 
 This trial ran the top at 8 threads against the partition views of run
 channel-p4. From the clock tree on it used the flow of commit 0ec3ab9
