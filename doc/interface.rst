@@ -515,8 +515,10 @@ alignment writes both entries of its turn, with T(n) = 0 for a channel
 that is not armed.
 Before a turn has been written, its entry holds whatever the SRAM held.
 A HISTORY read of the entry that a turn end is writing returns the old or
-the new turn sum, and the order is free. A timing error in the cycle of a
-write of 1 to ``STATUS`` bit 1 leaves the bit set.
+the new turn sum, and the order is free. A read presented 96 ``clk_core``
+cycles or more after the next turn begins returns the new turn sum. A
+timing error in the cycle of a write of 1 to ``STATUS`` bit 1 leaves the
+bit set.
 
 Test
 ----

@@ -65,6 +65,12 @@ done
 step tm2-spacing env SPACING_ODB=$signoff_out/blm_top/layout/final.odb \
     openroad -exit -no_init -threads $threads flow/blm_top/tm2_spacing.tcl
 
+# Antennas without credit for drivers, which the partition's edge hides from the kit's deck
+for level in blm_channel blm_top; do
+    step "antenna-strict-$level" scripts/antenna_strict.sh \
+        build/$level/results/ihp-sg13g2/$level/eco/6_final.gds $level $out/antenna/$level
+done
+
 # Flat timing across the hierarchy, each mode and corner
 for mode in func shift; do
     for corner in slow fast; do

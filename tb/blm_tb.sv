@@ -25,6 +25,15 @@ module blm_tb;
     localparam int RELEASE_BLIND = 2;
     // Cycles from a disable to the enable that releases a frozen channel's read-out valid one cycle after the others'
     localparam int REENABLE_GAP = 22;
+    // A HISTORY read presented this long after the marker that ends a turn returns the new turn sum
+    localparam int HISTORY_SETTLE = 96;
+    localparam int HISTORY_LEAD = 48;
+    localparam int HISTORY_TRAIL = 160;
+    localparam int IN_FLIGHT_MARGIN = 4;
+    // Marker errors swept around a STATUS write
+    localparam int SWEEP_MARGIN = 12;
+    localparam int SWEEP_ALIGN = 16;
+    localparam int SWEEP_WRITE = 64;
     localparam int RUN_LIMIT = 160000;
 
     // Register map
@@ -3061,6 +3070,92 @@ module blm_tb;
         if (data[1] !== 1'b0) fail("STATUS timing error bit not cleared by writing 1");
         reg_read(ADDR_TIMING_ERRORS, data);
         if (data < errors_least || data > errors_most) fail($sformatf("TIMING_ERRORS reads %0d", data));
+
+        sweep_status_clear();
+    endtask
+
+    // One trial: core reset, aligning marker, then a write of 1 to STATUS bit 1 at a fixed cycle
+    // with an early marker at the given offset from it
+    task automatic status_clear_trial(input bit with_error, input int offset, output bit outcome, output int span,
+                                      output logic [31:0] count);
+        logic [31:0] status;
+        logic [1:0] response;
+        bit answered;
+        real accepted;
+        longint start, write_cycle;
+
+        // Restart the timer, so that the error is counted once
+        pulse_core_reset(8);
+        axi_align();
+        start = cycle;
+        write_cycle = start + SWEEP_ALIGN + SWEEP_WRITE;
+        marker_periodic = 1'b0;
+        marker_extra[0] = start + SWEEP_ALIGN;
+        marker_extra[1] = with_error ? write_cycle + offset : -1;
+
+        // Present the write at its cycle
+        while (cycle < write_cycle) axi_step();
+        if (cycle != write_cycle) fail($sformatf("bench: STATUS write presented at cycle %0d, planned for %0d", cycle, write_cycle));
+        axi_write_now(ADDR_STATUS, 32'h2, 4'hF, response, answered, accepted);
+        span = int'(cycle - write_cycle);
+        if (!answered || response !== OKAY) fail($sformatf("write of 1 to STATUS bit 1 answered %0d", response));
+
+        // Read the outcome once the marker has passed
+        while (cycle < write_cycle + span + SWEEP_MARGIN + 16) axi_step();
+        reg_read(ADDR_STATUS, status);
+        reg_read(ADDR_TIMING_ERRORS, count);
+        outcome = status[1];
+        marker_extra[0] = -1;
+        marker_extra[1] = -1;
+    endtask
+
+    // Timing errors swept over the cycles around a write of 1 to STATUS bit 1
+    task automatic sweep_status_clear();
+        logic [31:0] count;
+        bit outcome, previous;
+        int span, trial_span, first, last, change, changes;
+        progress("marker errors swept around a write of 1 to STATUS bit 1");
+
+        // Time the write with no error
+        status_clear_trial(1'b0, 0, outcome, span, count);
+        if (outcome || count != 0) fail($sformatf("STATUS bit 1 is %0d and TIMING_ERRORS %0d with no marker error", outcome, count));
+        error_sticky = outcome;
+        if (span > SWEEP_WRITE) begin
+            fail($sformatf("write of 1 to STATUS bit 1 answered %0d cycles after it was presented", span));
+            return;
+        end
+        first = -SWEEP_MARGIN;
+        last = span + SWEEP_MARGIN;
+        change = first - 1;
+        changes = 0;
+        previous = 1'b0;
+        progress($sformatf("STATUS write answered %0d cycles after it was presented, errors swept from %0d to %0d", span, first, last));
+
+        for (int offset = first; offset <= last; offset++) begin
+            status_clear_trial(1'b1, offset, outcome, trial_span, count);
+            if (count != 1) fail($sformatf("TIMING_ERRORS reads %0d after one marker error at offset %0d", count, offset));
+            if (trial_span != span)
+                fail($sformatf("bench: STATUS write answered after %0d cycles at offset %0d, %0d before", trial_span, offset, span));
+            if (offset == first && outcome) fail($sformatf("STATUS bit 1 set by a marker error %0d cycles before the write of 1", -offset));
+            if (offset == last && !outcome)
+                fail($sformatf("STATUS bit 1 clear after a marker error %0d cycles after the write of 1 was answered", offset - span));
+            if (offset > first && outcome != previous) begin
+                changes++;
+                change = offset;
+            end
+            previous = outcome;
+
+            // Take the bit from the design, because the model clears it at the response
+            error_sticky = outcome;
+        end
+
+        // The sweep cannot tell set-wins from clear-wins at the coincident cycle, because the core
+        // cycle of the write is not defined at the pins. It shows that the outcome changes once.
+        if (changes != 1)
+            fail($sformatf("STATUS bit 1 after a marker error changes %0d times over offsets %0d to %0d, expected once", changes, first, last));
+        progress($sformatf("STATUS bit 1 stays set for marker errors from offset %0d on", change));
+        reg_expect_model(ADDR_STATUS, "status after the STATUS sweep");
+        check_model_registers("after the STATUS sweep");
     endtask
 
     // THRESHOLD written in the last cycles of a turn, where the running sums sweep the next
@@ -3113,6 +3208,73 @@ module blm_tb;
         reg_write(ADDR_REARM, 32'h8);
         wait_cycles(OTHER_SETTLE + 5);
         permit_unchecked[3] = 1'b0;
+    endtask
+
+    // Reads of the entry that a turn end writes, from before that turn end to after it. Each must
+    // return the old or the new turn sum, and the new one once the write is past.
+    task automatic check_history_turn_end(input int turn);
+        logic [31:0] old_word [2];
+        logic [31:0] value [64];
+        logic [31:0] expected;
+        longint presented [64];
+        longint returned [64];
+        longint boundary;
+        int entry, reads, old_reads, new_reads, near, half;
+        if (history_base < 0) begin
+            fail("history sweep asked for after a realignment");
+            return;
+        end
+        entry = 2 * (turn % 256);
+
+        // Learn the old content, which is random on gate netlists
+        reg_read(history_address(entry, 0), old_word[0]);
+        reg_read(history_address(entry, 1), old_word[1]);
+
+        // Read both halves in turn across the turn end
+        boundary = turn_cycle(turn + 1);
+        while (cycle < boundary - HISTORY_LEAD) @(posedge clk_core);
+        reads = 0;
+        while (cycle < boundary + HISTORY_TRAIL && reads < 64) begin
+            axi_align();
+            presented[reads] = cycle;
+            reg_read(history_address(entry, reads % 2), value[reads]);
+            returned[reads] = cycle;
+            reads++;
+        end
+
+        // Judge each read against the old word and the model's turn sum
+        old_reads = 0;
+        new_reads = 0;
+        near = 0;
+        for (int i = 0; i < reads; i++) begin
+            half = i % 2;
+            if (!turn_known[half][history_base + turn]) begin
+                fail($sformatf("bench: the model has no T(%0d) of channel %0d", turn, half));
+                break;
+            end
+            expected = 32'(turn_total[half][history_base + turn]);
+            if (verbose)
+                progress($sformatf("history read %0d to %0d cycles from the turn end: %08h, old %08h, new %08h", presented[i] - boundary,
+                                   returned[i] - boundary, value[i], old_word[half], expected));
+            if (presented[i] <= boundary + IN_FLIGHT_MARGIN && returned[i] >= boundary - IN_FLIGHT_MARGIN) near++;
+            if (value[i] === expected) begin
+                new_reads++;
+            end else if (value[i] === old_word[half]) begin
+                old_reads++;
+                if (presented[i] >= boundary + HISTORY_SETTLE)
+                    fail($sformatf("T(%0d) of channel %0d read %0d cycles after the turn end returns the old word %08h", turn, half,
+                                   presented[i] - boundary, value[i]));
+            end else begin
+                fail($sformatf("T(%0d) of channel %0d read %0d cycles from the turn end returns %08h, neither the old %08h nor the new %08h",
+                               turn, half, presented[i] - boundary, value[i], old_word[half], expected));
+            end
+        end
+        for (int h = 0; h < 2; h++)
+            if (turn_known[h][history_base + turn] && old_word[h] === 32'(turn_total[h][history_base + turn]))
+                note($sformatf("T(%0d) of channel %0d equals the old word of its entry", turn, h));
+        if (near == 0) fail($sformatf("no history read in flight within %0d cycles of the end of turn %0d", IN_FLIGHT_MARGIN, turn));
+        progress($sformatf("entry %0d read %0d times from %0d to %0d cycles around the end of turn %0d: %0d old, %0d new, %0d near the turn end",
+                           entry, reads, presented[0] - boundary, presented[reads - 1] - boundary, turn, old_reads, new_reads, near));
     endtask
 
     task automatic run_turn_edges();
@@ -3179,6 +3341,10 @@ module blm_tb;
             override_last[c] = 8 * pulse_cycle + reg_phase[c] + 23;
         end
         progress("WINDOW_TURNS 2 written in turn 4, pulses at slot 0 of turn 5");
+
+        // Read T(6)'s entry back to back across the end of turn 6
+        wait_slot(6, 1000);
+        check_history_turn_end(6);
 
         // Check that every turn sum leaves out the inject slots
         wait_slot(8, 100);

@@ -111,7 +111,8 @@ the IHP SG13G2 kit in `$PDK_ROOT`.
 | Command | What it does |
 |---|---|
 | `make ci` | The test command that CI runs: model checks, lock, bench with coverage and mutants, the four-state reset simulation, partition placement with its floorplan check, early sign-off of both levels |
-| `make signoff` | Both levels from a clean checkout to GDS, each through the ECO stage, then `signoff run --record --release` on each and the project's own checks (`scripts/signoff_checks.sh`) |
+| `make signoff` | Both levels from a clean checkout to GDS, each through the ECO stage, then `signoff run --record` on each and the project's own checks (`scripts/signoff_checks.sh`) |
+| `make signoff-release` | `signoff run --release` on each level's signed views, under which nothing may stay open |
 | `make handoff` | The hand-off folder of each level in `build/handoff/` with its manifest; `make handoff-readback` loads the views alone and compares their timing with sign-off's |
 | `make handoff-pins`, `make handoff-pins-check` | Write the top's pin orders into `doc/pins/`, or compare the routed pins with them |
 | `make channel-final`, `make top-final` | A level through clock tree, routing, fill, its final report and GDS |
