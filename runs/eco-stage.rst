@@ -130,3 +130,43 @@ own session. The antenna step (``flow/common/eco_antenna.tcl``), added for
 it and run in a session of its own, put in one diode and routed it with no
 violation and no antenna left. Sign-off of the result passes every check
 (hold +0.044 ns).
+
+Forced repair with the release flow
+-----------------------------------
+
+The forced repair was made again on a copy of the partition of run
+channel-r2 (commit 0a840a1), with the stage as released and its antenna
+step, at 4 threads. The copy of ``flow/common/eco.tcl`` differed only in
+its hold bars: it repaired below +0.05 ns with a margin of 0.08 ns, since
+the partition reads +0.026 ns at the fast corner. The result was then
+reported, streamed and signed as a variant of its own
+(``signoff run signoff/blm_channel.toml -D variant=ecoforced``), and the
+trunk report was run on sign-off's layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Forced repair, channel-p4 (first stage)
+     - Forced repair, channel-r2 (released stage)
+   * - Cells changed, nets routed again
+     - 11, 37
+     - 44, 88
+   * - Hold at the fast corner, before and after
+     - not signed
+     - +0.026 ns, +0.079 ns (sign-off)
+   * - Antenna step
+     - not part of the stage
+     - no violation, database kept
+   * - Sign-off
+     - routing 2 spacing, antenna 1 net
+     - SIGNOFF PASS, 29 checks (DRC, LVS, routing and antennas clean)
+   * - Trunk report
+     - not run
+     - PASS, 93 nets, 0 departures, closest gap 0.440 um (Metal4) and
+       0.435 um (Metal5)
+
+The two spacing faults of the first forced run are not repeated: with the
+patches' real extents held, the router leaves every trunk its double
+spacing. At the top, the repair of top-r1 (22 cells) is the only one that
+has been made.

@@ -201,13 +201,30 @@ RTL of all four is unchanged by the fix.
   second cycle the pulse is low. Only a reset shorter than the minimum of 8
   cycles could show it.
 
+Directed runs added after top-r1
+--------------------------------
+
+Commit 39e7845 adds the two interface cases that the bench did not run to
+existing runs, and the draw was taken again with the new bench
+(``signoff run --only lock,design,bench,coverage,mutants``, 7.5 minutes at
+4 threads). It gives the same four survivors, 26 of 30 and 20 of 20, since
+none of them lies on these paths.
+
+* ``registers`` sweeps a marker error over 33 offsets around a write of 1 to
+  ``STATUS`` bit 1, one trial each from a core reset. Every trial counts one
+  error, and the bit stays set from offset 2 on. The sweep cannot tell a set
+  that wins at the coincident cycle from a clear that wins, since the
+  write's core cycle is not defined at the pins. A mutant that gave the
+  clear priority would only move the change by one offset, so it would
+  survive.
+* ``turn_edges`` reads the entry of turn 6 back to back from 46 cycles
+  before its turn end to 150 after it (15 reads, 8 old and 7 new). Each read
+  must return the old word or the model's turn sum, and a read presented 96
+  cycles or more after the next turn begins must return the new one, which
+  the interface now states.
+
 Not run
 -------
 
-* A timing error in the same cycle as a write of 1 to ``STATUS`` bit 1. The
-  RTL gives the set priority over the clear, as the interface states.
-* A HISTORY read of the entry that a turn end writes. The register reads
-  take only the cycles that the engine leaves free, so the read returns the
-  old or the new turn sum, and the interface leaves the order free.
 * A LENGTH write in the settle-time sweep, and windows 1 to 5.
 * Mutants under a random draw seed other than the default.
