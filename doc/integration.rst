@@ -9,10 +9,8 @@ Both levels are closed at 120 MHz at the long-life grade. What the block
 does at its ports and registers is given in the *Coaldale-BLM interface*, and
 how it is built in the *Coaldale-BLM specification*.
 
-Figures that name a run come from the release run (channel-r1 for the
-partition, top-r1 for the top) unless they name runs channel-p4 or top-p6,
-which had the same partition, clock tree and constraints; those were not
-measured again on the release layout.
+Figures that name a run come from the release run (channel-r3 for the
+partition, top-r3 for the top).
 
 Placing the block
 -----------------
@@ -23,7 +21,7 @@ Placing the block
    * - Item
      - Value
    * - Outline
-     - 2,928.48 x 2,010.96 um (5.89 mm2, run top-r1)
+     - 2,928.48 x 2,010.96 um (5.89 mm2, run top-r3)
    * - Orientation
      - R0 only
    * - Layers
@@ -39,7 +37,7 @@ other orientation moves the sample bus, the link-framer ports or the
 AXI4-Lite ports off their edges. The pin orders in ``doc/pins/`` hold for R0.
 
 The abstract obstructs every layer from Metal1 to TopMetal2 over the outline
-from y = 0 to 1,988.28 um (run top-r1), so none of your wiring can cross the
+from y = 0 to 1,988.28 um (run top-r3), so none of your wiring can cross the
 block. The strip of 22.68 um along the north edge is left open in the
 abstract. The block's rows start 20.16 um inside the west and
 east edges and 18.90 um inside the south edge, so the block needs no placement
@@ -133,6 +131,13 @@ spine's centre, where the slot timer, the registers and the clock roots
 are. The sample pins stand 0.84 um apart (two Metal3 tracks) and the south
 pins 0.96 um apart (two Metal2 tracks).
 
+An input pin's net has no diffusion inside the block, so its antenna ratio
+depends on your wiring to it. Three sample inputs (``smp_data[149]``,
+``smp_data[218]`` and ``smp_data[260]``) already read 202.7 to 203.6 inside
+the block when no driver's diffusion is counted (run top-r3). Reach the west
+pins on Metal3 or higher from a driver close by, or put a diode at the pin,
+and run your antenna check on those nets whole.
+
 Supplies
 --------
 
@@ -172,7 +177,7 @@ same height and width, across the 20.16 um margin to your grid at both the
 west and the east edge. Feed both ends, because the block's IR-drop figures
 were taken with each strap held at 1.2 V along its whole length. A strap has
 4.2 ohm end to end (14.5 mohm per square) and carries about 4.0 mA of the
-block's 132.5 mA. Fed from both ends it adds about 2.1 mV (0.18%) at its
+block's 132.2 mA. Fed from both ends it adds about 2.1 mV (0.18%) at its
 middle, and fed from one end about 8.4 mV (0.70%).
 
 Note that the abstract obstructs TopMetal2 over the whole outline, the
@@ -189,7 +194,7 @@ the outline meet the rule.
 The specification's static IR-drop limit of 2.5% on each rail is shared
 between the block's levels, because their drops add. Each level is measured
 from its supply pins at the workload's activity, at which the block draws
-159.0 mW (27.6 mW in each partition).
+158.6 mW (27.6 mW in each partition).
 
 .. list-table::
    :header-rows: 1
@@ -201,15 +206,15 @@ from its supply pins at the workload's activity, at which the block draws
    * - ``blm_channel``
      - 1.5%
      - 0.15% (1.76 mV)
-     - channel-r1
+     - channel-r3
    * - ``blm_top``
      - 1.0%
-     - 0.09% (1.05 mV)
-     - top-r1
+     - 0.05% (0.65 mV)
+     - top-r3
 
 The drop in your grid down to the straps, and along the straps from where
-you feed them, adds to these. With the measured figures it may reach 2.26%
-(27.1 mV) before the total at the block's cells passes 2.5%.
+you feed them, adds to these. With the measured figures it may reach 2.30%
+(27.6 mV) before the total at the block's cells passes 2.5%.
 
 Clocks
 ------
@@ -226,8 +231,8 @@ same 40 ns clock.
 
 The block is timed with the two edges aligned at the pins. Skew that you
 leave between the pins comes out of the slack of the paths between the
-domains. The worst of these at the fast corner (run top-p6) are 0.070 ns of
-hold from ``clk_axi`` to ``clk_core`` and 0.231 ns of hold from ``clk_core``
+domains. The worst of these at the fast corner (run top-r3) are 0.077 ns of
+hold from ``clk_axi`` to ``clk_core`` and 0.235 ns of hold from ``clk_core``
 to ``clk_axi``. ``clk_core`` may therefore reach its pin at most 0.07 ns after
 ``clk_axi``, and ``clk_axi`` at most 0.23 ns after ``clk_core``.
 
@@ -243,24 +248,24 @@ smallest and largest latency, with the mean in parentheses.
      - Typical (ns)
      - Fast (ns)
    * - ``clk_core``, top (6,377)
-     - 1.903 to 2.870 (2.408)
-     - 1.228 to 1.841 (1.550)
-     - 0.853 to 1.279 (1.082)
+     - 1.802 to 2.769 (2.353)
+     - 1.176 to 1.778 (1.517)
+     - 0.825 to 1.236 (1.061)
    * - ``clk_core``, partitions (4 x 1,380)
-     - 2.197 to 3.082 (2.483)
-     - 1.432 to 1.981 (1.619)
-     - 1.003 to 1.397 (1.140)
+     - 2.211 to 3.082 (2.487)
+     - 1.443 to 1.984 (1.623)
+     - 1.016 to 1.401 (1.144)
    * - ``clk_axi``, top (99)
-     - 2.167 to 2.599 (2.381)
-     - 1.368 to 1.646 (1.506)
-     - 0.932 to 1.127 (1.029)
+     - 2.158 to 2.588 (2.372)
+     - 1.363 to 1.634 (1.499)
+     - 0.930 to 1.118 (1.025)
 
-These figures (run top-p6) were read in OpenSTA from the routed netlist with
+These figures (run top-r3) were read in OpenSTA from the routed netlist with
 sign-off's extraction at each corner, the ``func`` constraints and the
 partition's Liberty view as its model. Each is the clock arrival at a
 register's clock pin less the arrival at the clock port. The partition rows
 add the partition's own latency, read the same way from its routed netlist,
-to the arrival at its clock pins, which lies between 0.768 and 0.945 ns at
+to the arrival at its clock pins, which lies between 0.773 and 0.950 ns at
 the slow corner. The top means agree with the clock arrival figures in the
 sign-off report.
 
@@ -268,8 +273,8 @@ The port budgets count from the clock edge at the block's registers, at the
 mean latency of the top's registers on that clock, not from the clock pins.
 Your registers on these interfaces must see the clock at that time, so your
 tree must reach the block's clock pins earlier by that mean. Without the
-derate, the means at the slow corner are 2.32 ns (``clk_core``, top), 2.39 ns
-(``clk_core``, partitions) and 2.29 ns (``clk_axi``), which you can give your
+derate, the means at the slow corner are 2.27 ns (``clk_core``, top), 2.40 ns
+(``clk_core``, partitions) and 2.28 ns (``clk_axi``), which you can give your
 tree builder as the insertion delay behind each clock pin.
 
 Interfaces and budgets
@@ -393,7 +398,7 @@ Latency and throughput
 
    * - Figure
      - Requirement
-     - Measured (testbench, run top-p6)
+     - Measured (testbench, run top-r3)
    * - Latency from the first sample of a slot at the pins to the permit
      - At most 24 ``clk_core`` cycles
      - 16 cycles, at phase 7, where the wait for the slot's last word is
@@ -454,7 +459,7 @@ at -55 C and the standard cells' fast corner at -40 C, and the fast timing
 uses both as they are. The top's sign-off timing uses the partition's
 Liberty model. The project's flat timing across the hierarchy, which reads
 both routed netlists, passes in both modes at both corners, with a worst hold
-slack of +0.031 ns (run top-r1).
+slack of +0.012 ns (run top-r3).
 
 Rebuilding and re-signing
 -------------------------
@@ -485,9 +490,11 @@ Open at hand-off
 ----------------
 
 Both levels sign off in the release run: ``signoff run --record`` ends
-``SIGNOFF PASS`` on the partition (channel-r1) and on the top (top-r1), and
-the project's checks, the trunk report with no departure among them, pass.
-What stays open is listed below, with the run that shows it.
+``SIGNOFF PASS`` on the partition (channel-r3) and on the top (top-r3),
+both pass ``signoff run --release``, and the project's checks, the trunk
+report with no departure among them, pass. The run was one uninterrupted
+``make signoff`` and ``make handoff`` from a clean checkout of release 1.0.
+What stays open is listed below.
 
 .. list-table::
    :header-rows: 1
@@ -495,17 +502,13 @@ What stays open is listed below, with the run that shows it.
    * - Item
      - Required
      - Release run
-   * - ``make signoff`` from a clean checkout in one go
-     - Passes at both levels
-     - Not met as one run. The top stopped twice in global routing and once
-       in the ECO stage; each stop was mended and the remaining steps run in
-       the same checkout (see the release record in ``runs/``).
-   * - Interface cases without a bench run
-     - Every case run
-     - A timing error in the same cycle as a write of 1 to ``STATUS`` bit 1,
-       and a ``HISTORY`` read of the entry that a turn end writes, are stated
-       in the *Coaldale-BLM interface* but not run
-   * - ECO stage repair
-     - Clean on any repair
-     - Clean on the top's hold repair of top-r1; a forced repair of the
-       partition left two spacing faults
+   * - Antennas without credit for drivers
+     - The kit's limit of 200
+     - One SRAM clock gate in each partition reads 215.9 and three
+       sample-input gates of the top 202.7 to 203.6, within the tolerance
+       of 220 that the project's check allows. The kit's deck and the
+       sign-off command pass them. See Pins for the west edge.
+   * - STATUS bit 1 against a timing error in the same cycle
+     - Set wins, as the *Coaldale-BLM interface* states
+     - The bench sweeps the error over every cycle around the write, but
+       cannot tell from the pins which cycle is the coincident one

@@ -12,8 +12,8 @@ HANDOFF_OUT ?= $(HANDOFF_ROOT)/build/handoff
 HANDOFF_THREADS ?= 2
 
 # Runs that made the databases, looked up in the run table for their commit
-CHANNEL_RUN ?= channel-r1
-TOP_RUN ?= top-r1
+CHANNEL_RUN ?= channel-r3
+TOP_RUN ?= top-r3
 
 .PHONY: handoff handoff-pins handoff-pins-check handoff-readback
 

@@ -41,7 +41,7 @@ Results
      - Items above 200
      - Worst cumulative ratio
      - Verdict
-   * - blm_top of a trunks-first trial (working tree before commit f798fa3, 04:59 build)
+   * - blm_top of a trunks-first trial (uncommitted tree before commit f798fa3)
      - 14 min 46 s
      - 0
      - below 200
@@ -50,6 +50,11 @@ Results
      - 3 min 25 s
      - 10 (one gate, two polygons, five layers)
      - 215.9
+     - pass
+   * - blm_top with its partitions, run top-r2 (commit 0a840a1)
+     - 13 min 7 s
+     - 42 (the partition's gate once, and four gates of the top)
+     - 215.9 (partition), 203.6 (top)
      - pass
 
 The one gate above 200 in the partition is the clock input of bank 2's
@@ -61,3 +66,17 @@ with at most 2 um of lower wire. The clock buffer's diffusion joins the net
 only through Metal4, so the strict copy gives no credit below it. A diode
 at each SRAM clock pin would remove the item. It was not added, because the
 gate is within the tolerance and the change would need a new partition run.
+
+The four gates of the top lie near the spine's west end and read 200.5 to
+203.6 from Metal5 on. Three, at 202.7 to 203.6, are hold delay cells on
+sample inputs (``hold20140``, ``hold16056`` and ``hold16066`` on
+``smp_data[149]``, ``smp_data[260]`` and ``smp_data[218]``), whose nets
+start at the west edge's pins and have no diffusion inside the block, and
+the fourth is a buffer (``place10830``, 200.5). The chip's own wiring to the
+west pins adds to the first three, so the chip's antenna check must see
+those nets whole.
+
+In the release run (channel-r3 and top-r3, commit 39e7845) the check ran
+as steps of ``make signoff``, in 172 s on the partition and 743 s on the
+top, and listed exactly the items of channel-r2 and top-r2, with the same
+verdicts.

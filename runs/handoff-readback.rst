@@ -42,7 +42,8 @@ runs the pin check and stops when the committed orders differ from the top.
 You can point it at other databases with ``CHANNEL_RESULTS``,
 ``TOP_RESULTS``, ``SIGNOFF_OUT`` and ``SIGNOFF_CHECKS_OUT``. The manifest
 takes the commit of ``CHANNEL_RUN`` and ``TOP_RUN`` (channel-p4 and top-p6
-by default) from the run table, and the checkout's commit for a run that
+by default at the time, channel-r3 and top-r3 since the release) from the
+run table, and the checkout's commit for a run that
 the table does not list. The targets were run here as
 ``make -f flow/handoff.mk``, with the default paths.
 
@@ -220,5 +221,4 @@ Open and unchecked
   databases themselves carry no commit, so that link is not checked.
 
 The read-back of the release run's views is in the release record
-(release-1.0): both manifests checked, the top's netlist linked with no
-missing view, and all 16 slack figures within 0.30% of sign-off's.
+(release-1.0).

@@ -153,11 +153,51 @@ routed runs.
      - 0 after the hook (overflow allowed)
      - 0
      - 769,935
+   * - channel-r2
+     - blm_channel
+     - 0a840a1 (flow of 041e9b2)
+     - GDS, ECO stage, full sign-off, one clean make signoff
+     - +0.179
+     - 0
+     - +0.026
+     - 0
+     - 0
+     - 259,742
+   * - top-r2
+     - blm_top
+     - 0a840a1 (flow of 041e9b2)
+     - GDS, ECO stage, full sign-off, one clean make signoff
+     - +0.123
+     - 0
+     - +0.021
+     - 0 after the hook (overflow allowed)
+     - 0
+     - 761,242
+   * - channel-r3
+     - blm_channel
+     - 39e7845 (release 1.0)
+     - GDS, ECO stage, full sign-off, one clean make signoff and hand-off
+     - +0.179
+     - 0
+     - +0.026
+     - 0
+     - 0
+     - 259,742
+   * - top-r3
+     - blm_top
+     - 39e7845 (release 1.0)
+     - GDS, ECO stage, full sign-off, one clean make signoff and hand-off
+     - +0.123
+     - 0
+     - +0.021
+     - 0 after the hook (overflow allowed)
+     - 0
+     - 761,242
 
 Records: taps-sizing, channel-p1, top-p1, channel-p2, top-p2, channel-p3,
 top-p3, top-p4, channel-p4, top-p5, top-p6, top-q1, bench-trial and
-mutants-trial, each in a file of its run's name; channel-r1 and top-r1 in
-release-1.0. The trials of the trunk procedure, the ECO stage, the top's
-slew, the trunk report, the mutants and the hand-off read-back are in
-trunks-first, eco-stage, top-p6-slew, trunk-report, mutants-top and
-handoff-readback.
+mutants-trial, each in a file of its run's name; channel-r1, top-r1,
+channel-r2, top-r2, channel-r3 and top-r3 in release-1.0. The trials of the
+trunk procedure, the ECO stage, the top's slew, the trunk report, the
+mutants and the hand-off read-back are in trunks-first, eco-stage,
+top-p6-slew, trunk-report, mutants-top and handoff-readback.

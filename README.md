@@ -11,95 +11,102 @@ framer. It is built as one hardened partition, `blm_channel`, placed four
 times under `blm_top`, and closes at a long-life grade (aging derate,
 transition limits, clock-trunk rule).
 
-![Routed top, release run top-r1](runs/pictures/top-r1-routed.png)
+![Routed top, release run top-r3](runs/pictures/top-r3-routed.png)
 
 The picture is the routed top of the release run: the four partitions in a
 row along the north edge, the spine below them with the pattern table at its
 centre and the turn history at its east end.
 
-**Release 1.0 is the flow of commit 041e9b2, and both levels sign off on
-it:** `signoff run --record` ends SIGNOFF PASS on the partition and on the
-top, and every project check passes, the clock-trunk report with no
-departure at either level among them. At the release bars
-(`make signoff-release`, under which nothing may stay open) both levels
-pass as well. One requirement of the release is not met: its layouts do not
-come from one uninterrupted `make signoff`, since the top stopped three
-times on the way and each stop was mended by a commit (the pending list and
-the release record say how).
+**Release 1.0 is commit 39e7845, and it is signed off.** In a clean clone of
+that commit, with an empty `build/`, one uninterrupted `make signoff`,
+`make signoff-release`, `make handoff` and `make handoff-readback` ran
+through (runs channel-r3 and top-r3, 8 threads). `signoff run --record`
+ends SIGNOFF PASS on the partition and on the top, both levels pass at the
+release bars, and every project check passes, the clock-trunk report with
+no departure at either level among them. A second clean run of the flow at
+commit 0a840a1 (channel-r2, top-r2) went through in one go as well and gave
+the same layouts, DEF and netlists byte for byte. `runs/release-1.0.rst`
+records the runs.
 
 **RTL freeze** was declared at commit 43274d6. The RTL has changed once
 since, at commit b013148, for a failing bench run: a THRESHOLD write on
 channels 2 and 3 took up to 143 cycles to act against the interface's 128,
 and this turn's trip levels are now swept first after the catch-up.
 
-The figures below come from the release run (channel-r1 and top-r1), made
-by `make signoff` and `make handoff` in a clean checkout that started at
-commit 0ec3ab9 and ended at 041e9b2; `runs/release-1.0.rst` records each
-step and its commit. Each figure names its run.
+The figures below come from the release run (channel-r3 and top-r3, commit
+39e7845). Each figure names its run. The commits after the release add the
+run records, the documents and the hand-off's default run names, and change
+no design, constraint or flow step.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, core | 8.333 ns (120 MHz) | met at both levels | channel-r1, top-r1 |
-| Setup, slow corner with 5% OCV and 8% aging | met | +0.169 ns (partition), +0.133 ns (top) | channel-r1, top-r1 |
-| Hold, every corner and mode | met | +0.031 ns (partition), +0.044 ns (top); flat across the hierarchy +0.031 ns, across the partition boundary +0.078 ns (project check) | channel-r1, top-r1 |
-| Maximum transition, data | 1.0 ns | met at both levels; the worst data pin at the top reads 0.567 ns, and no pin comes within 5% of either limit | channel-r1, top-r1 |
-| Maximum transition, clock paths | 0.5 ns | 0.161 ns (partition) and 0.173 ns (top) worst (project check, every tree pin) | channel-r1, top-r1 |
-| SRAM pin limits | within the macros' Liberty | met at both levels | channel-r1, top-r1 |
-| Clock trunks on Metal4 and Metal5 at double width and spacing | no departures | no departure at either level: 93 and 752 trunk nets, all of their 17,446 and 151,130 um on Metal4 and Metal5, no wire below Metal4, closest gap to another shape 0.435 and 0.420 um (project check) | channel-r1, top-r1 |
-| Throughput | one slot a channel every 3 cycles, no stall | 3 cycles a slot, 0 dropped slots | top-r1 (bench) |
-| Latency, sample pins to permit | at most 24 cycles | 16 cycles | top-r1 (bench) |
-| Partition size | about 15,000 cells (TAPS = 3) | 15,858 logic cells synthesized, 19,226 placed and routed | channel-r1 |
-| Top size | about 12,000 cells, ceiling 24,000 | 20,217 logic cells synthesized, 35,215 placed and routed with clock tree, repairs and the ECO stage | top-r1 |
-| Starting utilization, partition | 52% | 51.9% | channel-r1 |
-| Outline | about 3:2, partitions in a row | 2,928.48 x 2,010.96 um (1.46); partition 692.16 x 1,466.64 um | top-r1, channel-r1 |
-| Channels between partitions | at most 40 um | 39.84 um | top-r1 |
-| Static IR drop | 1.5% partition, 1.0% top | 0.15% (partition), 0.09% (top) | channel-r1, top-r1 |
-| DRC, LVS, antennas | clean | clean at both levels | channel-r1, top-r1 |
-| Coverage, lines and branches | 90% | 99.3% and 99.1% (partition), 99.4% and 98.3% (top bench) | channel-r1, top-r1 |
-| Mutants | 26 of 30 and 14 of 20 | partition 27 and 18, top 26 and 20 | channel-r1, top-r1 |
-| Scan | full scan, chains in one clock domain | 21 chains, every flop a scan flop; the shift simulation passes all chains at both levels | channel-r1, top-r1 |
-| Power | none set | 27.6 mW a partition, 159.3 mW the top with its four partitions | channel-r1, top-r1 |
+| Clock, core | 8.333 ns (120 MHz) | met at both levels | channel-r3, top-r3 |
+| Setup, slow corner with 5% OCV and 8% aging | met | +0.179 ns (partition), +0.123 ns (top) | channel-r3, top-r3 |
+| Hold, every corner and mode | met | +0.026 ns (partition), +0.021 ns (top); flat across the hierarchy +0.012 ns, across the partition boundary +0.074 ns (project check) | channel-r3, top-r3 |
+| Maximum transition, data | 1.0 ns | met at both levels; the worst data pin at the top reads 0.520 ns, and no pin comes within 5% of either limit | channel-r3, top-r3 |
+| Maximum transition, clock paths | 0.5 ns | 0.162 ns (partition) and 0.210 ns (top) worst (project check, every tree pin) | channel-r3, top-r3 |
+| SRAM pin limits | within the macros' Liberty | met at both levels | channel-r3, top-r3 |
+| Clock trunks on Metal4 and Metal5 at double width and spacing | no departures | no departure at either level: 93 and 663 trunk nets, all of their 17,446 and 134,347 um on Metal4 and Metal5, no wire below Metal4, closest gap to another shape 0.435 and 0.420 um (project check) | channel-r3, top-r3 |
+| Throughput | one slot a channel every 3 cycles, no stall | 3 cycles a slot, 0 dropped slots | top-r3 (bench) |
+| Latency, sample pins to permit | at most 24 cycles | 16 cycles | top-r3 (bench) |
+| Partition size | about 15,000 cells (TAPS = 3) | 15,858 logic cells synthesized, 19,227 placed and routed | channel-r3 |
+| Top size | about 12,000 cells, ceiling 24,000 | 20,217 logic cells synthesized, 34,826 placed and routed with clock tree and repairs | top-r3 |
+| Starting utilization, partition | 52% | 52.2% | channel-r3 |
+| Outline | about 3:2, partitions in a row | 2,928.48 x 2,010.96 um (1.46); partition 692.16 x 1,466.64 um | top-r3, channel-r3 |
+| Channels between partitions | at most 40 um | 39.84 um | top-r3 |
+| Static IR drop | 1.5% partition, 1.0% top | 0.15% (partition), 0.05% (top) | channel-r3, top-r3 |
+| DRC, LVS, antennas | clean | clean at both levels; without driver credit, no gate above the tolerance of 220 (worst 215.9, project check) | channel-r3, top-r3 |
+| Coverage, lines and branches | 90% | 99.3% and 99.1% (partition), 99.4% and 98.3% (top bench) | channel-r3, top-r3 |
+| Mutants | 26 of 30 and 14 of 20 | partition 27 and 18, top 26 and 20 | channel-r3, top-r3 |
+| Scan | full scan, chains in one clock domain | 21 chains, every flop a scan flop; the shift simulation passes all chains at both levels | channel-r3, top-r3 |
+| Power | none set | 27.6 mW a partition, 158.6 mW the top with its four partitions | channel-r3, top-r3 |
 
 ## What is closed and what is open
 
-Closed (release run channel-r1 and top-r1):
+Closed (release run channel-r3 and top-r3):
 
 - Both levels sign off: `signoff run --record` ends SIGNOFF PASS on the
-  partition (28 checks) and on the top (29 checks), DRC, LVS and antennas
-  included, and both pass at the release bars (`make signoff-release`,
-  30 checks at the top).
+  partition and on the top, DRC, LVS and antennas included, and both pass
+  at the release bars (`make signoff-release`).
+- `make signoff` runs in one go from a clean checkout, in 128 to 140
+  minutes at 8 threads, and repeats exactly: runs r2 and r3 gave the same
+  layouts.
 - The project's checks pass: the trunk report at both levels with no
   departure, clock-path slew at every tree pin in both modes and corners,
-  flat timing across the hierarchy in both modes at both corners, TopMetal2
-  spacing, the targets, the top's pin orders against `doc/pins/`, the scan
-  shift through all 21 chains and the four-state reset simulation.
+  antennas without driver credit, flat timing across the hierarchy in both
+  modes at both corners, TopMetal2 spacing, the targets, the top's pin
+  orders against `doc/pins/`, the scan shift through all 21 chains and the
+  four-state reset simulation.
 - Clock trunks are routed alone on Metal4 and Metal5 ahead of every other
   net and held while the rest is routed (`runs/trunks-first.rst`).
 - The top's slew miss of run top-p6 is cured at its cause, the flow's
   estimate of Metal5 (`runs/top-p6-slew.rst`).
 - The ECO stage is part of `make signoff` at both levels and signs its
-  output: the partition's was unchanged, and at the top it repaired a hold
-  miss of 0.020 ns that sign-off's extraction found (`runs/eco-stage.rst`).
+  output. In the release run both levels passed sign-off's extraction and
+  were written unchanged. It repaired a hold miss at the top in top-r1, and a
+  forced repair of the partition signs off with no trunk departure
+  (`runs/eco-stage.rst`).
 - The top's mutant draw, 26 of 30 and 20 of 20, after a fix of the trip
   level sweep that a bench run found (`runs/mutants-top.rst`).
+- Every interface case where requests meet has a bench run, the STATUS
+  clear against a timing error and the HISTORY read across a turn end
+  included.
 - The hand-off views by `make handoff`, read back by
-  `make handoff-readback` (`runs/handoff-readback.rst`), the pin orders and
-  the integration notes.
+  `make handoff-readback`, the pin orders and the integration notes.
 
 Open:
 
-- The release run was not one uninterrupted `make signoff` from a clean
-  checkout. The top stopped three times in it (global routing twice, then
-  the ECO stage), and each stop was mended by a commit and the remaining
-  steps run in the same checkout; `runs/release-1.0.rst` gives each step and
-  its commit.
-- Two interface cases are not run by the bench: a timing error in the same
-  cycle as a write of 1 to `STATUS` bit 1, and a `HISTORY` read of the
-  entry that a turn end writes.
-- The ECO stage's repair was seen on the top's hold miss only; on a forced
-  repair of the partition it left two spacing faults (`runs/eco-stage.rst`).
+- The STATUS sweep cannot tell a set that wins at the coincident cycle from
+  a clear that wins, since the write's core cycle is not defined at the
+  pins (`runs/mutants-top.rst`).
+- Without credit for drivers, one SRAM clock gate in each partition reads
+  215.9 and three sample-input gates of the top 202.7 to 203.6, above the
+  kit's 200 and within the tolerance of 220 (`runs/antenna-strict.rst`).
+  The kit's deck and the sign-off command pass them.
+- The clock insertion delays and cross-clock skew in the integration notes
+  come from run top-p6 and were not measured again.
 
 ## Using it
 
