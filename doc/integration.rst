@@ -56,8 +56,8 @@ abstract obstructs all layers.
      - Obstructed
      - Free above, used by the top
    * - ``u_channel0`` to ``u_channel3``
-     - (20.16, 525.42), (752.16, 525.42), (1,484.16, 525.42),
-       (2,216.16, 525.42), R0
+     - (20.16, 521.64), (752.16, 521.64), (1,484.16, 521.64),
+       (2,216.16, 521.64), R0
      - 692.16 x 1,466.64, with 39.84 um channels between them
      - Metal1 to TopMetal1
      - TopMetal2, for the supply straps alone
@@ -188,7 +188,7 @@ obstruction to x = 20.16 to 2,908.32 um, which matches the layout.
 Where a TopMetal2 line wider than 5 um runs beside another for more than
 50 um, the two must be at least 5 um apart (the kit's rule TM2.bR). The
 extensions keep the 20 um gaps of the straps. The outer straps lie 23.9 um
-from the south edge and 30.84 um from the north edge, so your lines outside
+from the south edge and 27.06 um from the north edge, so your lines outside
 the outline meet the rule.
 
 The specification's static IR-drop limit of 2.5% on each rail is shared
@@ -504,10 +504,11 @@ What stays open is listed below.
      - Release run
    * - Antennas without credit for drivers
      - The kit's limit of 200
-     - One SRAM clock gate in each partition reads 215.9 and three
-       sample-input gates of the top 202.7 to 203.6, within the tolerance
-       of 220 that the project's check allows. The kit's deck and the
-       sign-off command pass them. See Pins for the west edge.
+     - One SRAM clock gate in each partition reads 215.9 and four gates
+       of the top 200.5 to 203.6 (three of them on sample inputs), within
+       the tolerance of 220 that the project's check allows. The kit's
+       deck and the sign-off command pass them. See Pins for the west
+       edge.
    * - STATUS bit 1 against a timing error in the same cycle
      - Set wins, as the *Coaldale-BLM interface* states
      - The bench sweeps the error over every cycle around the write, but

@@ -131,8 +131,12 @@ Project checks
 
 The worst hold path of flat timing is the top's own, from
 ``u_readout.ro_data[34]`` to its output port, at +0.012 ns at the fast
-corner, where sign-off reads the top's worst hold at +0.021 ns. The 9 ps
-between the two timers were not traced.
+corner. Sign-off reads the same path at +0.044 ns, and its own worst
+hold, +0.021 ns, is on the sample input ``smp_data[246]``, which flat
+timing does not list among its 30 worst hold paths. On ``ro_data[34]`` the
+two timers differ by 32.7 ps, because the output budget is anchored on the
+register nearest the mean clock arrival, and flat timing counts the
+partitions' clock pins into that mean (``runs/top-r3-review.rst``).
 
 No pin comes within 5% of either slew limit at the top's slow corner. The
 slowest data pins are sample-bus flops and buffers at the end of nets of 0.9
@@ -263,7 +267,3 @@ stage and how the held trunks keep their guides. The partition's
 global-route hook found no overflow, so its result is what the final flow
 gives; its ECO stage and abstract ran again on each attempt with the same
 result.
-
-Commit d4930b1 came between: the sign-off command refuses ``--record`` and
-``--release`` in one run, so ``make signoff`` records, and the release bars
-are held by ``make signoff-release``.

@@ -30,8 +30,9 @@ records the runs.
 
 **RTL freeze** was declared at commit 43274d6. The RTL has changed once
 since, at commit b013148, for a failing bench run: a THRESHOLD write on
-channels 2 and 3 took up to 143 cycles to act against the interface's 128,
-and this turn's trip levels are now swept first after the catch-up.
+channels 2 and 3 took up to 143 cycles to act against the interface's 128
+(`runs/mutants-top.rst`), and this turn's trip levels are now swept first
+after the catch-up.
 
 The figures below come from the release run (channel-r3 and top-r3, commit
 39e7845). Each figure names its run. The commits after the release add the
@@ -90,6 +91,9 @@ Closed (release run channel-r3 and top-r3):
   (`runs/eco-stage.rst`).
 - The top's mutant draw, 26 of 30 and 20 of 20, after a fix of the trip
   level sweep that a bench run found (`runs/mutants-top.rst`).
+- The clock insertion delays and the cross-clock hold slack in the
+  integration notes are measured on top-r3 (0.077 ns from `clk_axi` to
+  `clk_core` and 0.235 ns back, at the fast corner).
 - Every interface case where requests meet has a bench run, the STATUS
   clear against a timing error and the HISTORY read across a turn end
   included.
@@ -102,11 +106,10 @@ Open:
   a clear that wins, since the write's core cycle is not defined at the
   pins (`runs/mutants-top.rst`).
 - Without credit for drivers, one SRAM clock gate in each partition reads
-  215.9 and three sample-input gates of the top 202.7 to 203.6, above the
-  kit's 200 and within the tolerance of 220 (`runs/antenna-strict.rst`).
-  The kit's deck and the sign-off command pass them.
-- The clock insertion delays and cross-clock skew in the integration notes
-  come from run top-p6 and were not measured again.
+  215.9 and four gates of the top 200.5 to 203.6 (three of them on sample
+  inputs), above the kit's 200 and within the tolerance of 220
+  (`runs/antenna-strict.rst`). The kit's deck and the sign-off command pass
+  them.
 
 ## Using it
 
