@@ -6,7 +6,7 @@ export TMPDIR := /tmp
 BUILD := build
 CI_OUT := $(BUILD)/ci
 
-.PHONY: all ci model-test model-cases bench lock xcheck scan-flush channel-floorplan-check channel-placed-odb signoff signoff-release clean
+.PHONY: all ci model-test model-cases bench lock xcheck scan-flush channel-floorplan-check channel-placed-odb signoff signoff-release spare-pictures clean
 
 all: signoff
 
@@ -51,6 +51,14 @@ signoff:
 signoff-release:
 	signoff run signoff/blm_channel.toml --release --out $(BUILD)/signoff_release/blm_channel
 	signoff run signoff/blm_top.toml --release --out $(BUILD)/signoff_release/blm_top
+
+# Pictures of both routed levels with the spare islands marked
+spare-pictures:
+	mkdir -p $(BUILD)/pictures
+	PICTURE_ODB=$(abspath $(CHANNEL_ECO_RESULTS))/6_final.odb PICTURE_PNG=$(abspath $(BUILD))/pictures/blm_channel_spares.png \
+	    QT_QPA_PLATFORM=offscreen openroad -gui -no_splash -exit flow/common/spare_picture.tcl
+	PICTURE_ODB=$(abspath $(TOP_ECO_RESULTS))/6_final.odb PICTURE_PNG=$(abspath $(BUILD))/pictures/blm_top_spares.png PICTURE_WIDTH=1200 \
+	    QT_QPA_PLATFORM=offscreen openroad -gui -no_splash -exit flow/common/spare_picture.tcl
 
 # Shift a pattern through every scan chain of both final netlists
 scan-flush: channel-final top-final

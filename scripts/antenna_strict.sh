@@ -42,10 +42,8 @@ klayout -b -r "$out/strict.drc" -rd input="$gds" -rd topcell="$top" -rd report="
     exit 1
 }
 
-# Count the violations by rule. A cumulative ratio up to the tolerance may
-# stand, since the kit's deck judges the finished stack and passes them;
-# every one above the kit's limit is still listed.
-python3 - "$report" "$out/violations.txt" "${ANTENNA_TOLERANCE:-220}" <<'PYTHON'
+# Count the violations by rule against the kit's ratio of 200
+python3 - "$report" "$out/violations.txt" "${ANTENNA_TOLERANCE:-200}" <<'PYTHON'
 import sys
 import xml.etree.ElementTree as ElementTree
 

@@ -251,6 +251,86 @@ set expected_chains [expr {$level eq "blm_channel" ? 4 : 21}]
 verdict scan_chains [expr {$chains == $expected_chains && [llength $broken] == 0}] \
     "$chains of $expected_chains chains stitched[expr {[llength $broken] ? ": [join $broken {, }]" : ""}]"
 
+# Return the scan inputs and scan outputs that a net reaches through buffers,
+# inverters and delay cells
+proc scan_sinks {net} {
+    set found {}
+    set pending [list $net]
+    set seen [dict create $net 1]
+    while {[llength $pending]} {
+        set net [lindex $pending end]
+        set pending [lrange $pending 0 end-1]
+        foreach bterm [$net getBTerms] {
+            if {[string match {scan_out\[*\]} [$bterm getName]]} {
+                lappend found [list port $bterm]
+            }
+        }
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] ne "INPUT"} { continue }
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match sg13g2_sdf* $master] && [[$iterm getMTerm] getName] eq "SCD"} {
+                lappend found [list flop $inst]
+            } elseif {[regexp {^sg13g2_(buf|inv|dlygate)} $master]} {
+                foreach other [$inst getITerms] {
+                    set next [$other getNet]
+                    if {[$other getIoType] eq "OUTPUT" && $next ne "NULL" && ![dict exists $seen $next]} {
+                        dict set seen $next 1
+                        lappend pending $next
+                    }
+                }
+            }
+        }
+    }
+    return $found
+}
+
+# Follow every chain of the level's own flops and mark the flops on it
+set chained {}
+foreach bterm [$block getBTerms] {
+    if {![regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> index]} { continue }
+    if {$level eq "blm_top" && $index < 16} { continue }
+    set net [$bterm getNet]
+    while {$net ne "NULL"} {
+        set sinks [scan_sinks $net]
+        if {[llength $sinks] != 1} { break }
+        lassign [lindex $sinks 0] kind flop
+        if {$kind ne "flop"} { break }
+        if {[dict exists $chained $flop]} { break }
+        dict set chained $flop 1
+        set net [[$flop findITerm Q] getNet]
+    }
+}
+
+# Return 1 when a tie cell drives the net directly
+proc tied {net} {
+    if {$net eq "NULL"} { return 0 }
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] eq "OUTPUT" && [[[$iterm getInst] getMaster] getName] in {sg13g2_tielo sg13g2_tiehi}} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Every scan flop is chained, except spares for metal changes, whose clock is tied
+set spares {}
+set unchained {}
+foreach inst [$block getInsts] {
+    if {![string match sg13g2_sdf* [[$inst getMaster] getName]] || [dict exists $chained $inst]} { continue }
+    if {[regexp {^spare[0-9]+_} [$inst getName]] && [tied [[$inst findITerm CLK] getNet]]} {
+        lappend spares [$inst getName]
+    } else {
+        lappend unchained [$inst getName]
+    }
+}
+if {[llength $spares]} {
+    puts "check: [llength $spares] spare scan flops outside the chains, clock tied: [join [lrange $spares 0 4] {, }]"
+}
+verdict chained_flops [expr {[llength $unchained] == 0}] \
+    "[dict size $chained] on the chains, [llength $spares] spares outside them with the clock tied,\
+    [llength $unchained] others unchained[expr {[llength $unchained] ? ": [join [lrange $unchained 0 4] {, }]" : ""}]"
+
 # Level-specific macro plan
 if {$level eq "blm_channel"} {
     # Banks in a west column of two facing pairs, lower MX and upper R0

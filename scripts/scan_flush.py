@@ -8,6 +8,8 @@ import subprocess
 import sys
 from collections import defaultdict, deque
 
+SPARE_NAME = re.compile(r"^spare[0-9]+_")
+
 SHIFT_PERIOD_NS = 40.0
 CLOCK_TO_Q_NS = 0.1
 WINDOW_BITS = 64
@@ -351,6 +353,8 @@ class Cell:
             self.kind = "scan_flop" if "SCD" in directions and "SCE" in directions else "flop"
         elif "GCLK" in outputs:
             self.kind = "clock_gate"
+        elif not inputs and len(outputs) == 1:
+            self.kind = "tie"
 
     def pin_bits(self, pin):
         if pin not in self.ranges:
@@ -481,6 +485,27 @@ class Connectivity:
         self.sources[key] = result
         return result
 
+    # Return True when a constant or a tie cell drives the net, through buffers
+    def tied(self, net):
+        seen = set()
+        while net is not None and net not in seen:
+            seen.add(net)
+            drivers = self.drivers.get(net, [])
+            if len(drivers) != 1:
+                return False
+            owner, _ = drivers[0]
+            if owner == "constant":
+                return True
+            if owner == "port":
+                return False
+            kind = self.kind(owner)
+            if kind == "tie":
+                return True
+            if kind not in ("buffer", "inverter"):
+                return False
+            net = owner.pins.get(self.cells[owner.cell].input)
+        return False
+
 
 # Chain tracing
 
@@ -516,7 +541,17 @@ class Level:
                 chain.problems.append(f"has {count} scan enables not from scan_en, first {chain.enable_faults[0]}")
             self.chains.append(chain)
         used = {id(element) for chain in self.chains for element in chain.elements}
-        self.orphans = [flop.name for flop in self.scan_flops if id(flop) not in used]
+
+        # Spare flops for metal changes stay off the chains with their clock tied
+        self.spares = []
+        self.orphans = []
+        for flop in self.scan_flops:
+            if id(flop) in used:
+                continue
+            if SPARE_NAME.match(flop.name) and self.net.tied(flop.pins.get("CLK")):
+                self.spares.append(flop.name)
+            else:
+                self.orphans.append(flop.name)
         for instance in self.child_instances:
             child = children[instance.cell]
             taken = {route[1] for chain in self.chains for route in chain.routes if route[0] is instance}
@@ -929,6 +964,12 @@ def read_netlist(path):
     return Parser(path).modules()
 
 
+def report_spares(level, name):
+    if level.spares:
+        sample = ", ".join(level.spares[:3])
+        say(f"{len(level.spares)} spare scan flops of {name} outside the chains, clock tied ({sample})")
+
+
 def polarity(chain):
     return "inverted" if chain.inverted else "true"
 
@@ -991,6 +1032,7 @@ def run(arguments):
         for index, chain in enumerate(channel.chains):
             state = "ok" if chain.complete else "; ".join(chain.problems)
             say(f"  blm_channel chain {index}: {chain.length} flops, {state}")
+        report_spares(channel, "blm_channel")
         children["blm_channel"] = channel
     say(f"tracing {arguments.level}")
     level = Level(modules[arguments.level], cells, children)
@@ -1008,13 +1050,17 @@ def run(arguments):
                     handle.write(f"  {element.name}\n")
             for problem in chain.problems:
                 handle.write(f"  problem: {problem}\n")
+        for name in level.spares:
+            handle.write(f"spare outside the chains, clock tied: {name}\n")
 
     failures = []
     if level.orphans:
         sample = ", ".join(level.orphans[:3])
         failures.append(f"{len(level.orphans)} scan flops or partition chains on no chain ({sample})")
     all_flops = len(level.scan_flops) + sum(len(children[i.cell].scan_flops) for i in level.child_instances)
+    all_spares = len(level.spares) + sum(len(children[i.cell].spares) for i in level.child_instances)
     say(f"{all_flops} scan flops, {len(level.plain_flops)} flops without scan at {arguments.level}")
+    report_spares(level, arguments.level)
     if level.plain_flops:
         sample = ", ".join(flop.name for flop in level.plain_flops[:3])
         failures.append(f"{len(level.plain_flops)} flops without scan ({sample})")
@@ -1053,7 +1099,8 @@ def run(arguments):
         say(f"FAIL {arguments.level}: " + "; ".join(failures))
         return 1
     shifted = "traced only" if arguments.trace_only else f"{cycles} shift cycles at {SHIFT_PERIOD_NS:g} ns"
-    say(f"PASS {arguments.level}: {len(level.chains)} chains, {all_flops} scan flops, {shifted}")
+    say(f"PASS {arguments.level}: {len(level.chains)} chains, {all_flops} scan flops, "
+        f"{all_spares} of them spares outside the chains, {shifted}")
     return 0
 
 

@@ -61,6 +61,20 @@ for level in blm_channel blm_top; do
         REPORT=$out/${level}_trunks.txt openroad -exit -no_init -threads $threads scripts/trunk_report.tcl
 done
 
+# Spare cell islands, and decap cells against the switched capacitance of the
+# sign-off command's power run. The decap ratio targets are what the free
+# sites of each level hold (specification, Decoupling).
+for level in blm_channel blm_top; do
+    decap_target=4.5
+    if [ "$level" = blm_top ]; then
+        decap_target=3.5
+    fi
+    step "spare-cells-$level" env LEVEL=$level ODB=$signoff_out/$level/layout/final.odb \
+        OUT=$out/spare_cells/$level.txt openroad -exit -no_init -threads $threads scripts/spare_cells.tcl
+    step "decap-$level" env LEVEL=$level ODB=$signoff_out/$level/layout/final.odb POWER=$signoff_out/$level/power \
+        TARGET=$decap_target OUT=$out/decap/$level.txt openroad -exit -no_init -threads $threads scripts/decap_figures.tcl
+done
+
 # TopMetal2 wide-line spacing at the top
 step tm2-spacing env SPACING_ODB=$signoff_out/blm_top/layout/final.odb \
     openroad -exit -no_init -threads $threads flow/blm_top/tm2_spacing.tcl

@@ -1,9 +1,9 @@
 # Antenna diodes at the partition boundary
 
-# The partition's abstract LEF carries no antenna areas, so repair_antennas
-# cannot see a long top net that ends on a partition input, nor the gate
-# areas that a partition output charges. Put a diode beside every
-# partition input pin and beside every top gate that a partition drives.
+# The partition's abstract gives the gate area behind each input pin, but
+# not the partition's own wire to it, so the charge that a long top net
+# brings is judged only in part. Put a diode beside every partition input
+# pin and beside every top gate that a partition drives.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set diode_master [[ord::get_db] findMaster sg13g2_antennanp]

@@ -99,8 +99,15 @@ export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/common/supplies.tcl
 
 # The top's own chains, by clock domain. Chains 0 to 15 are the
 # partitions', wired to their ports in the RTL.
-export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/common/scan_chains.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/common/global_place_post.tcl
 export SCAN_CHAINS = 16 clk_core 17 clk_core 18 clk_core 19 clk_core 20 clk_axi
+
+# Spare islands for metal-only changes, one a tile of the pitch (um) where
+# logic is placed
+export SPARE_PITCH = 200
+export SPARE_CELLS = nand2 sg13g2_nand2_1 nor2 sg13g2_nor2_1 o21ai sg13g2_o21ai_1 a21oi sg13g2_a21oi_1 \
+                     a22oi sg13g2_a22oi_1 inv sg13g2_inv_2 buffer sg13g2_buf_16 flop sg13g2_sdfrbpq_1 \
+                     clock_gate sg13g2_slgcp_1
 
 # Clock tree and repair
 # The Liberty fanout limit of 8 binds the tree's leaves. The flow's own
@@ -131,12 +138,22 @@ export REPAIR_HOLD_MARGIN = 0.08
 export HOLD_SLACK_MARGIN = 0.05
 export SETUP_SLACK_MARGIN = 0.0
 
-# Routing and fill, without decap cells
+# Routing
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/common/post_global_route.tcl
 # The clock trunks are routed alone on Metal4 and Metal5 first, then held
 # out of the router while every other net is routed
 export PRE_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/common/detail_route_pre.tcl
 export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/common/detail_route_post.tcl
+
+# Decaps and fill. Decaps fill the free sites before detailed routing, since
+# the target lies above what the sites hold, and filler the gaps after.
+# Each decap's capacitance (F) is derived in the specification, Decoupling.
+export DECAP_CELLS = sg13g2_decap_8 35.47e-15 sg13g2_decap_4 17.92e-15
+export DECAP_TARGET_CAP = 1e-6
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+
+# Antennas are repaired to 90% of the kit's ratios after global and after
+# detailed routing
+export ANTENNA_RATIO_MARGIN = 10
 export SKIP_REPORT_METRICS = 1

@@ -10,5 +10,9 @@ source $::env(PROJECT_DIR)/flow/common/repair_margins.tcl
 # 5 to 8 tracks a cell.
 set_global_routing_layer_adjustment Metal3 0.15
 
+# Repair antennas with a margin, and protect the SRAM clock pins
+source $::env(PROJECT_DIR)/flow/common/antenna_margin.tcl
+source $::env(PROJECT_DIR)/flow/common/sram_clock_diodes.tcl
+
 # Add the partition boundary diodes
 source $::env(TOP_FLOW_DIR)/boundary_antennas.tcl

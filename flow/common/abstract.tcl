@@ -42,4 +42,8 @@ set_clock_latency -source 0 [all_clocks]
 write_timing_model -scene $corner -library_name ${design}_$corner -cell_name $design \
     $::env(RESULTS_DIR)/${design}_$corner.lib
 write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$design.lef
+
+# Add the antenna areas of the pins
+source $::env(PROJECT_DIR)/scripts/lef_antenna.tcl
+annotate_lef_antennas $::env(RESULTS_DIR)/$design.lef
 puts "Wrote ${design}_$corner.lib and $design.lef"

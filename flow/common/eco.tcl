@@ -116,6 +116,10 @@ foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
 
+# Fill the freed sites with decaps again before the route
+source $::env(PROJECT_DIR)/flow/common/decaps.tcl
+::insert_decaps
+
 # Take the wires off every net whose cells changed or moved
 set changed 0
 set rerouted {}

@@ -20,8 +20,11 @@ source $::env(PROJECT_DIR)/flow/common/trunk_hold.tcl
 if {![grt::have_routes]} {
     error "ECO antennas: the database has no global routes"
 }
+source $::env(PROJECT_DIR)/flow/common/antenna_margin.tcl
+source $::env(PROJECT_DIR)/flow/common/decaps.tcl
 remove_fillers
 repair_antennas
+::insert_decaps
 ::hold_trunks $block
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_antenna_drc.rpt -droute_end_iter 64 -verbose 1
 ::release_trunks
