@@ -55,9 +55,9 @@ signoff-release:
 # Pictures of both routed levels with the spare islands marked
 spare-pictures:
 	mkdir -p $(BUILD)/pictures
-	PICTURE_ODB=$(abspath $(CHANNEL_ECO_RESULTS))/6_final.odb PICTURE_PNG=$(abspath $(BUILD))/pictures/blm_channel_spares.png \
+	PICTURE_ODB=$(abspath $(CHANNEL_ECO_RESULTS))/6_final.odb PICTURE_PNG=$(abspath $(BUILD))/pictures/blm_channel_spares.png PICTURE_WIDTH=400 \
 	    QT_QPA_PLATFORM=offscreen openroad -gui -no_splash -exit flow/common/spare_picture.tcl
-	PICTURE_ODB=$(abspath $(TOP_ECO_RESULTS))/6_final.odb PICTURE_PNG=$(abspath $(BUILD))/pictures/blm_top_spares.png PICTURE_WIDTH=1200 \
+	PICTURE_ODB=$(abspath $(TOP_ECO_RESULTS))/6_final.odb PICTURE_PNG=$(abspath $(BUILD))/pictures/blm_top_spares.png PICTURE_WIDTH=1000 \
 	    QT_QPA_PLATFORM=offscreen openroad -gui -no_splash -exit flow/common/spare_picture.tcl
 
 # Shift a pattern through every scan chain of both final netlists

@@ -529,6 +529,95 @@ still shifts. The chain lengths come from scan insertion and are reported
 with it. The project's scan shift simulation passes a pattern through every
 chain.
 
+Spare cells
+-----------
+
+Both levels carry spare cells, so that a later logic change can be made in
+the metal layers alone. They stand in islands. The flow cuts the core into
+square tiles of about the island pitch, 200 um in the partition and 180 um
+at the top, and puts one island in every tile that holds logic, at the
+logic cell nearest the tile's centre, so that no island lands on a macro.
+Global placement has then spread the logic, and detailed placement
+legalizes the islands with it. No standard cell may lie farther than 150 um
+from the centre of an island.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Tiles
+     - Islands
+     - Worst distance to an island
+   * - ``blm_channel``
+     - 8 x 4, 170.6 x 181.4 um
+     - 26
+     - 135.4 um (channel-r4)
+   * - ``blm_top``
+     - 11 x 17, 169.9 x 179.4 um
+     - 47
+     - 123.6 um after global placement (trial from top-r4's placement)
+
+At the top, tiles of 200 um left one repair buffer 150.6 um from its island
+in run top-r4, so the pitch there is 180 um.
+
+Each island holds the same mix, taken from the functions that the design
+uses most. The count in the table is that of the level's routed netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Spare
+     - Cell
+     - Reason
+   * - ``nand2``, ``nor2``
+     - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - The two most used logic cells at both levels (4,112 and 1,266 in
+       the partition)
+   * - ``o21ai``, ``a21oi``
+     - ``sg13g2_o21ai_1``, ``sg13g2_a21oi_1``
+     - The most used complex gates (1,049 and 972 in the partition)
+   * - ``xnor2`` (partition), ``a22oi`` (top)
+     - ``sg13g2_xnor2_1``, ``sg13g2_a22oi_1``
+     - The partition's sums and compares (1,216), the top's read
+       multiplexers (526)
+   * - ``inv``
+     - ``sg13g2_inv_2``
+     - Polarity fixes, with some drive
+   * - ``buffer``
+     - ``sg13g2_buf_8`` (partition), ``sg13g2_buf_16`` (top)
+     - Drives a wire across the partition, or along the spine as the
+       sample bus's own repeaters do
+   * - ``flop``
+     - ``sg13g2_sdfrbpq_1``
+     - The design's scan flop with reset
+   * - ``clock_gate``
+     - ``sg13g2_slgcp_1``
+     - The clock gate of the trees
+
+Every input of a spare is tied low by a tie cell of its own island
+(``sg13g2_tielo``), which drives at most eight pins, the Liberty fanout
+limit. Every output is left open. A metal-only change therefore cuts one
+pin from its tie at a time and joins it to the new logic. A spare flop has
+its clock, reset, data, scan data and scan enable tied low, so it is held in
+reset, stands off the clock tree and is on no scan chain. A spare clock gate
+has its clock, enable and test enable tied low.
+
+A spare flop that a change puts to use keeps its scan data and scan enable
+tied, and stays off the chains, because joining a chain would cut two
+routed chain links. The change's record must then list the flop with the
+logic that only it observes or controls, as scan coverage lost. The
+project's scan checks (the scan shift simulation and the floorplan check)
+count spare flops apart, by the ``spareNN_`` name and the tied clock, and
+fail on any other flop that is on no chain.
+
+The spares are placed after global placement, once the chains are
+stitched, and are held against removal and resizing (``dont_touch``)
+through repair, the clock tree and routing. Flops and clock gates are left
+free, because the tree builder stops on a held flop, and no repair touches
+them since no timing path runs through them. The spares come to about 1.2%
+of the logic cells at each level, and each run's record gives their count,
+area and mix.
+
 Floorplan
 ---------
 
@@ -732,6 +821,69 @@ applies to the power straps too, and it is measured on the final layout.
 
 The static IR-drop limit of 2.5% on each rail is shared between the levels,
 because their drops add. The partition may drop 1.5% and the top 1.0%.
+
+Decoupling
+~~~~~~~~~~
+
+Decap cells fill the free sites of both levels before detailed routing, the
+wider ``sg13g2_decap_8`` first and ``sg13g2_decap_4`` in the narrower gaps,
+and filler cells take the gaps that no decap fits. The kit's datasheet gives
+their area and leakage only, so their capacitance comes from an AC
+simulation of the kit's SPICE netlist of each cell with its typical MOS
+models at 1.2 V and 25 C: 35.47 fF for ``sg13g2_decap_8`` and 17.92 fF for
+``sg13g2_decap_4`` (2.84 and 1.42 um2 of gate, about 12.5 fF/um2).
+
+The charge that the logic draws each cycle is measured as its switched
+capacitance, the dynamic power of the sign-off power run over V\ :sup:`2`
+f, at 1.2 V and 120 MHz. A decap capacitance of ten times that is the usual
+first target. The free sites cannot hold it at either level, because the
+outlines are set by the die-area goal and the macros, and every free site
+that takes a decap already holds one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level (run)
+     - Decaps
+     - Decap capacitance
+     - Switched capacitance
+     - Ratio
+   * - ``blm_channel`` (channel-r4)
+     - 22,827
+     - 752.7 pF
+     - 160.3 pF
+     - 4.70
+   * - ``blm_top`` without the partitions (top-r4)
+     - 33,744
+     - 1,083.7 pF
+     - 280.2 pF
+     - 3.87
+
+The project's decap check fails below a ratio of 4.5 in the partition and
+3.5 at the top. A ``sg13g2_decap_8`` leaks 0.20 nW at the slow corner and
+0.79 nW at the typical one, so the decaps add 4 to 6 uW to each level at the
+slow corner and 17 to 25 uW at the typical corner of the power run. They
+draw no switching current, so static IR drop stays within each level's
+share.
+
+Antennas
+~~~~~~~~
+
+Every gate must meet the kit's antenna ratios, 200 for the cumulative metal
+ratio, without credit for the diffusion of the net's driver, because a
+driver that only a higher metal joins does not protect the gate while the
+lower layers are made. The flow repairs antennas after global routing and
+after detailed routing to 90% of the kit's ratios, and puts a diode beside
+every SRAM clock pin and, at the top, beside every partition input pin and
+every top gate that a partition drives. The project's antenna check runs the
+kit's deck without driver credit on each level's GDS and fails on any ratio
+above 200.
+
+Each level's abstract LEF gives every input pin the gate area on its net
+(``ANTENNAGATEAREA``) and every output pin the diffusion area of its drivers
+and diodes (``ANTENNADIFFAREA``), taken from the layout and the cells' LEFs,
+so that the next level and the chip can check the nets that cross the edge.
+The partition's own wire to a pin is not given.
 
 Constraints
 -----------

@@ -103,8 +103,9 @@ export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/common/global_place_post.tcl
 export SCAN_CHAINS = 16 clk_core 17 clk_core 18 clk_core 19 clk_core 20 clk_axi
 
 # Spare islands for metal-only changes, one a tile of the pitch (um) where
-# logic is placed
-export SPARE_PITCH = 200
+# logic is placed. With 200 um tiles a repair buffer at the west edge ended
+# 150.6 um from its island, over the 150 um reach.
+export SPARE_PITCH = 180
 export SPARE_CELLS = nand2 sg13g2_nand2_1 nor2 sg13g2_nor2_1 o21ai sg13g2_o21ai_1 a21oi sg13g2_a21oi_1 \
                      a22oi sg13g2_a22oi_1 inv sg13g2_inv_2 buffer sg13g2_buf_16 flop sg13g2_sdfrbpq_1 \
                      clock_gate sg13g2_slgcp_1

@@ -52,3 +52,49 @@ repair_timing_helper
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_post_hook.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# Take out every chain of four or more rebuffers in a row and repair
+# again. The setup repair strings one more rebuffer an iteration onto a
+# path that its estimate keeps short, and at the top 28 buf_1 and buf_2 in
+# a row wandered 697 um between two gates 16 um apart, 4.0 ns of the worst
+# path in sign-off.
+proc ::rebuffer_chains {block length} {
+    set names {}
+    foreach inst [$block getInsts] {
+        if {![string match rebuffer* [$inst getName]]} continue
+        set input_net [[$inst findITerm A] getNet]
+        set driver ""
+        foreach iterm [$input_net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver ne "" && [string match rebuffer* [$driver getName]] && [llength [$input_net getITerms]] == 2} continue
+        set chain [list [$inst getName]]
+        set current $inst
+        while 1 {
+            set net [[$current findITerm X] getNet]
+            if {$net eq "NULL" || [llength [$net getITerms]] != 2 || [llength [$net getBTerms]]} break
+            set next ""
+            foreach iterm [$net getITerms] {
+                if {[$iterm isInputSignal]} { set next [$iterm getInst] }
+            }
+            if {$next eq "" || ![string match rebuffer* [$next getName]]} break
+            lappend chain [$next getName]
+            set current $next
+        }
+        if {[llength $chain] >= $length} {
+            lappend names {*}$chain
+        }
+    }
+    return $names
+}
+set chained [::rebuffer_chains [ord::get_db_block] 4]
+puts "Rebuffer chains: [llength $chained] rebuffers in chains of four or more"
+if {[llength $chained]} {
+    global_route -start_incremental -allow_congestion
+    remove_buffers {*}$chained
+    estimate_parasitics -global_routing
+    repair_timing_helper
+    detailed_placement
+    global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_post_chains.rpt
+    puts "Rebuffer chains: [llength [::rebuffer_chains [ord::get_db_block] 4]] rebuffers in chains of four or more after the repair"
+}
