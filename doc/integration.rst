@@ -9,8 +9,9 @@ Both levels are closed at 120 MHz at the long-life grade. What the block
 does at its ports and registers is given in the *Coaldale-BLM interface*, and
 how it is built in the *Coaldale-BLM specification*.
 
-Figures that name a run come from the release run (channel-r3 for the
-partition, top-r3 for the top).
+Figures that name a run come from the run of release 1.0 (channel-r3 for
+the partition, top-r3 for the top) or of release 1.1 (channel-r4,
+top-r4).
 
 Placing the block
 -----------------
@@ -132,11 +133,12 @@ are. The sample pins stand 0.84 um apart (two Metal3 tracks) and the south
 pins 0.96 um apart (two Metal2 tracks).
 
 An input pin's net has no diffusion inside the block, so its antenna ratio
-depends on your wiring to it. Three sample inputs (``smp_data[149]``,
-``smp_data[218]`` and ``smp_data[260]``) already read 202.7 to 203.6 inside
-the block when no driver's diffusion is counted (run top-r3). Reach the west
-pins on Metal3 or higher from a driver close by, or put a diode at the pin,
-and run your antenna check on those nets whole.
+depends on your wiring to it. The LEF gives each pin's gate area for your
+check. Two sample inputs (``smp_data[214]`` and ``smp_data[215]``) already
+read 202.0 and 200.3 inside the block when no driver's diffusion is counted
+(run top-r4). Reach the west pins on Metal3 or higher from a driver close
+by, or put a diode at the pin, and run your antenna check on those nets
+whole.
 
 Supplies
 --------
@@ -367,6 +369,21 @@ chain 19 holds 1,595 and chain 20 holds 99. To shift, do the following:
 whatever ``CONTROL`` holds. Hold ``scan_en`` and ``test_mode`` low in mission
 mode.
 
+Spare cells
+~~~~~~~~~~~
+
+Both levels hold islands of spare cells for a metal-only change: 26 in each
+partition and 44 in the top's spine (release 1.1, runs channel-r4 and
+top-r4). An island's cells are named ``spareNN_`` and a function
+(``nand2``, ``nor2``, ``o21ai``, ``a21oi``, ``xnor2`` or ``a22oi``,
+``inv``, ``buffer``, ``flop``, ``clock_gate``), and its tie cells
+``spareNN_tieK``, each driving the net ``spareNN_lowK``. Every input of a
+spare is tied low and every output is open, so a change cuts one pin from
+its tie net at a time. The cells and tie nets carry ``dont_touch``, except
+the flops and clock gates. A spare flop that you put to use stays off the
+scan chains, and the logic that only it observes or controls must be listed
+as untested by scan.
+
 Long-life grade and trunk rule
 ------------------------------
 
@@ -427,14 +444,20 @@ files with their checksums.
      - Full layout. The top's contains the partitions and SRAMs.
    * - ``LEVEL.lef``
      - LEF
-     - Abstract with pins, supply pins and an obstruction over the outline
+     - Abstract with pins, supply pins and an obstruction over the outline.
+       Each input pin carries the gate area on its net inside the level
+       (``ANTENNAGATEAREA``) and each output pin the diffusion area of its
+       drivers and diodes (``ANTENNADIFFAREA``), so your antenna check can
+       judge the wires to the pins. The level's own wires to the pins are
+       not given.
    * - ``LEVEL_slow.lib``, ``LEVEL_typ.lib``, ``LEVEL_fast.lib``
      - Liberty
      - Timing model of the routed level, without derate. The top's views
        rest on the partition's Liberty model and are estimates.
    * - ``LEVEL.v``
      - Verilog netlist
-     - Routed, with scan, without fill, decap and tap cells. The top's
+     - Routed, with scan and the spare cells, without fill, decap and tap
+       cells. The top's
        netlist instantiates ``blm_channel`` as a separate module.
    * - ``LEVEL_slow.spef``, ``LEVEL_fast.spef``
      - SPEF
@@ -489,26 +512,29 @@ failure is on the pending list in ``signoff/pending``.
 Open at hand-off
 ----------------
 
-Both levels sign off in the release run: ``signoff run --record`` ends
-``SIGNOFF PASS`` on the partition (channel-r3) and on the top (top-r3),
-both pass ``signoff run --release``, and the project's checks, the trunk
-report with no departure among them, pass. The run was one uninterrupted
-``make signoff`` and ``make handoff`` from a clean checkout of release 1.0.
-What stays open is listed below.
+Release 1.0 (commit 39e7845) is signed off: both levels end ``SIGNOFF
+PASS`` in its run (channel-r3, top-r3) and every project check passes.
+Release 1.1 (commit f840971) adds spares, decaps and antenna areas, and is
+not signed off. In its run (channel-r4, top-r4) both levels end ``SIGNOFF
+PASS`` with ``--record`` and at the release bars, and 26 of the 28 project
+checks pass. What stays open is listed below.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Required
-     - Release run
+     - Release 1.1 run
    * - Antennas without credit for drivers
      - The kit's limit of 200
-     - One SRAM clock gate in each partition reads 215.9 and four gates
-       of the top 200.5 to 203.6 (three of them on sample inputs), within
-       the tolerance of 220 that the project's check allows. The kit's
-       deck and the sign-off command pass them. See Pins for the west
-       edge.
+     - The partition meets it. Five gates of the top read 200.3 to 202.9,
+       two of them hold cells on west-edge sample inputs and one inside a
+       partition behind its ``smp_data[84]`` pin. The kit's deck and the
+       sign-off command pass them. See Pins for the west edge.
+   * - Spare cells within 150 um of every cell
+     - The specification, Spare cells
+     - The partition meets it (135.4 um). At the top one repair buffer
+       stands 150.6 um from its island.
    * - STATUS bit 1 against a timing error in the same cycle
      - Set wins, as the *Coaldale-BLM interface* states
      - The bench sweeps the error over every cycle around the write, but

@@ -194,10 +194,63 @@ routed runs.
      - 0
      - 761,242
 
+   * - channel-s1
+     - blm_channel
+     - trial of f840971, uncommitted tree
+     - GDS, ECO stage, full sign-off
+     - +0.149
+     - 0
+     - +0.035
+     - 0
+     - 0
+     - 265,338
+   * - top-s1
+     - blm_top
+     - trial of f840971, uncommitted tree
+     - GDS, ECO stage, full sign-off
+     - +0.009
+     - 0
+     - +0.019
+     - 0 after the hook (overflow allowed)
+     - 0
+     - 774,678
+   * - top-s2
+     - blm_top
+     - trial of the commit after f840971, from top-s1's clock tree, 6 threads
+     - GDS, ECO stage, sign-off
+     - +0.326
+     - 0
+     - +0.033
+     - 0 after the hook (overflow allowed)
+     - not run to the end
+     - not recorded
+   * - channel-r4
+     - blm_channel
+     - f840971 (release 1.1)
+     - GDS, ECO stage, full sign-off, one clean make signoff and hand-off
+     - +0.149
+     - 0
+     - +0.035
+     - 0
+     - 0
+     - 265,338
+   * - top-r4
+     - blm_top
+     - f840971 (release 1.1)
+     - GDS, ECO stage, full sign-off, one clean make signoff and hand-off
+     - +0.009
+     - 0
+     - +0.019
+     - 0 after the hook (overflow allowed)
+     - 0
+     - 774,678
+
 Records: taps-sizing, channel-p1, top-p1, channel-p2, top-p2, channel-p3,
 top-p3, top-p4, channel-p4, top-p5, top-p6, top-q1, bench-trial and
 mutants-trial, each in a file of its run's name; channel-r1, top-r1,
-channel-r2, top-r2, channel-r3 and top-r3 in release-1.0. The trials of the
+channel-r2, top-r2, channel-r3 and top-r3 in release-1.0; channel-s1,
+top-s1, top-s2, channel-r4 and top-r4 in release-1.1, and the analysis of
+top-r3 in top-r3-review. The trials of the
 trunk procedure, the ECO stage, the top's slew, the trunk report, the
 mutants and the hand-off read-back are in trunks-first, eco-stage,
 top-p6-slew, trunk-report, mutants-top and handoff-readback.

@@ -11,22 +11,34 @@ framer. It is built as one hardened partition, `blm_channel`, placed four
 times under `blm_top`, and closes at a long-life grade (aging derate,
 transition limits, clock-trunk rule).
 
-![Routed top, release run top-r3](runs/pictures/top-r3-routed.png)
+![Routed top, release run top-r4](runs/pictures/top-r4-routed.png)
 
-The picture is the routed top of the release run: the four partitions in a
-row along the north edge, the spine below them with the pattern table at its
-centre and the turn history at its east end.
+The picture is the routed top of release run top-r4: the four partitions in
+a row along the north edge, the spine below them with the pattern table at
+its centre and the turn history at its east end.
 
-**Release 1.0 is commit 39e7845, and it is signed off.** In a clean clone of
-that commit, with an empty `build/`, one uninterrupted `make signoff`,
-`make signoff-release`, `make handoff` and `make handoff-readback` ran
-through (runs channel-r3 and top-r3, 8 threads). `signoff run --record`
-ends SIGNOFF PASS on the partition and on the top, both levels pass at the
-release bars, and every project check passes, the clock-trunk report with
-no departure at either level among them. A second clean run of the flow at
-commit 0a840a1 (channel-r2, top-r2) went through in one go as well and gave
-the same layouts, DEF and netlists byte for byte. `runs/release-1.0.rst`
-records the runs.
+**Release 1.1 is commit f840971, and it is not signed off.** It adds spare
+cell islands for metal-only changes, decap cells in every free site, antenna
+repair with a margin, a diode at each SRAM clock pin and antenna areas in
+both abstract LEFs. In a clean clone of that commit, with an empty
+`build/`, one uninterrupted `make signoff`, `make signoff-release`,
+`make handoff` and `make handoff-readback` ran through (runs channel-r4 and
+top-r4, 8 threads), `make signoff` ending with status 2 on the two failed
+checks below. `signoff run --record` ends SIGNOFF PASS on the
+partition and on the top, and both levels pass at the release bars. But two of the project's checks
+fail at the top, so the release is not signed off: without driver credit
+five gates read 200.3 to 202.9 against the kit's 200, and one repair buffer
+stands 150.6 um from its spare island against the reach of 150 um. Both
+stand in `signoff/pending`. `runs/release-1.1.rst` records the runs with
+every figure before and after.
+
+**Release 1.0 is commit 39e7845, and it is signed off** (runs channel-r3
+and top-r3, `runs/release-1.0.rst`). It has no spares or decaps.
+
+Commit 7f01668, after release 1.1, removes chains of rebuffers that the setup
+repair strings along the top's worst path (setup +0.326 ns against
++0.009 ns in trial top-s2) and sets the top's island pitch to 180 um. It
+has not been through a clean run.
 
 **RTL freeze** was declared at commit 43274d6. The RTL has changed once
 since, at commit b013148, for a failing bench run: a THRESHOLD write on
@@ -34,82 +46,101 @@ channels 2 and 3 took up to 143 cycles to act against the interface's 128
 (`runs/mutants-top.rst`), and this turn's trip levels are now swept first
 after the catch-up.
 
-The figures below come from the release run (channel-r3 and top-r3, commit
-39e7845). Each figure names its run. The commits after the release add the
-run records, the documents and the hand-off's default run names, and change
-no design, constraint or flow step.
+The figures below come from the release 1.1 run (channel-r4 and top-r4,
+commit f840971), with release 1.0's after "was" where they moved. Each
+figure names its run.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, core | 8.333 ns (120 MHz) | met at both levels | channel-r3, top-r3 |
-| Setup, slow corner with 5% OCV and 8% aging | met | +0.179 ns (partition), +0.123 ns (top) | channel-r3, top-r3 |
-| Hold, every corner and mode | met | +0.026 ns (partition), +0.021 ns (top); flat across the hierarchy +0.012 ns, across the partition boundary +0.074 ns (project check) | channel-r3, top-r3 |
-| Maximum transition, data | 1.0 ns | met at both levels; the worst data pin at the top reads 0.520 ns, and no pin comes within 5% of either limit | channel-r3, top-r3 |
-| Maximum transition, clock paths | 0.5 ns | 0.162 ns (partition) and 0.210 ns (top) worst (project check, every tree pin) | channel-r3, top-r3 |
-| SRAM pin limits | within the macros' Liberty | met at both levels | channel-r3, top-r3 |
-| Clock trunks on Metal4 and Metal5 at double width and spacing | no departures | no departure at either level: 93 and 663 trunk nets, all of their 17,446 and 134,347 um on Metal4 and Metal5, no wire below Metal4, closest gap to another shape 0.435 and 0.420 um (project check) | channel-r3, top-r3 |
-| Throughput | one slot a channel every 3 cycles, no stall | 3 cycles a slot, 0 dropped slots | top-r3 (bench) |
-| Latency, sample pins to permit | at most 24 cycles | 16 cycles | top-r3 (bench) |
-| Partition size | about 15,000 cells (TAPS = 3) | 15,858 logic cells synthesized, 19,227 placed and routed | channel-r3 |
-| Top size | about 12,000 cells, ceiling 24,000 | 20,217 logic cells synthesized, 34,826 placed and routed with clock tree and repairs | top-r3 |
-| Starting utilization, partition | 52% | 52.2% | channel-r3 |
-| Outline | about 3:2, partitions in a row | 2,928.48 x 2,010.96 um (1.46); partition 692.16 x 1,466.64 um | top-r3, channel-r3 |
-| Channels between partitions | at most 40 um | 39.84 um | top-r3 |
-| Static IR drop | 1.5% partition, 1.0% top | 0.15% (partition), 0.05% (top) | channel-r3, top-r3 |
-| DRC, LVS, antennas | clean | clean at both levels; without driver credit, no gate above the tolerance of 220 (worst 215.9, project check) | channel-r3, top-r3 |
-| Coverage, lines and branches | 90% | 99.3% and 99.1% (partition), 99.4% and 98.3% (top bench) | channel-r3, top-r3 |
-| Mutants | 26 of 30 and 14 of 20 | partition 27 and 18, top 26 and 20 | channel-r3, top-r3 |
-| Scan | full scan, chains in one clock domain | 21 chains, every flop a scan flop; the shift simulation passes all chains at both levels | channel-r3, top-r3 |
-| Power | none set | 27.6 mW a partition, 158.6 mW the top with its four partitions | channel-r3, top-r3 |
+| Clock, core | 8.333 ns (120 MHz) | met at both levels | channel-r4, top-r4 |
+| Setup, slow corner with 5% OCV and 8% aging | met | +0.149 ns (partition, was +0.179), +0.009 ns (top, was +0.123) | channel-r4, top-r4 |
+| Hold, every corner and mode | met | +0.035 ns (partition, was +0.026), +0.019 ns (top, was +0.021); flat across the hierarchy +0.009 ns, across the partition boundary +0.067 ns (project check) | channel-r4, top-r4 |
+| Maximum transition, data | 1.0 ns | met at both levels | channel-r4, top-r4 |
+| Maximum transition, clock paths | 0.5 ns | 0.158 ns (partition) and 0.178 ns (top) worst (project check, every tree pin) | channel-r4, top-r4 |
+| SRAM pin limits | within the macros' Liberty | met at both levels | channel-r4, top-r4 |
+| Clock trunks on Metal4 and Metal5 at double width and spacing | no departures | no departure at either level: 93 and 689 trunk nets, all of their 17,425 and 136,343 um on Metal4 and Metal5, closest gap to another shape 0.440 and 0.420 um (project check) | channel-r4, top-r4 |
+| Throughput | one slot a channel every 3 cycles, no stall | 3 cycles a slot, 0 dropped slots | top-r4 (bench) |
+| Latency, sample pins to permit | at most 24 cycles | 16 cycles | top-r4 (bench) |
+| Partition size | about 15,000 cells (TAPS = 3) | 15,858 logic cells synthesized, 19,556 placed and routed with 234 spares and 78 ties (was 19,227) | channel-r4 |
+| Top size | about 12,000 cells, ceiling 24,000 | 20,217 logic cells synthesized, 35,621 placed and routed with 396 spares and 132 ties (was 34,826) | top-r4 |
+| Cell area | none set | 265,338 um2 (partition, was 259,742), 774,678 um2 (top, was 761,242), decaps not counted | channel-r4, top-r4 |
+| Starting utilization, partition | 52% | 52.2% | channel-r4 |
+| Outline | about 3:2, partitions in a row | 2,928.48 x 2,010.96 um (1.46); partition 692.16 x 1,466.64 um | top-r4, channel-r4 |
+| Channels between partitions | at most 40 um | 39.84 um | top-r4 |
+| Static IR drop | 1.5% partition, 1.0% top | 0.13% (partition, was 0.15%), 0.09% (top, was 0.05%) | channel-r4, top-r4 |
+| DRC, LVS, antennas | clean | clean at both levels in sign-off; without driver credit the partition meets 200, and five top gates read 200.3 to 202.9 (project check) | channel-r4, top-r4 |
+| Spare cells | no cell over 150 um from an island, about 1% of the logic cells | partition 26 islands, worst 135.4 um, 1.25%; top 44 islands, worst 150.6 um, 1.18% | channel-r4, top-r4 |
+| Decoupling | ten times the switched capacitance, or what the free sites hold | 752.7 pF, 4.70 times (partition); 1,083.7 pF, 3.87 times (top) | channel-r4, top-r4 |
+| Coverage, lines and branches | 90% | 99.3% and 99.1% (partition), 99.4% and 98.3% (top bench) | channel-r4, top-r4 |
+| Mutants | 26 of 30 and 14 of 20 | partition 27 and 18, top 26 and 20 | channel-r4, top-r4 |
+| Scan | full scan, chains in one clock domain | 21 chains, every flop a scan flop but the spares; the shift simulation passes all chains at both levels | channel-r4, top-r4 |
+| Power | none set | 27.7 mW a partition (was 27.6), 159.3 mW the top with its four partitions (was 158.6) | channel-r4, top-r4 |
+| `make signoff` run time | none set | 184 min at 8 threads (was 140 min); detailed routing took twice as long with the decaps | r4 |
 
 ## What is closed and what is open
 
-Closed (release run channel-r3 and top-r3):
+Closed (release 1.1 run, channel-r4 and top-r4):
 
-- Both levels sign off: `signoff run --record` ends SIGNOFF PASS on the
-  partition and on the top, DRC, LVS and antennas included, and both pass
-  at the release bars (`make signoff-release`).
-- `make signoff` runs in one go from a clean checkout, in 128 to 140
-  minutes at 8 threads, and repeats exactly: runs r2 and r3 gave the same
-  layouts.
-- The project's checks pass: the trunk report at both levels with no
-  departure, clock-path slew at every tree pin in both modes and corners,
-  antennas without driver credit, flat timing across the hierarchy in both
-  modes at both corners, TopMetal2 spacing, the targets, the top's pin
-  orders against `doc/pins/`, the scan shift through all 21 chains and the
-  four-state reset simulation.
-- Clock trunks are routed alone on Metal4 and Metal5 ahead of every other
-  net and held while the rest is routed (`runs/trunks-first.rst`).
-- The top's slew miss of run top-p6 is cured at its cause, the flow's
-  estimate of Metal5 (`runs/top-p6-slew.rst`).
-- The ECO stage is part of `make signoff` at both levels and signs its
-  output. In the release run both levels passed sign-off's extraction and
-  were written unchanged. It repaired a hold miss at the top in top-r1, and a
-  forced repair of the partition signs off with no trunk departure
-  (`runs/eco-stage.rst`).
-- The top's mutant draw, 26 of 30 and 20 of 20, after a fix of the trip
-  level sweep that a bench run found (`runs/mutants-top.rst`).
-- The clock insertion delays and the cross-clock hold slack in the
-  integration notes are measured on top-r3 (0.077 ns from `clk_axi` to
-  `clk_core` and 0.235 ns back, at the fast corner).
-- Every interface case where requests meet has a bench run, the STATUS
-  clear against a timing error and the HISTORY read across a turn end
-  included.
-- The hand-off views by `make handoff`, read back by
-  `make handoff-readback`, the pin orders and the integration notes.
+- Both levels pass the sign-off command: `signoff run --record` ends
+  SIGNOFF PASS on the partition and on the top, DRC, LVS and the command's
+  antenna check included, and both pass at the release bars
+  (`make signoff-release`).
+- Spare islands at both levels, placed after global placement and held
+  through repair, clock tree and routing: 26 islands and 234 spares in the
+  partition (worst distance 135.4 um, 1.25% of the logic cells), 44 islands
+  and 396 spares at the top (1.18%). Their inputs are tied low by tie cells
+  of the island, their outputs are open, and the spare flops stand off the
+  clock tree and the chains. The scan checks count them apart
+  (`runs/release-1.1.rst`, pictures in `runs/pictures/`).
+- Decaps fill every free site that takes one at both levels: 752.7 pF in
+  the partition and 1,083.7 pF at the top, 4.70 and 3.87 times the
+  switched capacitance, with DRC clean and static IR drop within each
+  level's share.
+- Antennas without driver credit meet the kit's 200 in the partition: the
+  diode at each SRAM clock pin removed the bank clock gate of release 1.0
+  (215.9). The project's check now holds 200, with no tolerance above it.
+- Both abstract LEFs carry the gate and diffusion areas of their pins from
+  the layout, so the sign-off command's antenna check of the top now judges
+  the nets into the partitions.
+- The release review's findings: the documents' figures were checked
+  against their runs and three were corrected; flat timing's ro_data hold
+  is traced to the output budget's anchor register; the top's cell growth
+  and its worst setup path of top-r3 are broken down in
+  `runs/top-r3-review.rst`.
+- The other project checks pass in the release run: the trunk report at
+  both levels with no departure, clock-path slew at every tree pin, flat
+  timing across the hierarchy in both modes at both corners, TopMetal2
+  spacing, the targets, the top's pin orders, the decap ratios, the spare
+  share, ties and clocks at both levels and the partition's spare reach,
+  the partition's antennas without driver credit, the scan shift through
+  all 21 chains and the four-state reset simulation.
+- Carried from release 1.0 and run again in top-r4: the clock-trunk rule
+  with no departure, the ECO stage inside `make signoff`, the mutant draws,
+  the interface cases and the hand-off with its read-back.
 
 Open:
 
+- Without driver credit five gates of the top read 200.3 to 202.9 against
+  the kit's 200: two hold cells on west-edge sample inputs, a register
+  read multiplexer, a scan flop and a hold cell inside a partition behind
+  its `smp_data[84]` pin. The flow's repair judges with driver credit and
+  reaches only the two sample-input gates, and those only before the last
+  route (`runs/release-1.1.rst`).
+- At the top one repair buffer stands 150.6 um from the centre of its
+  island, 0.6 um over the reach. Commit 7f01668 sets the
+  top's island pitch to 180 um, which reads 123.6 um from the same global
+  placement, without a full run yet.
+- The top's setup fell from +0.123 to +0.009 ns, on a path where the setup
+  repair strung 28 rebuffers over a 697 um detour. Commit 7f01668 takes such
+  chains out and repairs again; trial top-s2 read
+  +0.326 ns in sign-off's timing, without a full run yet.
+- Ten times the switched capacitance in decaps does not fit in either
+  level's free sites; the die-area goal leaves no room to grow.
 - The STATUS sweep cannot tell a set that wins at the coincident cycle from
   a clear that wins, since the write's core cycle is not defined at the
   pins (`runs/mutants-top.rst`).
-- Without credit for drivers, one SRAM clock gate in each partition reads
-  215.9 and four gates of the top 200.5 to 203.6 (three of them on sample
-  inputs), above the kit's 200 and within the tolerance of 220
-  (`runs/antenna-strict.rst`). The kit's deck and the sign-off command pass
-  them.
 
 ## Using it
 
@@ -129,6 +160,7 @@ the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make channel-eco`, `make top-eco` | The ECO stage: repairs what sign-off's extraction fails on the routed database, or writes it unchanged, as the variant `eco` that sign-off signs |
 | `make channel-abstract`, `make top-abstract` | A level's LEF and Liberty from its `eco` variant, one corner a session |
 | `make channel-stage-report REPORT_STAGE=4_cts`, `make top-stage-report ...` | Timing and size of one stage's database |
+| `make spare-pictures` | Pictures of both routed levels with the spare islands marked |
 | `make xcheck` | Four-state reset simulation of the RTL in Icarus |
 | `make scan-flush` | Scan shift simulation through every chain of both routed netlists |
 | `make channel-floorplan-check` | The project's floorplan, pin, macro and scan check of the placed partition |
