@@ -872,12 +872,31 @@ Antennas
 Every gate must meet the kit's antenna ratios, 200 for the cumulative metal
 ratio, without credit for the diffusion of the net's driver, because a
 driver that only a higher metal joins does not protect the gate while the
-lower layers are made. The flow repairs antennas after global routing and
-after detailed routing to 90% of the kit's ratios, and puts a diode beside
-every SRAM clock pin and, at the top, beside every partition input pin and
-every top gate that a partition drives. The project's antenna check runs the
-kit's deck without driver credit on each level's GDS and fails on any ratio
-above 200.
+lower layers are made. The project's antenna check runs the kit's deck
+without driver credit on each level's GDS and fails on any ratio above 200.
+
+The flow protects the gates in four steps:
+
+- A diode beside every SRAM clock pin and, at the top, beside every
+  partition input pin and every top gate that a partition drives, placed
+  before global routing.
+- Repair to 90% of the kit's ratios on the global routes (the router's
+  ``repair_antennas`` with a 10% margin).
+- After detailed routing, the router's check of the routed wires is read
+  pin by pin, and every gate above 90% of its ratio gets a diode in place of
+  the nearest decap; its net is routed again. Up to two such rounds follow
+  the flow's own repair, and the ECO stage makes one more. The router reads
+  ratios up to 2.8% below the kit's deck, so gates that it left at 196.5 to
+  199.8 read 200.3 to 202.9 in the deck. Clock trunks keep their held route
+  and get no diode here.
+- At the top, the flow reads an antenna budget view of the partition, in
+  which each input pin's gate area is scaled by (200 - 1.05 r) / 200, where
+  r is the largest cumulative ratio without diode that the partition's own
+  wires give on that pin's net (at least 1/20 of the area is kept). The
+  top's wire into a pin is then repaired against what the partition leaves
+  of the ratio. The router does not read ``ANTENNAMAXAREACAR``, which would
+  carry the same budget. The abstract LEF and the hand-off keep the true
+  gate areas.
 
 Each level's abstract LEF gives every input pin the gate area on its net
 (``ANTENNAGATEAREA``) and every output pin the diffusion area of its drivers

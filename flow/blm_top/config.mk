@@ -17,6 +17,11 @@ CHANNEL_STAND_IN ?= $(PROJECT_DIR)/build/blm_top/stand_in/blm_channel.lef
 # Take the partition's abstract when it has been written, else the LEF-only
 # stand-in from its floorplan, which has no timing arcs
 CHANNEL_LEF ?= $(firstword $(wildcard $(CHANNEL_RESULTS)/blm_channel.lef) $(CHANNEL_STAND_IN))
+# The flow reads the partition's antenna budget view where it exists, whose
+# input gate areas leave the top's wires only what the partition's own
+# wires leave of the kit's ratio. Sign-off and the hand-off read the
+# abstract itself.
+CHANNEL_FLOW_LEF = $(firstword $(wildcard $(CHANNEL_RESULTS)/blm_channel_antenna_budget.lef) $(CHANNEL_LEF))
 CHANNEL_SLOW_LIB = $(wildcard $(CHANNEL_RESULTS)/blm_channel_slow.lib)
 CHANNEL_FAST_LIB = $(wildcard $(CHANNEL_RESULTS)/blm_channel_fast.lib)
 CHANNEL_TYP_LIB = $(wildcard $(CHANNEL_RESULTS)/blm_channel_typ.lib)
@@ -49,7 +54,7 @@ export LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 
 # Views of the macros for every corner
 export CORNERS = slow fast
-export ADDITIONAL_LEFS = $(foreach sram,$(TOP_SRAMS),$(SRAM_DIR)/lef/$(sram).lef) $(CHANNEL_LEF)
+export ADDITIONAL_LEFS = $(foreach sram,$(TOP_SRAMS),$(SRAM_DIR)/lef/$(sram).lef) $(CHANNEL_FLOW_LEF)
 export ADDITIONAL_SLOW_LIBS = $(foreach sram,$(TOP_SRAMS),$(SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib) $(CHANNEL_SLOW_LIB)
 export ADDITIONAL_FAST_LIBS = $(foreach sram,$(TOP_SRAMS),$(SRAM_DIR)/lib/$(sram)_fast_1p32V_m55C.lib) $(CHANNEL_FAST_LIB)
 export ADDITIONAL_TYP_LIBS = $(foreach sram,$(TOP_SRAMS),$(SRAM_DIR)/lib/$(sram)_typ_1p20V_25C.lib) $(CHANNEL_TYP_LIB)
@@ -155,6 +160,8 @@ export DECAP_TARGET_CAP = 1e-6
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 
 # Antennas are repaired to 90% of the kit's ratios after global and after
-# detailed routing
+# detailed routing, with up to two more rounds of repair and routing after
+# the flow's own, and again in the ECO stage
 export ANTENNA_RATIO_MARGIN = 10
+export ANTENNA_MARGIN_ROUNDS = 2
 export SKIP_REPORT_METRICS = 1

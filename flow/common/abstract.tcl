@@ -46,4 +46,8 @@ write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$design.lef
 # Add the antenna areas of the pins
 source $::env(PROJECT_DIR)/scripts/lef_antenna.tcl
 annotate_lef_antennas $::env(RESULTS_DIR)/$design.lef
+if {[env_var_exists_and_non_empty ANTENNA_BUDGET_LEF]} {
+    source $::env(PROJECT_DIR)/flow/common/antenna_budget.tcl
+    ::write_antenna_budget_lef $::env(RESULTS_DIR)/$design.lef $::env(RESULTS_DIR)/$::env(ANTENNA_BUDGET_LEF) 200.0
+}
 puts "Wrote ${design}_$corner.lib and $design.lef"
