@@ -884,7 +884,8 @@ The flow protects the gates in four steps:
   ``repair_antennas`` with a 10% margin).
 - After detailed routing, the router's check of the routed wires is read
   pin by pin, and every gate above 90% of its ratio gets a diode in place of
-  the nearest decap; its net is routed again. Up to two such rounds follow
+  the nearest decap, which the router joins to the net's wires. Up to two
+  such rounds follow
   the flow's own repair, and the ECO stage makes one more. The router reads
   ratios up to 2.8% below the kit's deck, so gates that it left at 196.5 to
   199.8 read 200.3 to 202.9 in the deck. Clock trunks keep their held route

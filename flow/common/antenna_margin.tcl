@@ -82,8 +82,10 @@ proc ::antenna_margin_pins {} {
 }
 
 # Put a diode beside each gate over the margin, in place of the nearest
-# decap, and take the wires of its net out so that the next route joins the
-# diode. Run between global_route -start_incremental and -end_incremental.
+# decap, for the next route to join to the net's wires, which stay. With the
+# wires of the 34 nets taken out as well, the ECO route of a top stalled for
+# over 20 minutes at 12 violations; with them kept it ended clean in 12.
+# Run between global_route -start_incremental and -end_incremental.
 # Returns the number of diodes.
 proc ::insert_margin_diodes {} {
     set block [ord::get_db_block]
@@ -165,12 +167,6 @@ proc ::insert_margin_diodes {} {
         dict set nets [$net getName] $net
         puts [format "Antenna margin: diode %s at %s on %s, %.1f um away" [$diode getName] $pin_name \
             [$net getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
-    }
-    dict for {name net} $nets {
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-        }
     }
     global_connect
     puts "Antenna margin: $diodes diodes on [dict size $nets] nets"
