@@ -882,14 +882,14 @@ The flow protects the gates in four steps:
   before global routing.
 - Repair to 90% of the kit's ratios on the global routes (the router's
   ``repair_antennas`` with a 10% margin).
-- After detailed routing, the router's check of the routed wires is read
-  pin by pin, and every gate above 90% of its ratio gets a diode in place of
-  the nearest decap, which the router joins to the net's wires. Up to two
-  such rounds follow
-  the flow's own repair, and the ECO stage makes one more. The router reads
-  ratios up to 2.8% below the kit's deck, so gates that it left at 196.5 to
-  199.8 read 200.3 to 202.9 in the deck. Clock trunks keep their held route
-  and get no diode here.
+- In the ECO stage, after the repair against sign-off's extraction, the
+  router's check of the routed wires is read pin by pin, and every gate
+  above 90% of its ratio gets a diode in place of the nearest decap, which
+  the router joins to the net's wires. Up to two such rounds run, each in a
+  session of its own, and a round that finds no gate over the margin keeps
+  the database. The router reads ratios up to 2.8% below the kit's deck, so
+  gates that it left at 196.5 to 199.8 read 200.3 to 202.9 in the deck.
+  Clock trunks keep their held route and get no diode here.
 - At the top, the flow reads an antenna budget view of the partition, in
   which each input pin's gate area is scaled by (200 - 1.05 r) / 200, where
   r is the largest cumulative ratio without diode that the partition's own

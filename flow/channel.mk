@@ -47,14 +47,21 @@ channel-route: channel-cts
 channel-final: channel-route
 	$(CHANNEL_ORFS) finish
 
+# Rounds of antenna diodes on the routed wires in the ECO stage, each in a
+# session of its own, since a second detailed route in one session rejects
+# the held trunks' guides (DRT-0218)
+ECO_ANTENNA_ROUNDS = 1 2
+
 # Repair the routed partition against sign-off's extraction, as a variant
 # of its own with its final report and GDS
 channel-eco: channel-final
 	signoff run $(CHANNEL_TOML) -D variant=base --only parasitics --out $(CHANNEL_ECO_PARASITICS)
 	ECO_SPEF_DIR=$(CHANNEL_ECO_PARASITICS)/parasitics ECO_RESULTS_DIR=$(CHANNEL_ECO_RESULTS) \
 	    $(CHANNEL_ORFS) run RUN_SCRIPT=$(CHANNEL_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco
-	ECO_RESULTS_DIR=$(CHANNEL_ECO_RESULTS) \
-	    $(CHANNEL_ORFS) run RUN_SCRIPT=$(CHANNEL_ROOT)/flow/common/eco_antenna.tcl RUN_LOG_NAME_STEM=6_eco_antenna
+	for round in $(ECO_ANTENNA_ROUNDS); do \
+	    ECO_RESULTS_DIR=$(CHANNEL_ECO_RESULTS) \
+	        $(CHANNEL_ORFS) run RUN_SCRIPT=$(CHANNEL_ROOT)/flow/common/eco_antenna.tcl RUN_LOG_NAME_STEM=6_eco_antenna_$$round || exit 1; \
+	done
 	$(CHANNEL_ORFS) FLOW_VARIANT=eco do-6_report do-gds
 
 # Timing and size of one stage's database (REPORT_STAGE, for example 4_cts)

@@ -45,6 +45,11 @@ top-route: top-cts
 top-final: top-route
 	$(TOP_FLOW) finish
 
+# Rounds of antenna diodes on the routed wires in the ECO stage, each in a
+# session of its own, since a second detailed route in one session rejects
+# the held trunks' guides (DRT-0218)
+ECO_ANTENNA_ROUNDS = 1 2
+
 # Repair the routed top against sign-off's extraction, as a variant of its
 # own with its final report and GDS
 TOP_ECO_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/blm_top/eco
@@ -54,8 +59,10 @@ top-eco: top-final
 	signoff run $(TOP_TOML) -D variant=base --only parasitics --out $(TOP_ECO_PARASITICS)
 	ECO_SPEF_DIR=$(TOP_ECO_PARASITICS)/parasitics ECO_RESULTS_DIR=$(TOP_ECO_RESULTS) \
 	    $(TOP_FLOW) run RUN_SCRIPT=$(PROJECT_DIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco
-	ECO_RESULTS_DIR=$(TOP_ECO_RESULTS) \
-	    $(TOP_FLOW) run RUN_SCRIPT=$(PROJECT_DIR)/flow/common/eco_antenna.tcl RUN_LOG_NAME_STEM=6_eco_antenna
+	for round in $(ECO_ANTENNA_ROUNDS); do \
+	    ECO_RESULTS_DIR=$(TOP_ECO_RESULTS) \
+	        $(TOP_FLOW) run RUN_SCRIPT=$(PROJECT_DIR)/flow/common/eco_antenna.tcl RUN_LOG_NAME_STEM=6_eco_antenna_$$round || exit 1; \
+	done
 	$(TOP_FLOW) FLOW_VARIANT=eco do-6_report do-gds
 
 # Report timing, size and SRAM read paths of the placed top

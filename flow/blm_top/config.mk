@@ -160,8 +160,6 @@ export DECAP_TARGET_CAP = 1e-6
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 
 # Antennas are repaired to 90% of the kit's ratios after global and after
-# detailed routing, with up to two more rounds of repair and routing after
-# the flow's own, and again in the ECO stage
+# detailed routing, and on the routed wires in the ECO stage
 export ANTENNA_RATIO_MARGIN = 10
-export ANTENNA_MARGIN_ROUNDS = 2
 export SKIP_REPORT_METRICS = 1
