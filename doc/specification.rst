@@ -778,6 +778,14 @@ tree, and the level's clock port net is one. A trunk net drives tree cells
 only, so registers that the tree builder hangs on a trunk net get a buffer
 of their own, and no tree net drives more than eight loads.
 
+The tree builder stops dividing a gated branch at eight registers, however
+far apart they stand, and the registers behind one running-sum gate of the
+top spread over up to 1,300 um of the spine. A leaf whose registers span
+more than 400 um (half-perimeter, with its buffer) therefore gets a copy of
+its buffer on the same parent net, which takes the registers beyond the
+median along the leaf's longer axis, so that they stay at the same depth
+of the tree. The partition's leaves are short and are left as built.
+
 The tree cells have their pins on Metal1, so a trunk reaches each of them,
 and the level's clock port, through a via stack (Via1 to Via3) with landing
 pads on Metal2 and Metal3. Wire on Metal1 to Metal3 is allowed there only

@@ -120,6 +120,10 @@ export SPARE_CELLS = nand2 sg13g2_nand2_1 nor2 sg13g2_nor2_1 o21ai sg13g2_o21ai_
 # repair after the tree is skipped: the hook marks the trunk nets, reads the
 # constraints again with the tree built and repairs then.
 export TREE_CLOCK_PORTS = clk_core clk_axi
+# Leaves whose registers span more than this (um, half-perimeter) get a
+# second buffer (flow/common/clock_tree.tcl); a leaf of 638 um reached
+# 157.7 ps of clock slew at the typical corner, over sign-off's 150 ps
+export CLOCK_LEAF_SPAN = 400
 # The partition's insertion delay, which the register trees are balanced to
 export BLOCK_SLOW_LIB = $(CHANNEL_SLOW_LIB)
 # Repeaters every 200 um along the spine's long branches; at 100 um the

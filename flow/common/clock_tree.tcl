@@ -404,10 +404,97 @@ foreach net [::trunk_nets $block] {
     [$first getNet] setSigType CLOCK
     incr split_count
 }
-if {$fanout_count || $split_count} {
-    detailed_placement
-}
 puts "Clock tree: registers on $split_count trunk nets moved behind buffers of their own"
+
+# Give each leaf whose registers spread over more than CLOCK_LEAF_SPAN um
+# (half-perimeter, driver included) a second driver: a copy of its buffer
+# on the same parent net, which takes the half of the registers on the far
+# side of the median along the longer axis. The tree builder stops dividing
+# a gated branch at eight sinks however far apart they stand: the 49
+# registers behind one running-sum gate of the top spread over 1,276 um,
+# and a leaf of six of them spanning 638 um reached a clock slew of
+# 157.7 ps at the typical corner, over sign-off's 150 ps (trial top-s3).
+# A copy keeps the registers at the same depth of the tree.
+proc ::leaf_span {items dbu} {
+    set xs {}
+    set ys {}
+    foreach item $items {
+        lassign [::centre_um [[$item getInst] getBBox] $dbu] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    return [list [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}] \
+        [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+}
+set clone_count 0
+set leaf_limit [expr {[info exists ::env(CLOCK_LEAF_SPAN)] ? $::env(CLOCK_LEAF_SPAN) : 0}]
+foreach net [$block getNets] {
+    if {$leaf_limit <= 0} break
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [::driver_of $net]
+    if {$driver eq "NULL" || [$driver getInst] eq "NULL"} continue
+    set buffer [$driver getInst]
+    set master [$buffer getMaster]
+    if {![string match sg13g2_buf_* [$master getName]]} continue
+    set loads {}
+    set leaf 1
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] ne "INPUT"} continue
+        set load_master [[$iterm getInst] getMaster]
+        if {![$load_master isSequential] || [$load_master getName] in $::longlife_tree_cells} {
+            set leaf 0
+            break
+        }
+        lappend loads $iterm
+    }
+    if {!$leaf || [llength $loads] < 2} continue
+    lassign [::leaf_span [concat $loads [list $driver]] $dbu] width height
+    if {$width + $height <= $leaf_limit} continue
+    set parent [[::pin_of $buffer A] getNet]
+    if {$parent eq "NULL" || [llength [$parent getITerms]] > 8} continue
+
+    # Split at the median along the longer axis; the clone takes the half
+    # whose centre lies farther from the buffer
+    set axis [expr {$width >= $height ? 0 : 1}]
+    set keyed {}
+    foreach iterm $loads {
+        lappend keyed [list $iterm [lindex [::centre_um [[$iterm getInst] getBBox] $dbu] $axis]]
+    }
+    set keyed [lsort -real -index 1 $keyed]
+    set half [expr {[llength $keyed] / 2}]
+    set low [lrange $keyed 0 [expr {$half - 1}]]
+    set high [lrange $keyed $half end]
+    set buffer_at [lindex [::centre_um [$buffer getBBox] $dbu] $axis]
+    set low_mean [expr {([tcl::mathop::+ {*}[lmap item $low {lindex $item 1}]]) / [llength $low]}]
+    set high_mean [expr {([tcl::mathop::+ {*}[lmap item $high {lindex $item 1}]]) / [llength $high]}]
+    set far [expr {abs($low_mean - $buffer_at) > abs($high_mean - $buffer_at) ? $low : $high}]
+
+    set clone [odb::dbInst_create $block $master clkbuf_leaf_$clone_count]
+    set clone_net [odb::dbNet_create $block clknet_leaf_$clone_count]
+    $clone_net setSigType CLOCK
+    [::pin_of $clone A] connect $parent
+    [::pin_of $clone X] connect $clone_net
+    set x 0.0
+    set y 0.0
+    foreach item $far {
+        set iterm [lindex $item 0]
+        $iterm disconnect
+        $iterm connect $clone_net
+        lassign [::centre_um [[$iterm getInst] getBBox] $dbu] inst_x inst_y
+        set x [expr {$x + $inst_x}]
+        set y [expr {$y + $inst_y}]
+    }
+    $clone setLocation [expr {round($x / [llength $far] * $dbu)}] [expr {round($y / [llength $far] * $dbu)}]
+    $clone setPlacementStatus PLACED
+    puts [format "Clock tree: leaf %s spans %.0f um, %d of its %d registers moved to %s" \
+        [$net getName] [expr {$width + $height}] [llength $far] [llength $loads] [$clone getName]]
+    incr clone_count
+}
+puts "Clock tree: $clone_count leaves over $leaf_limit um given a second buffer"
+if {$fanout_count || $split_count || $clone_count} {
+    detailed_placement
+    global_connect
+}
 
 set ndr [$block findNonDefaultRule longlife_trunk]
 set trunks [::trunk_nets $block]
