@@ -10,8 +10,8 @@ does at its ports and registers is given in the *Coaldale-BLM interface*, and
 how it is built in the *Coaldale-BLM specification*.
 
 Figures that name a run come from the run of release 1.0 (channel-r3 for
-the partition, top-r3 for the top) or of release 1.1 (channel-r4,
-top-r4).
+the partition, top-r3 for the top), of release 1.1 (channel-r4, top-r4) or
+of release 1.2 (channel-r5, top-r5).
 
 Placing the block
 -----------------
@@ -134,11 +134,13 @@ pins 0.96 um apart (two Metal2 tracks).
 
 An input pin's net has no diffusion inside the block, so its antenna ratio
 depends on your wiring to it. The LEF gives each pin's gate area for your
-check. Two sample inputs (``smp_data[214]`` and ``smp_data[215]``) already
-read 202.0 and 200.3 inside the block when no driver's diffusion is counted
-(run top-r4). Reach the west pins on Metal3 or higher from a driver close
-by, or put a diode at the pin, and run your antenna check on those nets
-whole.
+check. Inside the block no gate reads above the kit's 200 when no driver's
+diffusion is counted (run top-r5), but your wire adds to the ratio of the
+gates behind each input pin, and in release 1.1 two sample inputs
+(``smp_data[214]`` and ``smp_data[215]``) read 202.0 and 200.3 from the
+block's own wiring alone. Reach the west pins on Metal3 or higher from a
+driver close by, or put a diode at the pin, and run your antenna check on
+those nets whole.
 
 Supplies
 --------
@@ -373,8 +375,8 @@ Spare cells
 ~~~~~~~~~~~
 
 Both levels hold islands of spare cells for a metal-only change: 26 in each
-partition and 44 in the top's spine (release 1.1, runs channel-r4 and
-top-r4). An island's cells are named ``spareNN_`` and a function
+partition and 47 in the top's spine (release 1.2, runs channel-r5 and
+top-r5). An island's cells are named ``spareNN_`` and a function
 (``nand2``, ``nor2``, ``o21ai``, ``a21oi``, ``xnor2`` or ``a22oi``,
 ``inv``, ``buffer``, ``flop``, ``clock_gate``), and its tie cells
 ``spareNN_tieK``, each driving the net ``spareNN_lowK``. Every input of a
@@ -512,29 +514,28 @@ failure is on the pending list in ``signoff/pending``.
 Open at hand-off
 ----------------
 
-Release 1.0 (commit 39e7845) is signed off: both levels end ``SIGNOFF
-PASS`` in its run (channel-r3, top-r3) and every project check passes.
-Release 1.1 (commit f840971) adds spares, decaps and antenna areas, and is
-not signed off. In its run (channel-r4, top-r4) both levels end ``SIGNOFF
-PASS`` with ``--record`` and at the release bars, and 26 of the 28 project
-checks pass. What stays open is listed below.
+Release 1.2 (commit 5a0b555) is signed off: in its run (channel-r5, top-r5)
+both levels end ``SIGNOFF PASS`` with ``--record`` and at the release bars,
+and all 28 project checks pass, the antenna check without driver credit
+and the spare cells' reach among them. Release 1.0 (commit 39e7845) is
+signed off too; release 1.1 (commit f840971) is not. What stays open is
+listed below.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Required
-     - Release 1.1 run
-   * - Antennas without credit for drivers
-     - The kit's limit of 200
-     - The partition meets it. Five gates of the top read 200.3 to 202.9,
-       two of them hold cells on west-edge sample inputs and one inside a
-       partition behind its ``smp_data[84]`` pin. The kit's deck and the
-       sign-off command pass them. See Pins for the west edge.
-   * - Spare cells within 150 um of every cell
-     - The specification, Spare cells
-     - The partition meets it (135.4 um). At the top one repair buffer
-       stands 150.6 um from its island.
+     - Release 1.2 run
+   * - Clock-pin slew at the typical corner
+     - Sign-off's 150 ps
+     - 134.4 ps at the top. The flow does not hold it by construction: a
+       clean run of the commit before release 1.2 read 157.7 ps on a leaf
+       whose registers spanned 638 um.
+   * - Decoupling
+     - Ten times the switched capacitance
+     - 4.69 times in the partition and 3.79 at the top, every free site
+       that takes a decap holding one
    * - STATUS bit 1 against a timing error in the same cycle
      - Set wins, as the *Coaldale-BLM interface* states
      - The bench sweeps the error over every cycle around the write, but

@@ -551,11 +551,11 @@ from the centre of an island.
    * - ``blm_channel``
      - 8 x 4, 170.6 x 181.4 um
      - 26
-     - 135.4 um (channel-r4)
+     - 135.4 um (channel-r5)
    * - ``blm_top``
      - 11 x 17, 169.9 x 179.4 um
      - 47
-     - 123.6 um after global placement (trial from top-r4's placement)
+     - 126.8 um (top-r5)
 
 At the top, tiles of 200 um left one repair buffer 150.6 um from its island
 in run top-r4, so the pitch there is 180 um.
@@ -856,16 +856,16 @@ that takes a decap already holds one.
      - Decap capacitance
      - Switched capacitance
      - Ratio
-   * - ``blm_channel`` (channel-r4)
-     - 22,827
-     - 752.7 pF
-     - 160.3 pF
-     - 4.70
-   * - ``blm_top`` without the partitions (top-r4)
-     - 33,744
-     - 1,083.7 pF
-     - 280.2 pF
-     - 3.87
+   * - ``blm_channel`` (channel-r5)
+     - 22,814
+     - 752.2 pF
+     - 160.2 pF
+     - 4.69
+   * - ``blm_top`` without the partitions (top-r5)
+     - 33,510
+     - 1,077.1 pF
+     - 284.5 pF
+     - 3.79
 
 The project's decap check fails below a ratio of 4.5 in the partition and
 3.5 at the top. A ``sg13g2_decap_8`` leaks 0.20 nW at the slow corner and

@@ -244,13 +244,65 @@ routed runs.
      - 0 after the hook (overflow allowed)
      - 0
      - 774,678
+   * - channel-s3
+     - blm_channel
+     - trial, a fresh clone of 0a1f6c9 (flow of 7f01668)
+     - GDS, ECO stage, full sign-off, one make signoff
+     - +0.145
+     - 0
+     - +0.035
+     - 0
+     - 0
+     - 265,528
+   * - top-s3
+     - blm_top
+     - trial, a fresh clone of 0a1f6c9 (flow of 7f01668)
+     - GDS, ECO stage, full sign-off (clocks failed: 157.7 ps clock-pin slew
+       at the typical corner), one make signoff
+     - +0.277
+     - 0
+     - +0.010
+     - 0 after the hook (overflow allowed)
+     - 0
+     - 774,625
+   * - top-s4
+     - blm_top
+     - trial of the commit after 5a0b555, from top-r5's placement
+     - global routing
+     - -0.14 after the clock tree
+     - not recorded
+     - +0.08 after the clock tree
+     - 0 after the hook (overflow allowed)
+     - not run
+     - not recorded
+   * - channel-r5
+     - blm_channel
+     - 5a0b555 (release 1.2)
+     - GDS, ECO stage, full sign-off, one clean make signoff and hand-off
+     - +0.145
+     - 0
+     - +0.035
+     - 0
+     - 0
+     - 265,545
+   * - top-r5
+     - blm_top
+     - 5a0b555 (release 1.2)
+     - GDS, ECO stage, full sign-off, one clean make signoff and hand-off
+     - +0.215
+     - 0
+     - +0.011
+     - 0 after the hook (overflow allowed)
+     - 0
+     - 776,023
 
 Records: taps-sizing, channel-p1, top-p1, channel-p2, top-p2, channel-p3,
 top-p3, top-p4, channel-p4, top-p5, top-p6, top-q1, bench-trial and
 mutants-trial, each in a file of its run's name; channel-r1, top-r1,
 channel-r2, top-r2, channel-r3 and top-r3 in release-1.0; channel-s1,
-top-s1, top-s2, channel-r4 and top-r4 in release-1.1, and the analysis of
-top-r3 in top-r3-review. The trials of the
+top-s1, top-s2, channel-r4 and top-r4 in release-1.1; channel-s3, top-s3,
+top-s4, channel-r5 and top-r5 in release-1.2, and the analysis of top-r3 in
+top-r3-review. The trials of the
 trunk procedure, the ECO stage, the top's slew, the trunk report, the
 mutants and the hand-off read-back are in trunks-first, eco-stage,
 top-p6-slew, trunk-report, mutants-top and handoff-readback.

@@ -11,34 +11,33 @@ framer. It is built as one hardened partition, `blm_channel`, placed four
 times under `blm_top`, and closes at a long-life grade (aging derate,
 transition limits, clock-trunk rule).
 
-![Routed top, release run top-r4](runs/pictures/top-r4-routed.png)
+![Routed top, release run top-r5](runs/pictures/top-r5-routed.png)
 
-The picture is the routed top of release run top-r4: the four partitions in
+The picture is the routed top of release run top-r5: the four partitions in
 a row along the north edge, the spine below them with the pattern table at
 its centre and the turn history at its east end.
 
-**Release 1.1 is commit f840971, and it is not signed off.** It adds spare
-cell islands for metal-only changes, decap cells in every free site, antenna
-repair with a margin, a diode at each SRAM clock pin and antenna areas in
-both abstract LEFs. In a clean clone of that commit, with an empty
-`build/`, one uninterrupted `make signoff`, `make signoff-release`,
-`make handoff` and `make handoff-readback` ran through (runs channel-r4 and
-top-r4, 8 threads), `make signoff` ending with status 2 on the two failed
-checks below. `signoff run --record` ends SIGNOFF PASS on the
-partition and on the top, and both levels pass at the release bars. But two of the project's checks
-fail at the top, so the release is not signed off: without driver credit
-five gates read 200.3 to 202.9 against the kit's 200, and one repair buffer
-stands 150.6 um from its spare island against the reach of 150 um. Both
-stand in `signoff/pending`. `runs/release-1.1.rst` records the runs with
-every figure before and after.
+**Release 1.2 is commit 5a0b555, and it is signed off.** It keeps release
+1.1's spare cell islands, decap cells in every free site, antenna diodes
+and abstract antenna areas, takes the setup repair's chains of rebuffers
+out after global routing, puts the top's spare islands on a 180 um pitch,
+and brings every gate of both levels to the kit's antenna ratio of 200
+without driver credit, by diodes that the ECO stage places from the
+router's check of the routed wires and an antenna budget view of the
+partition for the top's flow. In a clean clone of that commit, with an
+empty `build/`, one uninterrupted `make signoff`, `make signoff-release`,
+`make handoff` and `make handoff-readback` ran through (runs channel-r5 and
+top-r5, 8 threads). `signoff run --record` ends SIGNOFF PASS on the
+partition and on the top, both levels pass at the release bars, and all 28
+project checks pass. `runs/release-1.2.rst` records the runs with every
+figure before and after.
 
-**Release 1.0 is commit 39e7845, and it is signed off** (runs channel-r3
-and top-r3, `runs/release-1.0.rst`). It has no spares or decaps.
-
-Commit 7f01668, after release 1.1, removes chains of rebuffers that the setup
-repair strings along the top's worst path (setup +0.326 ns against
-+0.009 ns in trial top-s2) and sets the top's island pitch to 180 um. It
-has not been through a clean run.
+**Release 1.1 is commit f840971, and it is not signed off**: five top gates
+read 200.3 to 202.9 without driver credit, and one repair buffer stood
+150.6 um from its spare island (runs channel-r4 and top-r4,
+`runs/release-1.1.rst`). **Release 1.0 is commit 39e7845, and it is signed
+off** (runs channel-r3 and top-r3, `runs/release-1.0.rst`); it has no spares
+or decaps. Both stay buildable from their commits.
 
 **RTL freeze** was declared at commit 43274d6. The RTL has changed once
 since, at commit b013148, for a failing bench run: a THRESHOLD write on
@@ -46,96 +45,93 @@ channels 2 and 3 took up to 143 cycles to act against the interface's 128
 (`runs/mutants-top.rst`), and this turn's trip levels are now swept first
 after the catch-up.
 
-The figures below come from the release 1.1 run (channel-r4 and top-r4,
-commit f840971), with release 1.0's after "was" where they moved. Each
+The figures below come from the release 1.2 run (channel-r5 and top-r5,
+commit 5a0b555), with release 1.1's after "was" where they moved. Each
 figure names its run.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, core | 8.333 ns (120 MHz) | met at both levels | channel-r4, top-r4 |
-| Setup, slow corner with 5% OCV and 8% aging | met | +0.149 ns (partition, was +0.179), +0.009 ns (top, was +0.123) | channel-r4, top-r4 |
-| Hold, every corner and mode | met | +0.035 ns (partition, was +0.026), +0.019 ns (top, was +0.021); flat across the hierarchy +0.009 ns, across the partition boundary +0.067 ns (project check) | channel-r4, top-r4 |
-| Maximum transition, data | 1.0 ns | met at both levels | channel-r4, top-r4 |
-| Maximum transition, clock paths | 0.5 ns | 0.158 ns (partition) and 0.178 ns (top) worst (project check, every tree pin) | channel-r4, top-r4 |
-| SRAM pin limits | within the macros' Liberty | met at both levels | channel-r4, top-r4 |
-| Clock trunks on Metal4 and Metal5 at double width and spacing | no departures | no departure at either level: 93 and 689 trunk nets, all of their 17,425 and 136,343 um on Metal4 and Metal5, closest gap to another shape 0.440 and 0.420 um (project check) | channel-r4, top-r4 |
-| Throughput | one slot a channel every 3 cycles, no stall | 3 cycles a slot, 0 dropped slots | top-r4 (bench) |
-| Latency, sample pins to permit | at most 24 cycles | 16 cycles | top-r4 (bench) |
-| Partition size | about 15,000 cells (TAPS = 3) | 15,858 logic cells synthesized, 19,556 placed and routed with 234 spares and 78 ties (was 19,227) | channel-r4 |
-| Top size | about 12,000 cells, ceiling 24,000 | 20,217 logic cells synthesized, 35,621 placed and routed with 396 spares and 132 ties (was 34,826) | top-r4 |
-| Cell area | none set | 265,338 um2 (partition, was 259,742), 774,678 um2 (top, was 761,242), decaps not counted | channel-r4, top-r4 |
-| Starting utilization, partition | 52% | 52.2% | channel-r4 |
-| Outline | about 3:2, partitions in a row | 2,928.48 x 2,010.96 um (1.46); partition 692.16 x 1,466.64 um | top-r4, channel-r4 |
-| Channels between partitions | at most 40 um | 39.84 um | top-r4 |
-| Static IR drop | 1.5% partition, 1.0% top | 0.13% (partition, was 0.15%), 0.09% (top, was 0.05%) | channel-r4, top-r4 |
-| DRC, LVS, antennas | clean | clean at both levels in sign-off; without driver credit the partition meets 200, and five top gates read 200.3 to 202.9 (project check) | channel-r4, top-r4 |
-| Spare cells | no cell over 150 um from an island, about 1% of the logic cells | partition 26 islands, worst 135.4 um, 1.25%; top 44 islands, worst 150.6 um, 1.18% | channel-r4, top-r4 |
-| Decoupling | ten times the switched capacitance, or what the free sites hold | 752.7 pF, 4.70 times (partition); 1,083.7 pF, 3.87 times (top) | channel-r4, top-r4 |
-| Coverage, lines and branches | 90% | 99.3% and 99.1% (partition), 99.4% and 98.3% (top bench) | channel-r4, top-r4 |
-| Mutants | 26 of 30 and 14 of 20 | partition 27 and 18, top 26 and 20 | channel-r4, top-r4 |
-| Scan | full scan, chains in one clock domain | 21 chains, every flop a scan flop but the spares; the shift simulation passes all chains at both levels | channel-r4, top-r4 |
-| Power | none set | 27.7 mW a partition (was 27.6), 159.3 mW the top with its four partitions (was 158.6) | channel-r4, top-r4 |
-| `make signoff` run time | none set | 184 min at 8 threads (was 140 min); detailed routing took twice as long with the decaps | r4 |
+| Clock, core | 8.333 ns (120 MHz) | met at both levels | channel-r5, top-r5 |
+| Setup, slow corner with 5% OCV and 8% aging | met | +0.145 ns (partition, was +0.149), +0.215 ns (top, was +0.009) | channel-r5, top-r5 |
+| Hold, every corner and mode | met | +0.035 ns (partition), +0.011 ns (top, was +0.019); flat across the hierarchy +0.011 ns, across the partition boundary +0.061 ns (project check) | channel-r5, top-r5 |
+| Maximum transition, data | 1.0 ns | met at both levels | channel-r5, top-r5 |
+| Maximum transition, clock paths | 0.5 ns | 0.157 ns (partition) and 0.208 ns (top) worst (project check, every tree pin); clock pins at the typical corner 29.8 and 134.4 ps against sign-off's 150 ps | channel-r5, top-r5 |
+| SRAM pin limits | within the macros' Liberty | met at both levels | channel-r5, top-r5 |
+| Clock trunks on Metal4 and Metal5 at double width and spacing | no departures | no departure at either level: 93 and 737 trunk nets, all of their 17,425 and 150,969 um on Metal4 and Metal5, closest gap to another shape 0.440 and 0.420 um (project check) | channel-r5, top-r5 |
+| Throughput | one slot a channel every 3 cycles, no stall | 3 cycles a slot, 0 dropped slots | top-r5 (bench) |
+| Latency, sample pins to permit | at most 24 cycles | 16 cycles | top-r5 (bench) |
+| Partition size | about 15,000 cells (TAPS = 3) | 15,858 logic cells synthesized, 19,574 placed and routed with 234 spares and 78 ties (was 19,556) | channel-r5 |
+| Top size | about 12,000 cells, ceiling 24,000 | 20,217 logic cells synthesized, 35,474 placed and routed with 423 spares and 141 ties (was 35,621) | top-r5 |
+| Cell area | none set | 265,545 um2 (partition, was 265,338), 776,023 um2 (top, was 774,678), decaps not counted | channel-r5, top-r5 |
+| Starting utilization, partition | 52% | 52.2% | channel-r5 |
+| Outline | about 3:2, partitions in a row | 2,928.48 x 2,010.96 um (1.46); partition 692.16 x 1,466.64 um | top-r5, channel-r5 |
+| Channels between partitions | at most 40 um | 39.84 um | top-r5 |
+| Static IR drop | 1.5% partition, 1.0% top | 0.13% (partition), 0.08% (top, was 0.09%) | channel-r5, top-r5 |
+| DRC, LVS, antennas | clean | clean at both levels in sign-off, and no gate above the kit's 200 without driver credit at either level (project check; was five top gates at 200.3 to 202.9) | channel-r5, top-r5 |
+| Spare cells | no cell over 150 um from an island, about 1% of the logic cells | partition 26 islands, worst 135.4 um, 1.25%; top 47 islands, worst 126.8 um (was 150.6), 1.27% | channel-r5, top-r5 |
+| Decoupling | ten times the switched capacitance, or what the free sites hold | 752.2 pF, 4.69 times (partition); 1,077.1 pF, 3.79 times (top) | channel-r5, top-r5 |
+| Coverage, lines and branches | 90% | 99.3% and 99.1% (partition), 99.4% and 98.3% (top bench) | channel-r5, top-r5 |
+| Mutants | 26 of 30 and 14 of 20 | partition 27 and 18, top 26 and 20 | channel-r5, top-r5 |
+| Scan | full scan, chains in one clock domain | 21 chains, every flop a scan flop but the spares; the shift simulation passes all chains at both levels | channel-r5, top-r5 |
+| Power | none set | 27.7 mW a partition, 160.0 mW the top with its four partitions (was 159.3) | channel-r5, top-r5 |
+| `make signoff` run time | none set | 205 min at 8 threads, with two trial runs sharing the cores (was 184 min) | r5 |
 
 ## What is closed and what is open
 
-Closed (release 1.1 run, channel-r4 and top-r4):
+Closed (release 1.2 run, channel-r5 and top-r5):
 
 - Both levels pass the sign-off command: `signoff run --record` ends
   SIGNOFF PASS on the partition and on the top, DRC, LVS and the command's
   antenna check included, and both pass at the release bars
-  (`make signoff-release`).
+  (`make signoff-release`). All 28 steps of the project's checks pass.
 - Spare islands at both levels, placed after global placement and held
   through repair, clock tree and routing: 26 islands and 234 spares in the
-  partition (worst distance 135.4 um, 1.25% of the logic cells), 44 islands
-  and 396 spares at the top (1.18%). Their inputs are tied low by tie cells
-  of the island, their outputs are open, and the spare flops stand off the
-  clock tree and the chains. The scan checks count them apart
-  (`runs/release-1.1.rst`, pictures in `runs/pictures/`).
-- Decaps fill every free site that takes one at both levels: 752.7 pF in
-  the partition and 1,083.7 pF at the top, 4.70 and 3.87 times the
+  partition (worst distance 135.4 um, 1.25% of the logic cells), 47 islands
+  and 423 spares at the top (worst 126.8 um, 1.27%). Their inputs are tied
+  low by tie cells of the island, their outputs are open, and the spare
+  flops stand off the clock tree and the chains. The scan checks count them
+  apart (`runs/release-1.2.rst`, pictures in `runs/pictures/`).
+- Decaps fill every free site that takes one at both levels: 752.2 pF in
+  the partition and 1,077.1 pF at the top, 4.69 and 3.79 times the
   switched capacitance, with DRC clean and static IR drop within each
   level's share.
-- Antennas without driver credit meet the kit's 200 in the partition: the
-  diode at each SRAM clock pin removed the bank clock gate of release 1.0
-  (215.9). The project's check now holds 200, with no tolerance above it.
+- Antennas without driver credit meet the kit's 200 at both levels, and
+  the project's check holds 200 with no tolerance above it. The ECO stage
+  puts a diode beside every gate that the router's check of the routed
+  wires reads above 90% of its ratio (3 in the partition, 26 at the top),
+  and the top's flow reads an antenna budget view of the partition's
+  inputs.
 - Both abstract LEFs carry the gate and diffusion areas of their pins from
-  the layout, so the sign-off command's antenna check of the top now judges
-  the nets into the partitions.
-- The release review's findings: the documents' figures were checked
-  against their runs and three were corrected; flat timing's ro_data hold
-  is traced to the output budget's anchor register; the top's cell growth
-  and its worst setup path of top-r3 are broken down in
-  `runs/top-r3-review.rst`.
+  the layout, so the sign-off command's antenna check of the top judges the
+  nets into the partitions.
+- The release review's findings of release 1.1 are answered in
+  `runs/release-1.1.rst` and `runs/top-r3-review.rst`; the top's setup,
+  which fell to +0.009 ns on a chain of 28 rebuffers, is +0.215 ns with the
+  chains taken out (`runs/release-1.2.rst`).
 - The other project checks pass in the release run: the trunk report at
   both levels with no departure, clock-path slew at every tree pin, flat
   timing across the hierarchy in both modes at both corners, TopMetal2
-  spacing, the targets, the top's pin orders, the decap ratios, the spare
-  share, ties and clocks at both levels and the partition's spare reach,
-  the partition's antennas without driver credit, the scan shift through
-  all 21 chains and the four-state reset simulation.
-- Carried from release 1.0 and run again in top-r4: the clock-trunk rule
-  with no departure, the ECO stage inside `make signoff`, the mutant draws,
-  the interface cases and the hand-off with its read-back.
+  spacing, the targets, the top's pin orders, the decap ratios, the scan
+  shift through all 21 chains and the four-state reset simulation.
+- Carried from release 1.0 and run again in top-r5: the ECO stage inside
+  `make signoff`, the mutant draws, the interface cases and the hand-off
+  with its read-back.
 
 Open:
 
-- Without driver credit five gates of the top read 200.3 to 202.9 against
-  the kit's 200: two hold cells on west-edge sample inputs, a register
-  read multiplexer, a scan flop and a hold cell inside a partition behind
-  its `smp_data[84]` pin. The flow's repair judges with driver credit and
-  reaches only the two sample-input gates, and those only before the last
-  route (`runs/release-1.1.rst`).
-- At the top one repair buffer stands 150.6 um from the centre of its
-  island, 0.6 um over the reach. Commit 7f01668 sets the
-  top's island pitch to 180 um, which reads 123.6 um from the same global
-  placement, without a full run yet.
-- The top's setup fell from +0.123 to +0.009 ns, on a path where the setup
-  repair strung 28 rebuffers over a 697 um detour. Commit 7f01668 takes such
-  chains out and repairs again; trial top-s2 read
-  +0.326 ns in sign-off's timing, without a full run yet.
+- The flow does not hold the clock-pin slew at the typical corner to
+  sign-off's 150 ps by construction. The tree builder stops dividing a
+  gated branch at eight registers however far apart they stand, and a
+  clean run of the commit before release 1.2 (trial top-s3) failed the
+  sign-off command's `clocks` check at 157.7 ps on a leaf spanning 638 um.
+  Release 1.2 reads 134.4 ps. A fix that gives every leaf over 400 um a
+  second buffer is in the flow after release 1.2 (commit b693c93) and has
+  been tried only in trial top-s4, to global routing
+  (`runs/release-1.2.rst`).
+- A gate on a held clock trunk gets no diode in the ECO stage; none stood
+  above 90% of its ratio in release 1.2.
 - Ten times the switched capacitance in decaps does not fit in either
   level's free sites; the die-area goal leaves no room to grow.
 - The STATUS sweep cannot tell a set that wins at the coincident cycle from
