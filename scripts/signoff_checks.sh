@@ -55,6 +55,12 @@ for level in blm_channel blm_top; do
     done
 done
 
+# Clock leaf spans against the flow's limit, each level
+for level in blm_channel blm_top; do
+    step "clock-leaves-$level" env LEVEL=$level ODB=$signoff_out/$level/layout/final.odb LIMIT=400 \
+        openroad -exit -no_init -threads $threads scripts/clock_leaves.tcl
+done
+
 # Layers and widths of every clock trunk net
 for level in blm_channel blm_top; do
     step "trunks-$level" env LEVEL=$level ODB=$signoff_out/$level/layout/final.odb \

@@ -78,6 +78,9 @@ export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/common/supplies.tcl
 # constraints again with the tree built and repairs then.
 export TREE_CLOCK_PORTS = clk_core
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 -distance_between_buffers 100 -apply_ndr none
+# Leaves whose registers span more than this (um, half-perimeter) get a copy
+# of their buffer, as at the top (flow/common/clock_tree.tcl)
+export CLOCK_LEAF_SPAN = 360
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/common/clock_tree_pre.tcl
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/common/clock_tree.tcl

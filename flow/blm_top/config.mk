@@ -121,9 +121,16 @@ export SPARE_CELLS = nand2 sg13g2_nand2_1 nor2 sg13g2_nor2_1 o21ai sg13g2_o21ai_
 # constraints again with the tree built and repairs then.
 export TREE_CLOCK_PORTS = clk_core clk_axi
 # Leaves whose registers span more than this (um, half-perimeter) get a
-# second buffer (flow/common/clock_tree.tcl); a leaf of 638 um reached
-# 157.7 ps of clock slew at the typical corner, over sign-off's 150 ps
-export CLOCK_LEAF_SPAN = 400
+# copy of their buffer (flow/common/clock_tree.tcl); a leaf of 638 um
+# reached 157.7 ps of clock slew at the typical corner, over sign-off's
+# 150 ps. The tree builder cannot hold the leaves itself: its cluster
+# diameter applies only to the ports' register nets, which it clusters, and
+# it divides a gated branch by sink count alone, so neither a diameter of
+# 100 um, a clock-path slew target of 0.25 ns nor a fanout of four (twice
+# the tree buffers, 72 leaves over 400 um) shortened them (trial top-s5).
+# Sign-off's own check holds 400 um on the final layout; the 40 um between
+# leave room for the repair's legalization.
+export CLOCK_LEAF_SPAN = 360
 # The partition's insertion delay, which the register trees are balanced to
 export BLOCK_SLOW_LIB = $(CHANNEL_SLOW_LIB)
 # Repeaters every 200 um along the spine's long branches; at 100 um the

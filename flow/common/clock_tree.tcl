@@ -406,15 +406,14 @@ foreach net [::trunk_nets $block] {
 }
 puts "Clock tree: registers on $split_count trunk nets moved behind buffers of their own"
 
-# Give each leaf whose registers spread over more than CLOCK_LEAF_SPAN um
-# (half-perimeter, driver included) a second driver: a copy of its buffer
-# on the same parent net, which takes the half of the registers on the far
-# side of the median along the longer axis. The tree builder stops dividing
-# a gated branch at eight sinks however far apart they stand: the 49
-# registers behind one running-sum gate of the top spread over 1,276 um,
-# and a leaf of six of them spanning 638 um reached a clock slew of
-# 157.7 ps at the typical corner, over sign-off's 150 ps (trial top-s3).
-# A copy keeps the registers at the same depth of the tree.
+# Hold every leaf's registers within CLOCK_LEAF_SPAN um (half-perimeter,
+# buffer included) by giving a long leaf a copy of its buffer. The tree
+# builder divides a gated branch by sink count alone and stops at eight
+# sinks however far apart they stand; its cluster diameter binds only the
+# ports' register nets, which it clusters. The 49 registers behind one
+# running-sum gate of the top spread over 1,276 um, and a leaf of six of
+# them spanning 638 um reached a clock slew of 157.7 ps at the typical
+# corner, over sign-off's 150 ps (trial top-s3).
 proc ::leaf_span {items dbu} {
     set xs {}
     set ys {}
@@ -426,35 +425,71 @@ proc ::leaf_span {items dbu} {
     return [list [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}] \
         [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
 }
-set clone_count 0
-set leaf_limit [expr {[info exists ::env(CLOCK_LEAF_SPAN)] ? $::env(CLOCK_LEAF_SPAN) : 0}]
-foreach net [$block getNets] {
-    if {$leaf_limit <= 0} break
-    if {[$net getSigType] ne "CLOCK"} continue
+# The leaves of the tree whose registers spread over more than a limit, as
+# a list of {net span} pairs
+proc ::long_leaves {block dbu limit} {
+    set long {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver [::driver_of $net]
+        if {$driver eq "NULL" || [$driver getInst] eq "NULL"} continue
+        if {![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} continue
+        set loads {}
+        set leaf 1
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] ne "INPUT"} continue
+            set load_master [[$iterm getInst] getMaster]
+            if {![$load_master isSequential] || [$load_master isBlock]
+                    || [$load_master getName] in $::longlife_tree_cells} {
+                set leaf 0
+                break
+            }
+            lappend loads $iterm
+        }
+        if {!$leaf || ![llength $loads]} continue
+        lassign [::leaf_span [concat $loads [list $driver]] $dbu] width height
+        if {$width + $height > $limit} {
+            lappend long [list $net [expr {$width + $height}]]
+        }
+    }
+    return [lsort -real -decreasing -index 1 $long]
+}
+
+# Split the loads of a tree net between its buffer and a copy of it on the
+# same parent net, the copy taking the loads on the far side of the median
+# along the longer axis, so that every load keeps its depth in the tree.
+# Where the parent already drives eight loads, the parent is split first,
+# up to three levels. Returns 1 when the net was split, 0 when it cannot be:
+# a single load, a driver that is no buffer, or no room above.
+proc ::split_net {block dbu net level} {
     set driver [::driver_of $net]
-    if {$driver eq "NULL" || [$driver getInst] eq "NULL"} continue
+    if {$driver eq "NULL" || [$driver getInst] eq "NULL"} {
+        return 0
+    }
     set buffer [$driver getInst]
     set master [$buffer getMaster]
-    if {![string match sg13g2_buf_* [$master getName]]} continue
-    set loads {}
-    set leaf 1
-    foreach iterm [$net getITerms] {
-        if {[$iterm getIoType] ne "INPUT"} continue
-        set load_master [[$iterm getInst] getMaster]
-        if {![$load_master isSequential] || [$load_master getName] in $::longlife_tree_cells} {
-            set leaf 0
-            break
-        }
-        lappend loads $iterm
+    if {![string match sg13g2_buf_* [$master getName]]} {
+        return 0
     }
-    if {!$leaf || [llength $loads] < 2} continue
-    lassign [::leaf_span [concat $loads [list $driver]] $dbu] width height
-    if {$width + $height <= $leaf_limit} continue
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] eq "INPUT"} {
+            lappend loads $iterm
+        }
+    }
     set parent [[::pin_of $buffer A] getNet]
-    if {$parent eq "NULL" || [llength [$parent getITerms]] > 8} continue
+    if {[llength $loads] < 2 || $parent eq "NULL"} {
+        return 0
+    }
+    set parent_loads [llength [lsearch -all -exact [lmap iterm [$parent getITerms] {$iterm getIoType}] INPUT]]
+    if {$parent_loads >= 8} {
+        if {$level >= 3 || ![::split_net $block $dbu $parent [expr {$level + 1}]]} {
+            return 0
+        }
+        set parent [[::pin_of $buffer A] getNet]
+    }
 
-    # Split at the median along the longer axis; the clone takes the half
-    # whose centre lies farther from the buffer
+    lassign [::leaf_span [concat $loads [list $driver]] $dbu] width height
     set axis [expr {$width >= $height ? 0 : 1}]
     set keyed {}
     foreach iterm $loads {
@@ -469,8 +504,10 @@ foreach net [$block getNets] {
     set high_mean [expr {([tcl::mathop::+ {*}[lmap item $high {lindex $item 1}]]) / [llength $high]}]
     set far [expr {abs($low_mean - $buffer_at) > abs($high_mean - $buffer_at) ? $low : $high}]
 
-    set clone [odb::dbInst_create $block $master clkbuf_leaf_$clone_count]
-    set clone_net [odb::dbNet_create $block clknet_leaf_$clone_count]
+    set name $::clone_count
+    incr ::clone_count
+    set clone [odb::dbInst_create $block $master clkbuf_leaf_$name]
+    set clone_net [odb::dbNet_create $block clknet_leaf_$name]
     $clone_net setSigType CLOCK
     [::pin_of $clone A] connect $parent
     [::pin_of $clone X] connect $clone_net
@@ -486,15 +523,57 @@ foreach net [$block getNets] {
     }
     $clone setLocation [expr {round($x / [llength $far] * $dbu)}] [expr {round($y / [llength $far] * $dbu)}]
     $clone setPlacementStatus PLACED
-    puts [format "Clock tree: leaf %s spans %.0f um, %d of its %d registers moved to %s" \
+
+    # Move the buffer to the loads it keeps, since it may stand far from
+    # both halves
+    set near [expr {$far eq $low ? $high : $low}]
+    set x 0.0
+    set y 0.0
+    foreach item $near {
+        lassign [::centre_um [[[lindex $item 0] getInst] getBBox] $dbu] inst_x inst_y
+        set x [expr {$x + $inst_x}]
+        set y [expr {$y + $inst_y}]
+    }
+    $buffer setLocation [expr {round($x / [llength $near] * $dbu)}] [expr {round($y / [llength $near] * $dbu)}]
+    $buffer setPlacementStatus PLACED
+    puts [format "Clock tree: %s spans %.0f um, %d of its %d loads moved to %s" \
         [$net getName] [expr {$width + $height}] [llength $far] [llength $loads] [$clone getName]]
-    incr clone_count
+    return 1
 }
-puts "Clock tree: $clone_count leaves over $leaf_limit um given a second buffer"
-if {$fanout_count || $split_count || $clone_count} {
+
+# Split until no leaf stands over the limit or none can be split further. A
+# half of a split leaf can still span more than the limit, and legalizing
+# the copies stretched leaves to 447 um, so the spans are measured again
+# after legalization.
+if {$fanout_count || $split_count} {
     detailed_placement
-    global_connect
 }
+set ::clone_count 0
+set leaf_limit [expr {[info exists ::env(CLOCK_LEAF_SPAN)] ? $::env(CLOCK_LEAF_SPAN) : 0}]
+if {$leaf_limit > 0} {
+    set long [::long_leaves $block $dbu $leaf_limit]
+    set worst [tcl::mathfunc::max 0 {*}[lmap item $long {lindex $item 1}]]
+    puts [format "Clock tree: %d leaves over %s um as built, the longest %.0f um" [llength $long] $leaf_limit $worst]
+    for {set round 1} {$round <= 4 && [llength $long]} {incr round} {
+        for {set pass 1} {$pass <= 6 && [llength $long]} {incr pass} {
+            set made 0
+            foreach item $long {
+                incr made [::split_net $block $dbu [lindex $item 0] 0]
+            }
+            set long [::long_leaves $block $dbu $leaf_limit]
+            if {!$made} break
+        }
+        detailed_placement
+        set long [::long_leaves $block $dbu $leaf_limit]
+        set worst [tcl::mathfunc::max 0 {*}[lmap item $long {lindex $item 1}]]
+        puts [format "Clock tree: round %d, %d buffers copied, %d leaves over %s um after legalization, the longest %.0f um" \
+            $round $::clone_count [llength $long] $leaf_limit $worst]
+    }
+    foreach item $long {
+        puts [format "Clock tree: leaf %s still spans %.0f um" [[lindex $item 0] getName] [lindex $item 1]]
+    }
+}
+global_connect
 
 set ndr [$block findNonDefaultRule longlife_trunk]
 set trunks [::trunk_nets $block]
