@@ -778,13 +778,20 @@ tree, and the level's clock port net is one. A trunk net drives tree cells
 only, so registers that the tree builder hangs on a trunk net get a buffer
 of their own, and no tree net drives more than eight loads.
 
-The tree builder stops dividing a gated branch at eight registers, however
-far apart they stand, and the registers behind one running-sum gate of the
-top spread over up to 1,300 um of the spine. A leaf whose registers span
-more than 400 um (half-perimeter, with its buffer) therefore gets a copy of
-its buffer on the same parent net, which takes the registers beyond the
-median along the leaf's longer axis, so that they stay at the same depth
-of the tree. The partition's leaves are short and are left as built.
+The tree builder divides a gated branch by sink count alone and stops at
+eight registers, however far apart they stand, and the registers behind one
+running-sum gate of the top spread over up to 1,300 um of the spine. Its
+cluster diameter binds only the register nets at the clock ports, which it
+clusters. Neither a cluster diameter of 100 um, a clock-path slew target of
+0.25 ns nor a fanout limit of four shortened these leaves (trial top-s5). The
+flow therefore holds every leaf within 360 um (half-perimeter, with its
+buffer), at both levels. A longer leaf gets a copy of its buffer on the same
+parent net, which takes the registers beyond the median along the leaf's
+longer axis, and the buffer moves to the registers that it keeps, so that
+every register keeps its depth in the tree. Where the parent already drives
+eight loads, the parent is split the same way first. The spans are measured
+again after legalization, and the sign-off checks hold every leaf of the
+final layout within 400 um, which leaves room for the later repair.
 
 The tree cells have their pins on Metal1, so a trunk reaches each of them,
 and the level's clock port, through a via stack (Via1 to Via3) with landing
@@ -797,10 +804,14 @@ Metal4 or Metal5 (wire, via landing or patch) and any shape of another net
 or object on that layer.
 
 The flow routes the trunks alone on Metal4 and Metal5 before any other net,
-and holds them out of the detailed router while the rest is routed, with
-obstructions in their place that are widened to the rule's spacing. Each
-level reports every trunk net's layers, widths and spacing, and the report
-must show no departure from this rule.
+and holds them out of the detailed router while the rest is routed, as fixed
+wires widened to the rule's spacing. Because the antenna repair after
+routing cannot reach a held trunk, the router's antenna check is read on the
+trunks' own wires before they are held. Every gate above 90% of its ratio
+gets a diode in place of the nearest decap, and the trunks are routed alone
+again, until none is above. The diode's pin takes pin access as a tree
+cell's does. Each level reports every trunk net's layers, widths and
+spacing, and the report must show no departure from this rule.
 
 The SRAM clock pins get a slew of about 0.2 ns, well under the clock limit,
 because the read access grows with the clock slew. The SRAMs may be clocked

@@ -189,7 +189,8 @@ foreach net $trunks {
 
     # Collect the net's pins, its driver and its tree cell loads. A tree
     # cell whose output drives nothing is a dummy load that the tree builder
-    # added for balance. Only tree-cell pins and clock ports can take pin access.
+    # added for balance. Only the pins of tree cells and antenna diodes, and
+    # clock ports, can take pin access.
     set pins {}
     set driver ""
     set loads 0
@@ -199,7 +200,7 @@ foreach net $trunks {
         set inst [$iterm getInst]
         set pin_name [$inst getName]/[[$iterm getMTerm] getName]
         set tree_cell [expr {[[$inst getMaster] getName] in $::longlife_tree_cells}]
-        if {$tree_cell} {
+        if {$tree_cell || [[$inst getMaster] getName] eq "sg13g2_antennanp"} {
             set box [$iterm getBBox]
             lappend pins $pin_name [$box xMin] [$box yMin] [$box xMax] [$box yMax]
         }

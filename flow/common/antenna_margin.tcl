@@ -86,10 +86,68 @@ proc ::antenna_margin_pins {} {
 # wires of the 34 nets taken out as well, the ECO route of a top stalled for
 # over 20 minutes at 12 violations; with them kept it ended clean in 12.
 # Run between global_route -start_incremental and -end_incremental.
+# The clock trunks are checked and given their diodes when they are routed
+# alone, before they are held (::trunk_margin_pins), and are skipped here.
 # Returns the number of diodes.
 proc ::insert_margin_diodes {} {
     set block [ord::get_db_block]
-    set pins [::antenna_margin_pins]
+    set trunks [dict create]
+    if {[info commands ::trunk_nets] ne ""} {
+        foreach net [::trunk_nets $block] {
+            dict set trunks [string map {\\ {}} [$net getName]] 1
+        }
+    }
+    set pins [dict create]
+    dict for {pin_name net_name} [::antenna_margin_pins] {
+        if {[dict exists $trunks [string map {\\ {}} $net_name]]} {
+            puts "Antenna margin: $pin_name is on the clock trunk $net_name, whose route is held; no diode"
+            continue
+        }
+        dict set pins $pin_name $net_name
+    }
+    return [::place_margin_diodes $block $pins]
+}
+
+# The gates on the clock trunks over the margin, read from the router's
+# check of the trunks' wires while no other net is routed, as a dict of pin
+# name to net name. Prints what the check read, and stops where it read no
+# trunk, so that no count stands for a check that did not run.
+proc ::trunk_margin_pins {block} {
+    set trunks [dict create]
+    foreach net [::trunk_nets $block] {
+        dict set trunks [string map {\\ {}} [$net getName]] 1
+    }
+    set keep [expr {1.0 - $::env(ANTENNA_RATIO_MARGIN) / 100.0}]
+    set pins [dict create]
+    set nets [dict create]
+    set over [dict create]
+    set worst 0.0
+    set worst_pin ""
+    foreach ratio [::antenna_report_ratios] {
+        lassign $ratio net pin layer value required
+        if {![dict exists $trunks [string map {\\ {}} $net]]} continue
+        dict set pins $pin 1
+        dict set nets [string map {\\ {}} $net] 1
+        set share [expr {100.0 * $value / $required}]
+        if {$share > $worst} {
+            set worst $share
+            set worst_pin "$pin on $layer"
+        }
+        if {$value > $keep * $required} {
+            dict set over $pin $net
+        }
+    }
+    if {[dict size $trunks] && ![dict size $nets]} {
+        error "Trunk antennas: the router's check read none of the [dict size $trunks] trunk nets"
+    }
+    puts [format "Trunk antennas: the router's check read %d gate pins on %d of %d trunk nets, worst %.1f%% of its ratio (%s), %d over %.0f%%" \
+        [dict size $pins] [dict size $nets] [dict size $trunks] $worst $worst_pin [dict size $over] [expr {100.0 * $keep}]]
+    return $over
+}
+
+# Put a diode beside each pin of a dict of pin name to net name, in place of
+# the decap nearest to it. Returns the number of diodes.
+proc ::place_margin_diodes {block pins} {
     if {[dict size $pins] == 0} {
         return 0
     }
@@ -100,13 +158,6 @@ proc ::insert_margin_diodes {} {
         set master [$inst getMaster]
         if {[string match sg13g2_decap* [$master getName]] && [$master getWidth] >= $diode_width} {
             lappend decaps $inst
-        }
-    }
-    # Clock trunks are routed first and held, so their wires stay
-    set trunks [dict create]
-    if {[info commands ::trunk_nets] ne ""} {
-        foreach net [::trunk_nets $block] {
-            dict set trunks [$net getName] 1
         }
     }
     set diodes 0
@@ -122,10 +173,6 @@ proc ::insert_margin_diodes {} {
         }
         if {$iterm eq "NULL" || $net eq "NULL"} {
             error "Antenna margin: pin $pin_name or net $net_name of the report is not in the database"
-        }
-        if {[dict exists $trunks [$net getName]]} {
-            puts "Antenna margin: $pin_name is on the clock trunk [$net getName], whose route is held; no diode"
-            continue
         }
         # The nearest decap to the pin takes the diode
         set box [$iterm getBBox]
