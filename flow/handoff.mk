@@ -15,7 +15,7 @@ HANDOFF_THREADS ?= 2
 CHANNEL_RUN ?= channel-r3
 TOP_RUN ?= top-r3
 
-.PHONY: handoff handoff-pins handoff-pins-check handoff-readback
+.PHONY: handoff handoff-pins handoff-pins-check handoff-readback route-digest
 
 # Views of both levels, each in its own folder with a manifest
 handoff:
@@ -40,3 +40,8 @@ handoff-pins-check:
 handoff-readback:
 	cd $(HANDOFF_ROOT) && scripts/handoff_readback.py --handoff $(HANDOFF_OUT) --signoff $(SIGNOFF_OUT) \
 	    --flow-home $(FLOW_HOME) --threads $(HANDOFF_THREADS)
+
+# Digest of both levels' signed routed databases, for a later rebuild to be
+# compared with (scripts/route_digest.sh --check)
+route-digest:
+	cd $(HANDOFF_ROOT) && scripts/route_digest.sh

@@ -80,12 +80,14 @@ commit=$(awk -v run="$run" '
     $1 == "*" && $2 == "-" { row = ($3 == run); field = 0; next }
     row && $1 == "-" { field++; if (field == 2) { print $2; exit } }
 ' runs/runs.rst)
+# The commit is named plainly, so that a reader can check it out; a tracked
+# file of the checkout that differs from it when the views are gathered
+# (such as the run table that a recording sign-off rewrites) is listed by
+# path in the manifest
 checkout=$(git rev-parse --short HEAD)
-if [ -n "$(git status --porcelain --untracked-files=no)" ]; then
-    checkout+="+modified"
-fi
+mapfile -t modified < <(git status --porcelain --untracked-files=no | cut -c4-)
 commit=${commit:-$checkout}
-echo "$tag: run $run, commit $commit, checkout $checkout"
+echo "$tag: run $run, commit $commit, checkout $checkout, ${#modified[@]} tracked files modified"
 
 # Check the committed pin orders against the routed top
 if [ "$level" = blm_top ]; then
@@ -155,6 +157,14 @@ view_of() {
 manifest=$out/MANIFEST.txt
 {
     echo "# $level hand-off views from run $run (commit $commit), collected from checkout $checkout by scripts/handoff.sh"
+    if [ "${#modified[@]}" -eq 0 ]; then
+        echo "# the checkout matched commit $checkout when the views were gathered"
+    else
+        echo "# files of the checkout that differed from commit $checkout when the views were gathered:"
+        for file in "${modified[@]}"; do
+            echo "# modified: $file"
+        done
+    fi
     printf '%s\t%s\t%s\t%s\t%s\t%s\n' file level view run commit sha256
     (cd "$out" && find . -type f ! -name MANIFEST.txt | sed 's|^\./||' | sort) | while read -r file; do
         hash=$(sha256sum "$out/$file" | cut -d' ' -f1)

@@ -46,10 +46,12 @@ def check_manifest(folder):
     if not rows or rows[0][0] != "file":
         return [f"{manifest} has no header"]
     listed = set()
+    commits = set()
     for row in rows[1:]:
         if len(row) != 6:
             problems.append(f"{manifest}: malformed row {row}")
             continue
+        commits.add(row[4])
         name, digest = row[0], row[5]
         listed.add(name)
         path = folder / name
@@ -57,6 +59,13 @@ def check_manifest(folder):
             problems.append(f"{path} is listed but missing")
         elif hashlib.sha256(path.read_bytes()).hexdigest() != digest:
             problems.append(f"{path} does not match its sha256")
+    # Every commit that the manifest names must be one that a reader can
+    # check out from this repository
+    for commit in sorted(commits):
+        found = subprocess.run(["git", "rev-parse", "--verify", "--quiet", f"{commit}^{{commit}}"],
+                               capture_output=True, text=True)
+        if found.returncode != 0:
+            problems.append(f"{manifest}: commit {commit} is not a commit of this repository")
     for path in folder.rglob("*"):
         name = str(path.relative_to(folder))
         if path.is_file() and name != "MANIFEST.txt" and name not in listed:
