@@ -58,6 +58,7 @@ channel-eco: channel-final
 	signoff run $(CHANNEL_TOML) -D variant=base --only parasitics --out $(CHANNEL_ECO_PARASITICS)
 	ECO_SPEF_DIR=$(CHANNEL_ECO_PARASITICS)/parasitics ECO_RESULTS_DIR=$(CHANNEL_ECO_RESULTS) \
 	    $(CHANNEL_ORFS) run RUN_SCRIPT=$(CHANNEL_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco
+	ECO_RESULTS_DIR=$(CHANNEL_ECO_RESULTS) $(CHANNEL_ORFS) run RUN_SCRIPT=$(CHANNEL_ROOT)/flow/common/eco_fill.tcl RUN_LOG_NAME_STEM=6_eco_fill
 	for round in $(ECO_ANTENNA_ROUNDS); do \
 	    ECO_RESULTS_DIR=$(CHANNEL_ECO_RESULTS) \
 	        $(CHANNEL_ORFS) run RUN_SCRIPT=$(CHANNEL_ROOT)/flow/common/eco_antenna.tcl RUN_LOG_NAME_STEM=6_eco_antenna_$$round || exit 1; \

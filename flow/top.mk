@@ -59,6 +59,7 @@ top-eco: top-final
 	signoff run $(TOP_TOML) -D variant=base --only parasitics --out $(TOP_ECO_PARASITICS)
 	ECO_SPEF_DIR=$(TOP_ECO_PARASITICS)/parasitics ECO_RESULTS_DIR=$(TOP_ECO_RESULTS) \
 	    $(TOP_FLOW) run RUN_SCRIPT=$(PROJECT_DIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco
+	ECO_RESULTS_DIR=$(TOP_ECO_RESULTS) $(TOP_FLOW) run RUN_SCRIPT=$(PROJECT_DIR)/flow/common/eco_fill.tcl RUN_LOG_NAME_STEM=6_eco_fill
 	for round in $(ECO_ANTENNA_ROUNDS); do \
 	    ECO_RESULTS_DIR=$(TOP_ECO_RESULTS) \
 	        $(TOP_FLOW) run RUN_SCRIPT=$(PROJECT_DIR)/flow/common/eco_antenna.tcl RUN_LOG_NAME_STEM=6_eco_antenna_$$round || exit 1; \

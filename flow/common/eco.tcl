@@ -173,8 +173,8 @@ if {[llength $open]} {
     error "ECO: [llength $open] nets left without wires: [lrange $open 0 9]"
 }
 
-# Fill and write
-filler_placement $::env(FILL_CELLS)
+# Write without filler, which flow/common/eco_fill.tcl places in a session
+# of its own. Filler placed after the legalization of this session ignored
+# the decaps and overlapped all 33,599 of them (trial top-s6).
 global_connect
-check_placement
 write_results $eco_results
