@@ -170,3 +170,161 @@ IR-drop split and the derate product.
 
 The testbench runs lengths of 1 to 4 turns for R1. The longer window lengths
 up to 256 turns are not run, because a run must stay within a few turns.
+
+Software test trip
+------------------
+
+The test trip of the *Coaldale-BLM interface*, Running sums and permits, and
+its metal-only change in the *Coaldale-BLM specification* were worked through
+in the same way: against the patched RTL, cycle by cycle, and against the
+routed top of release 1.2 (top-r5), to which the change was applied in
+memory and timed with wire parasitics estimated from placement. The figures
+below are therefore estimates, and the change's own sign-off replaces them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 7 33 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - The four islands nearest the trip latches in top-r5 (spare19, spare20,
+       spare36 and spare37) lie 90 to 150 um from them, and each channel's
+       ``nor2`` takes the write decode. The decode gate (a ``nand3_1``) then
+       drives about 600 um of new wire, 0.118 pF in all, and its transition
+       at the slow corner grows from 0.18 to 1.59 ns. Seven pins exceed the
+       1.0 ns limit, among them the rearm gate of channel 3 and the buffer
+       that feeds those of channels 0 and 2. The plan bounds each joined net
+       by its load count only, and every clock leaf of top-r5 already drives
+       eight registers, so each island's buffer goes to the flop's clock and
+       none is left for a repeater. The strobe
+       copy behind its hold delay reaches 0.82 ns with its four branches.
+     - Medium
+     - The decode reaches the four islands through the buffer of a fifth
+       island next to the decode gate (spare18 in top-r5). The decode gate
+       then sees 0.66 ns and the branches 0.08 ns, and setup at the new
+       flops keeps 3.5 ns. Every net that the change extends is held to the
+       transition limit as well as to the fanout limit, and a net over about
+       0.8 ns gets a copy of its own.
+     - The change's sign-off at the slow corner, with the transition and
+       setup of the decode, strobe and data nets in its run record
+   * - T2
+     - The inverter's output reaches the latch gate of its channel over about
+       190 um from the northern islands, which on minimum-width Metal2 to
+       Metal5 gives a cumulative antenna ratio of about 160 on one gate of
+       0.24 um2. A route 15% longer passes the 90% margin at which the flow
+       replaces a decap by a diode. A diode is a new cell on the base layers,
+       so wafers held after the base layers could no longer be finished. The
+       plan names no antenna remedy and no check that the base layers are
+       unchanged.
+     - Medium
+     - The change runs neither the flow's repair nor its diode rounds. A net
+       that would pass a ratio of 180 is routed with a jumper to a higher
+       metal next to its gate, and every net of the change is checked with
+       the kit's deck without driver credit. The change's sign-off compares
+       its GDS with the release's on every layer below Metal1, and the cell
+       and place of every instance with the release database, and fails on
+       any difference.
+     - The change's antenna check and the base-layer comparison in its
+       sign-off
+   * - T3
+     - The change carries an RTL patch only. All twelve bench runs pass
+       unchanged on the patched RTL, as they do on the RTL without it, so
+       no run sees a test trip act, the bench's model ignores bits 7:4 of
+       ``REARM``, and every mutant of the new lines survives.
+     - Medium
+     - A bench patch in the change's folder teaches the model the test trip
+       (the latch sets at the edge at which ``bvalid`` rises, only while the
+       channel is armed) and adds the cases named in this table.
+     - ``+test=test_trip``, ``+test=test_trip_rearm``,
+       ``+test=test_trip_disabled``, ``+test=test_trip_reset``, and the
+       mutant draw of the change's sign-off
+   * - T4
+     - In capture the spare flop holds whatever it took in the last shift
+       cycle, so with a channel armed and ``trip_detect`` low the trip latch
+       and the permit register capture an unknown. The permit logic can
+       then never be seen driving a permit high. The permit ``nand3``'s three
+       inputs stuck at 0, its output stuck at 1 and the ``o21ai``'s B1 stuck
+       at 1 are lost in every channel as well, and the plan lists only the
+       latch gate's output. These faults hold a permit low, so they
+       fail safe, but the list is incomplete and every pattern with an armed
+       channel must mask eight flops.
+     - Low
+     - The flop's scan enable joins a copy of ``scan_en`` with room (one lies
+       16 to 53 um from each island in top-r5) and its scan data stays tied
+       low. Shift then loads a 0, and capture sees ``test_trip`` low. Only
+       the flop, its ``nand2`` and ``nor2``, their input branches, the
+       ``a21oi``'s AND term, the leaf buffer and the decode repeater of T1 are
+       lost, 17 cells, and the change's record lists them.
+     - The scan shift simulation in the change's sign-off, and the change's
+       run record
+   * - T5
+     - The project's scan shift simulation and floorplan check take a flop off
+       the chains as a spare only when its name is a spare's and its clock is
+       tied. The four flops that the change uses have a clock, so both checks
+       count them as unchained flops and fail. The plan states that the
+       change's checks take them as used spares, but neither check can be
+       told so.
+     - Low
+     - The change's sign-off configuration names the four flops, and both
+       checks accept a flop off the chains only when it is a spare with its
+       clock tied or is named there.
+     - Both scan checks in the change's sign-off, each reporting the four
+       flops as used spares
+   * - T6
+     - A write of bits 0 and 4 to a disabled channel whose permit was high
+       leaves the latch clear and the permit high, and on an enabled channel
+       that is not armed it leaves the latch clear. The interface table says
+       for the same write that the latch is set and the permit low, which a
+       bench written from it would check.
+     - Low
+     - The row applies to an armed channel. On a channel that is not armed
+       the rearm acts alone and the test trip is ignored.
+     - ``+test=test_trip`` (bits c and 4+c on an armed channel),
+       ``+test=test_trip_disabled`` (on a disarmed and a disabled channel)
+   * - T7
+     - After a test trip the channel is disabled and a rearm is written. The
+       latch clears while the channel is disabled, and the permit rises at
+       the next arming without a further rearm. The interface table says the
+       latch stays set while disabled and the permit stays low until the
+       channel is armed and rearmed.
+     - Low
+     - The row says that the latch stays set until a rearm, which may be
+       written while the channel is disabled, and that the permit rises at
+       the first arming with the latch clear.
+     - ``+test=test_trip_disabled`` (rearmed while disabled, and rearmed
+       once armed again)
+
+The following cases were worked and found sound. On the patched RTL the
+permit falls at the ``clk_core`` edge at which ``bvalid`` rises, for a
+write answered at once and for one whose ``bready`` is held low for 20
+``clk_axi`` cycles, and ``STATUS`` read after the response shows the latch.
+A trip detected in the cycle of the test trip, and one in the cycle of a
+rearm, leave the latch set. Bits c and 4+c together on an armed channel set
+it, and a rearm in the next write clears it, with the permit low for 10
+cycles between back-to-back writes. A channel is disarmed 5 cycles after its
+``CONTROL`` bit falls, and the tightest next write reaches the registers 8
+cycles after it, so a test trip there is ignored and the held permit keeps
+its value. An AXI reset in each of 16 cycles of a write that rearms one
+channel and test-trips another made both act or neither. A core reset in each
+of 14 cycles of a test-trip write, and both resets together, left every latch
+clear and every permit low, and a test-trip write in the first ``clk_axi``
+cycle after a core reset was answered OKAY and ignored. One after an AXI
+reset acted. ``REARM`` reads zero. At gate level, the latch gate, its
+inverter and the permit logic of top-r5 are those that the plan describes,
+every island holds the full mix, every net that the change extends stays
+within eight loads, the reset buffers with room lie 17 to 52 um from the
+islands, and the parents of the nearest leaf buffers drive five to six
+loads, so each new trunk wire is 25 to 48 um long and the new flop's clock
+arrives within about 60 ps of the trip latches'. The path from the new flop
+through the latch gate has about 6.4 ns of setup slack at the slow corner,
+and the new paths keep 0.22 ns of hold or more at the fast corner. In shift
+the trip latch and the permit register take their scan data, so the chains
+do not see the spare flop.
+
+The routing of the new trunk wires under the trunk rule through the routed
+Metal4 and Metal5, the routed antenna ratios and the scan coverage with a
+pattern generator were not checked.

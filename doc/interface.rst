@@ -252,14 +252,86 @@ A trip is latched. A channel also trips on loss of signal, when two
 consecutive slots are bad. Trips are only detected while the channel is
 armed. A write of 1 to the channel's bit of ``REARM``
 clears the latch, unless a trip occurs in the same cycle, in which case
-the latch stays set. ``prm_permit[c]`` is high when channel c is armed and
+the latch stays set. A rearm clears the latch whether or not the channel
+is enabled or armed. ``prm_permit[c]`` is high when channel c is armed and
 not tripped, and low otherwise, with one exception: while a channel is
-disabled its permit holds the value that it had when it was disabled.
+disabled its permit holds the value that it had when it was disabled. A
+channel whose latch was cleared while it was disabled or not armed
+therefore raises its permit when it is next armed, with no further rearm.
+
+A ``REARM`` write acts at the ``clk_core`` edge at which the slave raises
+``bvalid`` for it. The latch takes its new value at that edge, and the
+permit of an armed channel follows at the same edge, so after a rearm the
+permit rises there. The response is taken at a later ``clk_axi`` edge,
+so the new latch and permit are in ``STATUS`` and at the pin before you
+see the response.
 
 The latency from the pins to ``prm_permit`` is at most 24 ``clk_core``
 cycles, counted from the cycle in which the first sample of a slot is on
 ``smp_data``, at any phase, to the cycle in which the permit that the slot
 trips has fallen.
+
+Test trip
+~~~~~~~~~
+
+A write of 1 to bit 4+c of ``REARM`` trips channel c as a threshold trip
+does, so that you can test the permit chain to the beam dump without beam
+loss. The channel's trip latch sets (``STATUS`` bit 8+c) and
+``prm_permit[c]`` falls. A rearm clears the latch as it clears any other
+trip, and the latch does not record which kind of trip set it. Like every
+trip, a test trip acts only while the channel is armed. On a channel that is
+disabled or not armed it is ignored, and the permit of a disabled channel
+keeps its value.
+
+A test trip acts at the edge given above for every ``REARM`` write, so
+``prm_permit[c]`` falls at the ``clk_core`` edge at which the slave raises
+``bvalid`` for the write. That edge is the bound on the fall, and the
+testbench checks it exactly. A read of ``STATUS`` after the response shows
+the latch set.
+
+The test trip is made as a metal-only change in release 1.4. Release 1.3
+does not have it, and there bits 7:4 of ``REARM`` are ignored.
+
+Where a test trip of channel c meets another request on the channel's
+latch, the outcome is as follows. Two writes act in the order in which the
+slave takes them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Request
+     - Outcome
+   * - Threshold trip or loss of signal of channel c, at any time
+     - The latch is set, and one rearm clears it.
+   * - Rearm of channel c in the same write (bits c and 4+c)
+     - On an armed channel the latch is set, or stays set, and the permit
+       is low, as with a trip in the cycle of a rearm. On a channel that is
+       disabled or not armed the rearm acts alone. The latch clears and the
+       test trip is ignored. The permit of a disabled channel keeps its
+       value, and that of an enabled channel rises when it is armed.
+   * - Rearm of channel c in a later write
+     - The latch clears and the permit rises, unless a trip occurs in the
+       cycle of the rearm.
+   * - ``CONTROL`` write that disables channel c, taken before the test trip
+     - The test trip is ignored. The latch and the permit keep their
+       values.
+   * - ``CONTROL`` write that disables channel c, taken after the test trip
+     - The latch stays set until a rearm, which may be written while the
+       channel is disabled. The permit stays low while the channel is
+       disabled and until it is enabled and armed again. It then rises
+       when the channel is armed if the latch has been cleared, and
+       otherwise at the next rearm.
+   * - Core reset
+     - After the reset the latch is clear and the permit is low, whatever
+       the order. A ``REARM`` write is answered as Clocks and resets gives
+       for every transfer. It gets SLVERR only when the slave had accepted
+       it and not answered it when the core entered reset, and its test
+       trip may then have acted or not. Every channel is disabled after the
+       reset, so a test trip is ignored until the channel is enabled and
+       armed again.
+   * - AXI reset
+     - The write acts whole or not at all, so its test trips and rearms act
+       together or not at all. The latch and the permit are not reset.
 
 Readout stream
 --------------
@@ -419,7 +491,9 @@ in the history window, where it gets SLVERR. ``WSTRB`` selects bytes.
      - REARM
      - WO
      - 0
-     - Write 1 to bit c to rearm channel c. Reads zero.
+     - Write 1 to bit c to rearm channel c, and 1 to bit 4+c for a test
+       trip of channel c (release 1.4, see Running sums and permits). Reads
+       zero.
    * - 0x001C
      - DROPPED
      - RO

@@ -173,7 +173,7 @@ wait is longest when the first sample is in word 3s (p from 0 to 7).
      - 2
    * - Spine pipeline to the east end
      - 2
-   * - P update, H_w + P, compare, permit register at the east edge
+   * - P update, H_w + P, compare, permit register
      - 4
    * - Total
      - up to 19
@@ -299,8 +299,10 @@ The fill count exists for that reason. Nothing is subtracted until C_w has
 reached L_w, so a history entry that was never written in the current run
 never enters a sum, and the history is not writable from AXI.
 
-The permit registers sit at the east edge next to their pins. They are the
-only registers that the raw reset pin clears (see Resets).
+The permit registers are the only registers that the raw reset pin clears
+(see Resets). The placer puts them beside the running sums' compare logic
+that feeds them, about 1,600 um west of their pins in release 1.2's layout,
+and their paths to the pins meet the port budgets.
 
 Slot timer
 ----------
@@ -602,13 +604,16 @@ its clock, reset, data, scan data and scan enable tied low, so it is held in
 reset, stands off the clock tree and is on no scan chain. A spare clock gate
 has its clock, enable and test enable tied low.
 
-A spare flop that a change puts to use keeps its scan data and scan enable
-tied, and stays off the chains, because joining a chain would cut two
-routed chain links. The change's record must then list the flop with the
-logic that only it observes or controls, as scan coverage lost. The
-project's scan checks (the scan shift simulation and the floorplan check)
-count spare flops apart, by the ``spareNN_`` name and the tied clock, and
-fail on any other flop that is on no chain.
+A spare flop that a change puts to use stays off the chains, because
+joining a chain would cut two routed chain links. Its scan data stays tied
+low, and its scan enable joins a nearby copy of ``scan_en``, so that every
+shift loads a 0 into it and its value at capture is known. The change's
+record must then list the flop with the logic that only it observes or
+controls, as scan coverage lost. The project's scan checks (the scan shift
+simulation and the floorplan check) accept a flop that is on no chain only
+when it is a spare, by the ``spareNN_`` name, with its clock tied, or when
+the change's sign-off configuration names it as a used spare. They fail on
+any other flop that is on no chain.
 
 The spares are placed after global placement, once the chains are
 stitched, and are held against removal and resizing (``dont_touch``)
@@ -617,6 +622,194 @@ free, because the tree builder stops on a held flop, and no repair touches
 them since no timing path runs through them. The spares come to about 1.2%
 of the logic cells at each level, and each run's record gives their count,
 area and mix.
+
+Metal-only change: test trip
+----------------------------
+
+The test trip of the *Coaldale-BLM interface*, Running sums and permits,
+lets the machine-protection system trip a channel from software, so that it
+can test the permit chain to the beam dump without beam loss. Release 1.3
+does not have it. It is made after the base masks of release 1.3, as a
+metal-only change of the top, and comes in release 1.4. The change uses
+the top's spare cells and their tie cells alone. No cell is added, removed,
+moved or resized, and ``blm_channel`` is not touched. Its RTL is the patch
+``eco/test_trip/rtl.patch`` to ``rtl/``, which is applied to a copy, so that
+the RTL of release 1.3 still rebuilds its database.
+
+Because every cell keeps its place and size, the change alters only wires
+and vias. The masks of the base layers (wells, active area, gate poly,
+implants and contacts) stay as they are, and only the masks of the layers
+that the change routes on are made again. The change is routed on Metal1 to
+Metal5 alone, so the nine masks of Metal1 to Metal5 and Via1 to Via4 are
+remade, and TopVia1 to TopMetal2 keep theirs. Wafers that have completed the
+base layers can be finished with the new masks. The price is that the logic
+is built from the spares where they stand, with longer wires than a placed
+design would have.
+
+Logic
+~~~~~
+
+The RTL adds a register per channel, ``test_trip``, beside the rearm
+register in ``blm_registers``. Like ``rearm``, it is loaded by a write to
+``REARM`` with byte 0 enabled, from bit 4+c of the data, and it is high for
+one cycle. The running sums add it to the trip term of the latch while the
+channel is armed:
+
+::
+
+    trip_set     = trip_detect | (test_trip & armed)
+    tripped_next = trip_set | (tripped & ~rearm)
+
+The latch takes ``tripped_next`` and the permit register takes
+``armed & ~tripped_next``, as before. A test trip therefore reaches the latch
+and the permit at the same edge, and a rearm in the same write loses to it
+as to any trip.
+
+The register needs no ``CONTROL`` term. A channel is disarmed 5
+``clk_core`` cycles after its ``CONTROL`` bit falls, because its partition
+drops ``dcv_ready`` and the running sums see that through the spine
+registers. The next write reaches the registers 8 cycles after the one that
+disabled the channel at the earliest, because the slave serves one transfer
+at a time. A test trip in that write finds the channel disarmed.
+
+Gate level
+~~~~~~~~~~
+
+In the synthesized netlist ``tripped_next`` is an a21oi of
+``trip_detect``, ``tripped`` and the inverted ``rearm`` (the latch gate),
+followed by an inverter to the latch's D pin, and the latch gate's output
+also feeds the permit register's logic. The change cuts pin B1 of the latch
+gate from ``trip_detect`` and drives it with ``trip_set`` from the spares, so
+that the latch and the permit take the test trip over the wiring they
+already have. Each rearm bit is a nor2 of a nand2 (strobe and data bit) and
+the write decode, an active-low net that the rearm bits share. The test
+register is built the same way. Each channel c takes these spares of one
+island:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Spare
+     - Pins joined
+     - Output
+   * - ``nand2``
+     - A ``request_strobe[0]``, B ``request_write_data[4+c]``
+     - Strobe and data bit, inverted
+   * - ``nor2``
+     - A the ``nand2`` output, B the write decode
+     - The register's input, to the flop's D
+   * - ``flop``
+     - D, CLK, RESET_B and SCE (SCD stays tied)
+     - ``test_trip[c]``
+   * - ``a21oi``
+     - A1 ``test_trip[c]``, A2 ``armed[c]``, B1 ``trip_detect[c]``
+     - ``trip_set``, inverted
+   * - ``inv``
+     - A the ``a21oi`` output
+     - ``trip_set``, to B1 of the latch gate
+
+Every input that the change uses is first cut from its tie net. Each
+existing net is joined on a copy of the signal (its register's output or a
+buffer or hold delay of it) that drives at most eight loads after the
+change, which is the Liberty's fanout limit, and whose transition at the
+slow corner stays within the 1.0 ns limit on data nets. A net that would
+exceed about 0.8 ns with its new branches gets a copy of its own, the
+buffer of a spare island next to its driver. For the strobe and the write
+data the copy behind the flow's hold delay is taken where there is one.
+
+Each channel takes an island of its own, because an island holds one flop.
+The four islands are those nearest the trip latches and rearm registers,
+assigned to the channels so that the wiring is shortest. Each keeps its
+``o21ai``, ``a22oi`` and clock gate free, and its buffer unless the flop needs
+it for its clock.
+
+The write decode is driven by a small gate, and the four ``nor2`` gates
+would add several hundred micrometres of wire to it. It therefore reaches
+them through the buffer of a fifth island next to the decode gate (the
+decode repeater). The repeater's input joins the decode net, and its output
+drives the four ``nor2`` B pins alone. The fifth island keeps its other
+spares free.
+
+The flop's clock pin joins a leaf net of the ungated ``clk_core`` tree near
+the island, never a trunk net, because a trunk net drives tree cells only
+and is routed under the trunk rule. A leaf may drive at most eight loads,
+and the tree builder fills most leaves to eight. Where no leaf within about
+100 um has room, the island's buffer, which is the cell of the tree's leaf
+buffers (``sg13g2_buf_16``), becomes a leaf buffer of its own. Its input
+joins the parent net of the nearest leaf buffer, as the flow's own leaf
+splitting does, and its output drives the flop alone, which then stands at
+the same depth of the tree as its neighbours. The wire to that input belongs
+to a trunk net and is routed on Metal4 and Metal5 under the trunk rule, and
+the trunk report must show it without departure.
+
+The flop's reset pin joins the nearest buffer of the synchronized core
+reset that has room, the reset of the rearm register and the trip latch. It
+does not join ``permit_clear_n``, the raw reset of the permit registers,
+because the flop must leave reset at a clock edge as every other core
+register does. Its scan data stays on the island's tie net
+(``sg13g2_tielo``), and its scan enable joins the nearest copy of
+``scan_en`` that has room under the fanout and transition limits. In shift
+the flop therefore loads 0, and at capture ``test_trip`` is low. In mission
+mode ``scan_en`` is low and the flop takes D in every cycle. Both modes hold
+``scan_en`` by case analysis, so the join adds no timed path.
+
+The change is timed with sign-off's extraction, in both modes and at both
+corners. It adds two one-cycle paths. The first runs from the slave's
+request registers to the flop, through the ``nand2`` or through the write
+decode and its repeater, and then the ``nor2``. It is the path of a rearm
+bit with the wire to the island added. The second runs from the flop
+through the ``a21oi``, the ``inv`` and the latch gate to the trip latch and
+the permit register. The ``trip_detect`` path also runs through the island
+now. A path that misses is fixed with spares only, a spare buffer of an
+island on the way for setup and a pair of spare inverters for hold (an
+``inv``, or a ``nand2`` or ``nor2`` with both inputs joined). The flow's own
+repair, which inserts and resizes cells, is not run. The change's run
+record gives the transition and the setup slack of the decode, strobe and
+data nets at the slow corner.
+
+Routing and checks
+~~~~~~~~~~~~~~~~~~
+
+The change runs neither the flow's repair nor its antenna diode rounds, because a diode is a new
+cell on the base layers, and wafers held after the base layers could then
+not be finished. A net of the change whose cumulative antenna ratio would
+pass 180, 90% of the kit's ratio, is routed with a jumper to a higher metal
+next to its gate. This applies to the new trunk wires too. Every net of
+the change is checked with the kit's deck without driver credit, as
+Antennas describes.
+
+The change's sign-off also proves that the base layers are unchanged. It
+compares the change's GDS with that of the release on every layer below
+Metal1, and the cell, place and orientation of every instance with the
+release's database, and fails on any difference.
+
+Scan coverage
+~~~~~~~~~~~~~
+
+The four flops stay off the scan chains, so a scan pattern cannot read
+them. Every shift loads their tied 0, so each holds ``test_trip`` low at
+capture and the pattern generator knows its value. The following logic is
+observed or controlled only through the flops and is not tested by scan:
+
+- each flop, and its leaf buffer where it has one of its own
+- the ``nand2`` and ``nor2`` in front of each flop, and the branches of the
+  strobe, data and decode nets that reach them
+- the decode repeater
+- the AND term of each ``a21oi`` (pins A1 and A2), because A1 is held low
+  at capture
+
+Of these, the four flops, their ``nand2`` and ``nor2`` gates, up to four leaf
+buffers and the repeater are lost in whole, at most 17 cells and under 0.1%
+of the top's logic cells.
+
+The rest of the latch and permit logic stays tested. With ``test_trip`` low
+at capture, ``trip_set`` equals ``trip_detect``, and a channel that is armed,
+not tripping and not latched drives its permit high. The faults that need
+that value are therefore tested: the latch gate's output at the permit
+logic, the three inputs of the permit ``nand3`` stuck at 0, its output stuck
+at 1, and pin B1 of the ``o21ai`` stuck at 1. The change's record lists the
+four flops by name with the lost logic. The change's sign-off configuration
+names the four flops, and both scan checks report them as used spares.
 
 Floorplan
 ---------
@@ -997,9 +1190,9 @@ The partition split divides one register-to-register path, which carries the
 uncertainty once, so the uncertainty is not taken from the partition's
 share.
 
-The east-edge paths are the tightest of these. The readout and permit
-registers therefore sit at the east edge, and ``ro_ready`` goes straight into
-a register. The raw ``rst_core_n`` clear of the permit registers is an
+The east-edge paths are the tightest of these. The readout registers
+therefore sit at the east edge, and ``ro_ready`` goes straight into a
+register. The permit registers are not held there (see Running sums). The raw ``rst_core_n`` clear of the permit registers is an
 asynchronous path. It is bounded by a maximum delay and has no hold check.
 
 SRAM read budget
