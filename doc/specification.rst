@@ -986,6 +986,35 @@ eight loads, the parent is split the same way first. The spans are measured
 again after legalization, and the sign-off checks hold every leaf of the
 final layout within 400 um, which leaves room for the later repair.
 
+The tree builder and the flow's repair build every clock pin to the
+constraints' 0.5 ns at the slow corner. Sign-off also holds the registers'
+clock pins to 150 ps at the typical corner, which binds first: the worst
+register clock pin of top-r5 read 0.175 ns at the slow corner and 134.4 ps
+at the typical one, so 150 ps at the typical corner stands for about
+0.195 ns at the slow corner. The leaf span holds it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Clock slew built to (slow corner)
+     - Leaf span, flow and check
+     - Worst clock-pin slew, typical corner
+     - Margin to 150 ps
+     - Run
+   * - ``blm_channel``
+     - 0.5 ns
+     - 360 um, 400 um
+     - 29.8 ps
+     - 120.2 ps
+     - channel-r6
+   * - ``blm_top``
+     - 0.5 ns
+     - 360 um, 400 um
+     - 55.3 ps
+     - 94.7 ps
+     - top-s6
+
 The tree cells have their pins on Metal1, so a trunk reaches each of them,
 and the level's clock port, through a via stack (Via1 to Via3) with landing
 pads on Metal2 and Metal3. Wire on Metal1 to Metal3 is allowed there only

@@ -295,13 +295,64 @@ routed runs.
      - 0 after the hook (overflow allowed)
      - 0
      - 776,023
+   * - top-s5
+     - blm_top
+     - trial of the commit before a5c1a0e, clock-tree stage alone on a fresh placement (top-r5's), with the builder's options
+     - clock tree
+     - not recorded
+     - not recorded
+     - not recorded
+     - not run
+     - not run
+     - not recorded
+   * - channel-s5
+     - blm_channel
+     - trial of the trunk antenna check on channel-r5's global routes, margin forced to 80%
+     - trunks routed
+     - not recorded
+     - not recorded
+     - not recorded
+     - not run
+     - not run
+     - not recorded
+   * - channel-r6
+     - blm_channel
+     - a5c1a0e (clean run for release 1.3)
+     - GDS, ECO stage, abstract, full sign-off (in top-s6)
+     - +0.145
+     - 0
+     - +0.035
+     - 0
+     - 0
+     - 265,545
+   * - top-r6
+     - blm_top
+     - a5c1a0e (clean run for release 1.3)
+     - GDS; stopped in the ECO stage (filler over decaps)
+     - not recorded
+     - not recorded
+     - -0.010 before the ECO stage
+     - 0 after the hook (overflow allowed)
+     - not run
+     - not recorded
+   * - top-s6
+     - blm_top
+     - top-r6's routed database, ECO stage and checks of 0c10f48
+     - GDS, ECO stage, full sign-off (not recorded)
+     - +0.182
+     - 0
+     - +0.038
+     - 0 after the hook (overflow allowed)
+     - 0
+     - 783,260
 
 Records: taps-sizing, channel-p1, top-p1, channel-p2, top-p2, channel-p3,
 top-p3, top-p4, channel-p4, top-p5, top-p6, top-q1, bench-trial and
 mutants-trial, each in a file of its run's name; channel-r1, top-r1,
 channel-r2, top-r2, channel-r3 and top-r3 in release-1.0; channel-s1,
 top-s1, top-s2, channel-r4 and top-r4 in release-1.1; channel-s3, top-s3,
-top-s4, channel-r5 and top-r5 in release-1.2, and the analysis of top-r3 in
+top-s4, channel-r5 and top-r5 in release-1.2; top-s5, channel-s5,
+channel-r6, top-r6 and top-s6 in release-1.3, and the analysis of top-r3 in
 top-r3-review. The trials of the
 trunk procedure, the ECO stage, the top's slew, the trunk report, the
 mutants and the hand-off read-back are in trunks-first, eco-stage,

@@ -17,6 +17,19 @@ The picture is the routed top of release run top-r5: the four partitions in
 a row along the north edge, the spine below them with the pattern table at
 its centre and the turn history at its east end.
 
+**Release 1.3 is not made yet.** Main carries its flow: every clock leaf
+held within 360 um at both levels, the clock trunks' antennas checked on
+their own wires before they are held, hand-off manifests that name their
+commit plainly, and a digest of each routed database. Its first clean run,
+of commit a5c1a0e (runs channel-r6 and top-r6), stopped in the top's ECO
+stage, whose filler overlapped the decaps after a hold repair; commit
+0c10f48 places that filler in a session of its own. Trial top-s6 took the
+run's routed databases on through the fixed ECO stage and the checks: the
+sign-off command passes both levels (not recorded, no release bars), every
+project check passes, and the top's worst clock-pin slew at the typical
+corner is 55.3 ps (134.4 ps in release 1.2). `runs/release-1.3.rst` records
+both. The clean run of main that makes release 1.3 is the next step.
+
 **Release 1.2 is commit 5a0b555, and it is signed off.** It keeps release
 1.1's spare cell islands, decap cells in every free site, antenna diodes
 and abstract antenna areas, takes the setup repair's chains of rebuffers
@@ -57,7 +70,7 @@ figure names its run.
 | Setup, slow corner with 5% OCV and 8% aging | met | +0.145 ns (partition, was +0.149), +0.215 ns (top, was +0.009) | channel-r5, top-r5 |
 | Hold, every corner and mode | met | +0.035 ns (partition), +0.011 ns (top, was +0.019); flat across the hierarchy +0.011 ns, across the partition boundary +0.061 ns (project check) | channel-r5, top-r5 |
 | Maximum transition, data | 1.0 ns | met at both levels | channel-r5, top-r5 |
-| Maximum transition, clock paths | 0.5 ns | 0.157 ns (partition) and 0.208 ns (top) worst (project check, every tree pin); clock pins at the typical corner 29.8 and 134.4 ps against sign-off's 150 ps | channel-r5, top-r5 |
+| Maximum transition, clock paths | 0.5 ns | 0.157 ns (partition) and 0.208 ns (top) worst (project check, every tree pin); clock pins at the typical corner 29.8 and 134.4 ps against sign-off's 150 ps; 55.3 ps at the top with the leaves split (trial, not a release) | channel-r5, top-r5, top-s6 |
 | SRAM pin limits | within the macros' Liberty | met at both levels | channel-r5, top-r5 |
 | Clock trunks on Metal4 and Metal5 at double width and spacing | no departures | no departure at either level: 93 and 737 trunk nets, all of their 17,425 and 150,969 um on Metal4 and Metal5, closest gap to another shape 0.440 and 0.420 um (project check) | channel-r5, top-r5 |
 | Throughput | one slot a channel every 3 cycles, no stall | 3 cycles a slot, 0 dropped slots | top-r5 (bench) |
@@ -119,19 +132,34 @@ Closed (release 1.2 run, channel-r5 and top-r5):
   `make signoff`, the mutant draws, the interface cases and the hand-off
   with its read-back.
 
+Closed after release 1.2, in the flow of main and not yet in a release
+(channel-r6 and trial top-s6, `runs/release-1.3.rst`):
+
+- The flow holds every clock leaf within 360 um, which the tree builder
+  cannot do itself, and the project's checks hold 400 um on the final
+  layout. The top's worst clock-pin slew at the typical corner is 55.3 ps,
+  94.7 ps under sign-off's 150 ps (top-s6); the partition's is 29.8 ps
+  (channel-r6).
+- The clock trunks' antennas are read on their own wires before they are
+  held, and a gate above 90% of its ratio gets a diode there (none did:
+  worst 25.8% in the partition, 48.0% at the top).
+- The hand-off manifest names its commit plainly and lists modified files
+  by path; `make route-digest` writes digests of the routed databases.
+- The ECO stage's filler no longer overlaps the decaps after a repair.
+
 Open:
 
-- The flow does not hold the clock-pin slew at the typical corner to
-  sign-off's 150 ps by construction. The tree builder stops dividing a
-  gated branch at eight registers however far apart they stand, and a
-  clean run of the commit before release 1.2 (trial top-s3) failed the
-  sign-off command's `clocks` check at 157.7 ps on a leaf spanning 638 um.
-  Release 1.2 reads 134.4 ps. A fix that gives every leaf over 400 um a
-  second buffer is in the flow after release 1.2 (commit b693c93) and has
-  been tried only in trial top-s4, to global routing
-  (`runs/release-1.2.rst`).
-- A gate on a held clock trunk gets no diode in the ECO stage; none stood
-  above 90% of its ratio in release 1.2.
+- Release 1.3: the clean run of main, through `make signoff`, `make
+  signoff-release`, `make handoff`, `make handoff-readback` and `make
+  route-digest`.
+- Release 1.4, the software test trip as a metal-only change on release
+  1.3's routed top: the interface, the plan, its review (findings T1 to
+  T7) and the RTL and bench patches are in `doc/` and `eco/test_trip/`, and
+  the four bench cases pass on the patched RTL and fail without it. The
+  ECO script, its sign-off configuration and the make targets that apply
+  the patches are not written or run yet.
+- The base bench does not check the edge at which a `REARM` write acts,
+  which the interface now gives; only the test-trip cases check it.
 - Ten times the switched capacitance in decaps does not fit in either
   level's free sites; the die-area goal leaves no room to grow.
 - The STATUS sweep cannot tell a set that wins at the coincident cycle from
