@@ -36,7 +36,10 @@ on a clock edge of that domain. The AXI slave follows ``rst_axi_n`` two
 partitions follow ``rst_core_n`` four ``clk_core`` cycles after it, so the
 AXI slave has closed its ports before the core enters reset. The
 permit outputs are the exception: ``prm_permit`` falls as soon as
-``rst_core_n`` is low, without waiting for a clock.
+``rst_core_n`` is low, without waiting for a clock. ``STATUS`` bits 7:4
+follow the core logic instead, so a ``STATUS`` read that is answered with
+OKAY just after ``rst_core_n`` falls can still show a permit that
+``prm_permit`` has dropped.
 
 ``rst_core_n`` must stay low for at least 8 ``clk_core`` cycles and
 ``rst_axi_n`` for at least 4 ``clk_axi`` cycles, with both clocks running.
@@ -58,10 +61,13 @@ their contents through a core reset.
 
 An AXI reset alone clears the AXI slave, which then holds ``awready``,
 ``wready`` and ``arready`` low and takes no transfer until the reset ends.
-A transfer in progress is abandoned without a response. Its write is done
-either in whole or not at all, and no register of the core domain is ever
-changed in part. The core keeps running, and its registers keep their
-values.
+Until the slave follows the pin, it takes a transfer only at an edge at
+which ``awvalid``, ``wvalid`` and their readies, or ``arvalid`` and
+``arready``, are high, so a transfer that the master withdraws when it
+enters reset is not done. A transfer in progress is abandoned without a
+response. Its write is done either in whole or not at all, and no register
+of the core domain is ever changed in part. The core keeps running, and its
+registers keep their values.
 
 Samples and timing inputs
 -------------------------

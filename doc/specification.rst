@@ -344,7 +344,9 @@ The periods and the edge relation are given in the *Coaldale-BLM interface*,
 Clocks and resets. No clock is asynchronous to another, so the paths between
 ``clk_axi`` and ``clk_core`` are timed and carry no synchronizer. A request
 crosses from the slave to the registers by a handshake, so that it is done
-once, whole or not at all.
+once, whole or not at all. A write reaches its core unit with an address
+that was registered together with its write strobe, so that a reset of the
+slave, which clears the request fields, cannot send it to another address.
 
 The partitions have ``clk_core`` alone. In each partition one root clock
 gate at the clock pin feeds the datapath and the banks. Its enable is a
@@ -389,9 +391,12 @@ The permit registers are the exception. They are also cleared
 asynchronously by the raw ``rst_core_n``, so that the permits fall without
 waiting for a clock. The release of that clear is safe, because the
 registers' input is low throughout a core reset. Their outputs go to the
-pins only, and ``STATUS`` reads the permit state from the synchronously reset
-logic in front of them, so that no register samples a change launched by the
-asynchronous clear.
+pins only. ``STATUS`` reads a copy of the permits in the top, one register
+per channel with the same next state (a disabled channel's copy holds its
+value too) and the synchronized core reset alone, so that no register
+samples a change launched by the asynchronous clear. Until the core enters
+reset, four cycles after the pin falls, the copy can still hold a permit
+that the pin has dropped.
 
 A reset that is asserted at a clock edge clears every register at that edge, and the synchronizer and
 the delay registers pass a pulse on at its full length. The minimum lengths

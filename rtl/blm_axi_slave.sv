@@ -93,36 +93,46 @@ module blm_axi_slave (
                 end
 
                 // Take the transfer and pass it to the core, unless the core
-                // is entering reset
+                // is entering reset. The valids are checked again because
+                // this slave follows rst_axi_n two cycles late, and a master
+                // in reset drops them with no handshake.
                 WRITE_ACCEPT: begin
                     s_axi_awready <= 1'b0;
                     s_axi_wready <= 1'b0;
-                    request_write <= 1'b1;
-                    request_address <= s_axi_awaddr;
-                    request_write_data <= s_axi_wdata;
-                    request_strobe <= s_axi_wstrb;
-                    if (core_reset_request_n) begin
-                        state <= WAIT;
-                        request_toggle <= ~request_toggle;
+                    if (!(s_axi_awvalid && s_axi_wvalid)) begin
+                        state <= IDLE;
                     end else begin
-                        state <= WRITE_RESPONSE;
-                        s_axi_bvalid <= 1'b1;
-                        s_axi_bresp <= SLVERR;
+                        request_write <= 1'b1;
+                        request_address <= s_axi_awaddr;
+                        request_write_data <= s_axi_wdata;
+                        request_strobe <= s_axi_wstrb;
+                        if (core_reset_request_n) begin
+                            state <= WAIT;
+                            request_toggle <= ~request_toggle;
+                        end else begin
+                            state <= WRITE_RESPONSE;
+                            s_axi_bvalid <= 1'b1;
+                            s_axi_bresp <= SLVERR;
+                        end
                     end
                 end
 
                 READ_ACCEPT: begin
                     s_axi_arready <= 1'b0;
-                    request_write <= 1'b0;
-                    request_address <= s_axi_araddr;
-                    if (core_reset_request_n) begin
-                        state <= WAIT;
-                        request_toggle <= ~request_toggle;
+                    if (!s_axi_arvalid) begin
+                        state <= IDLE;
                     end else begin
-                        state <= READ_RESPONSE;
-                        s_axi_rvalid <= 1'b1;
-                        s_axi_rresp <= SLVERR;
-                        s_axi_rdata <= '0;
+                        request_write <= 1'b0;
+                        request_address <= s_axi_araddr;
+                        if (core_reset_request_n) begin
+                            state <= WAIT;
+                            request_toggle <= ~request_toggle;
+                        end else begin
+                            state <= READ_RESPONSE;
+                            s_axi_rvalid <= 1'b1;
+                            s_axi_rresp <= SLVERR;
+                            s_axi_rdata <= '0;
+                        end
                     end
                 end
 

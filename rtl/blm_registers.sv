@@ -72,6 +72,7 @@ module blm_registers
 
     typedef enum logic [2:0] {
         IDLE,
+        WINDOW_SELECT,
         WINDOW_READ,
         WINDOW_WRITE,
         CHANNEL_READ,
@@ -223,11 +224,20 @@ module blm_registers
         end
     end
 
-    // Address LENGTH and THRESHOLD directly from the request; channels 0
-    // and 1 lie at 0x0100, channels 2 and 3 at 0x0200
-    assign config_channel = {address[9], address[7]};
-    assign config_window = address[6:4];
-    assign config_register = address[3:2];
+    // Register the LENGTH and THRESHOLD address when the request is taken,
+    // so that it stays with config_write when the slave's reset clears
+    // request_address. Channels 0 and 1 lie at 0x0100, 2 and 3 at 0x0200.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            config_channel <= '0;
+            config_window <= '0;
+            config_register <= '0;
+        end else if (request_start) begin
+            config_channel <= {address[9], address[7]};
+            config_window <= address[6:4];
+            config_register <= address[3:2];
+        end
+    end
 
     // Merge the write strobes into the channel register read back first,
     // because the channel port writes whole registers
@@ -269,10 +279,8 @@ module blm_registers
                         if (request_start) begin
                             response_error <= ~mapped;
                             response_read_data <= '0;
-                            if (window_mapped && !request_write) begin
-                                state <= WINDOW_READ;
-                            end else if (window_mapped) begin
-                                state <= WINDOW_WRITE;
+                            if (window_mapped) begin
+                                state <= WINDOW_SELECT;
                             end else if (channel_region && !(request_write && channel_register >= 3'd5)) begin
                                 state <= CHANNEL_READ;
                                 wait_count <= '0;
@@ -297,6 +305,12 @@ module blm_registers
                                 end
                             end
                         end
+                    end
+
+                    // Give the running sums a cycle to select the window
+                    // from the registered address
+                    WINDOW_SELECT: begin
+                        state <= request_write ? WINDOW_WRITE : WINDOW_READ;
                     end
 
                     WINDOW_READ: begin

@@ -51,6 +51,7 @@ module blm_running_sums
 
     // Permits and status
     output logic [CHANNELS-1:0]                                 prm_permit,
+    output logic [CHANNELS-1:0]                                 permit_next,
     output logic [CHANNELS-1:0]                                 tripped,
     output logic [CHANNELS-1:0]                                 baseline_valid,
     output logic [CHANNELS-1:0]                                 slot_event
@@ -342,6 +343,8 @@ module blm_running_sums
         end
     end
 
+    assign permit_next = armed & ~tripped_next;
+
     // Permit registers at the east edge. The raw reset clears them at once;
     // their input is low throughout a reset, so its release is safe.
     always_ff @(posedge clk or negedge permit_clear_n) begin
@@ -350,7 +353,7 @@ module blm_running_sums
         end else begin
             for (int c = 0; c < CHANNELS; c++) begin
                 if (chan_enable[c]) begin
-                    prm_permit[c] <= armed[c] & ~tripped_next[c];
+                    prm_permit[c] <= permit_next[c];
                 end
             end
         end

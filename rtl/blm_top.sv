@@ -123,6 +123,8 @@ module blm_top
     logic [CHANNELS-1:0]                                    baseline_valid;
     logic [CHANNELS-1:0]                                    slot_event;
     logic [31:0]                                            dropped;
+    logic [CHANNELS-1:0]                                    permit_next;
+    logic [CHANNELS-1:0]                                    status_permits;
 
     // Registers
     logic                                                   request_toggle;
@@ -409,10 +411,26 @@ module blm_top
         .lengths           (lengths),
         .turn_sums         (turn_sums),
         .prm_permit        (prm_permit),
+        .permit_next       (permit_next),
         .tripped           (tripped),
         .baseline_valid    (baseline_valid),
         .slot_event        (slot_event)
     );
+
+    // Copy the permits for STATUS. The copy has the permits' next state but
+    // only the synchronized reset, so that no register samples a change
+    // launched by the raw clear of prm_permit.
+    always_ff @(posedge clk_core or negedge core_reset_n) begin
+        if (!core_reset_n) begin
+            status_permits <= '0;
+        end else begin
+            for (int c = 0; c < CHANNELS; c++) begin
+                if (chan_enable[c]) begin
+                    status_permits[c] <= permit_next[c];
+                end
+            end
+        end
+    end
 
     blm_readout u_readout (
         .clk              (clk_core),
@@ -490,7 +508,7 @@ module blm_top
         .rearm                (rearm),
         .sure                 (timer_sure),
         .timing_error         (timing_error),
-        .permits              (prm_permit),
+        .permits              (status_permits),
         .tripped              (tripped),
         .baseline_valid       (baseline_valid),
         .dropped              (dropped),

@@ -55,19 +55,19 @@ reason = "every register is a 32-bit word at an aligned address, and AWPROT and 
 scheme = "reset"
 from = ["rst_core_n"]
 to = ["u_core_reset_sync.stages"]
-reason = "asynchronous reset pin, asserted at once and released through the core reset synchronizer"
+reason = "asynchronous reset pin, sampled in both directions by the two-stage core reset synchronizer, so the core reset asserts and releases at a clk_core edge; the pin's own path to the permit registers is the entry below"
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_axi_n"]
 to = ["u_axi_reset_sync.stages"]
-reason = "asynchronous reset pin, asserted at once and released through the AXI reset synchronizer"
+reason = "asynchronous reset pin, sampled in both directions by the two-stage AXI reset synchronizer, so the slave's reset asserts and releases at a clk_axi edge, two cycles after the pin"
 
 [[crossing]]
 scheme = "other"
 from = ["rst_core_n"]
 to = ["u_running_sums.prm_permit"]
-reason = "the permit registers are also cleared by the raw reset so that the permits fall without a clock; their input is low throughout a core reset and for the synchronizer's two cycles after it, and only the pins read them"
+reason = "the raw pin also clears the permit registers through permit_clear_n, so that the permits fall without a clock; the clear is released by the synchronized core reset four clk_core cycles after the pin rises, their input is low while the core is in reset, and only the pins read them, since STATUS reads a copy that the synchronized reset alone clears"
 
 [[crossing]]
 scheme = "static"

@@ -8,7 +8,7 @@
  
      // Status
      input  logic                                sure,
-@@ -172,8 +173,10 @@
+@@ -173,8 +174,10 @@
              window_turns <= '0;
              inject_turns <= '0;
              rearm <= '0;
@@ -19,7 +19,7 @@
              if (request_start && request_write && top_region) begin
                  case (top_index)
                      6'd1: begin
-@@ -197,6 +200,7 @@
+@@ -198,6 +201,7 @@
                      6'd6: begin
                          if (request_strobe[0]) begin
                              rearm <= request_write_data[CHANNELS-1:0];
@@ -37,7 +37,7 @@
      input  logic                                                config_write,
      input  logic                                                config_read,
      input  logic [1:0]                                          config_channel,
-@@ -115,6 +116,7 @@
+@@ -116,6 +117,7 @@
      logic [CHANNELS-1:0]                                 bad_previous;
      logic [CHANNELS-1:0]                                 signal_lost;
      logic [CHANNELS-1:0]                                 trip_detect;
@@ -45,7 +45,7 @@
      logic [CHANNELS-1:0]                                 tripped_next;
      logic                                                turn_clock;
      logic [CHANNELS-1:0]                                 next_clock;
-@@ -331,8 +333,10 @@
+@@ -332,8 +334,10 @@
          end
      end
  
@@ -60,7 +60,7 @@
          if (!rst_n) begin
 --- a/rtl/blm_top.sv
 +++ b/rtl/blm_top.sv
-@@ -137,6 +137,7 @@
+@@ -139,6 +139,7 @@
      logic [11:0]                                            window_turns;
      logic [7:0]                                             inject_turns;
      logic [CHANNELS-1:0]                                    rearm;
@@ -68,7 +68,7 @@
      logic                                                   config_write;
      logic                                                   config_read;
      logic                                                   config_read_done;
-@@ -390,6 +391,7 @@
+@@ -392,6 +393,7 @@
          .unsure            (timer_unsure),
          .chan_enable       (chan_enable),
          .rearm             (rearm),
@@ -76,11 +76,11 @@
          .config_write      (config_write),
          .config_read       (config_read),
          .config_channel    (config_channel),
-@@ -488,6 +490,7 @@
+@@ -506,6 +508,7 @@
          .window_turns         (window_turns),
          .inject_turns         (inject_turns),
          .rearm                (rearm),
 +        .test_trip            (test_trip),
          .sure                 (timer_sure),
          .timing_error         (timing_error),
-         .permits              (prm_permit),
+         .permits              (status_permits),
