@@ -237,8 +237,10 @@ the last L_w complete turns and a fill count C_w.
 A channel is armed from the first slot 0 at which it is enabled, its
 baseline is valid and the timer is aligned outside the prologue and the
 unsure state. P, every H_w and every C_w are held at zero while the
-channel is not armed, and a channel that stops meeting these conditions
-is disarmed at once. A write of LENGTH_w clears H_w and C_w of that window
+channel is not armed, and a channel that stops meeting these conditions is
+disarmed at once. After a timing error P still takes the slots that began
+before it, so a turn that ended before the error is written to the history
+with its whole sum. A write of LENGTH_w clears H_w and C_w of that window
 of that channel. A write of LENGTH_w or THRESHOLD_w is in effect for the
 compares within 128 ``clk_core`` cycles of its response. Before that, a
 compare uses either the old or the new value of the register, and the
@@ -586,7 +588,9 @@ windows are marked damaged. The history entry of turn n is
 Turns are numbered from 0 at the prologue after a core reset, and the
 count goes on through a realignment. Every turn end after the first
 alignment writes both entries of its turn, with T(n) = 0 for a channel
-that is not armed.
+that is not armed. This includes a turn that ends at the realigning
+marker. A turn that a realignment cuts short has no turn end, and its
+entries are not written.
 Before a turn has been written, its entry holds whatever the SRAM held.
 A HISTORY read of the entry that a turn end is writing returns the old or
 the new turn sum, and the order is free. A read presented 96 ``clk_core``

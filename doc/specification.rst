@@ -254,7 +254,11 @@ deliver entry t together, ``RD_LATENCY`` cycles after slot t - 3, and
 ``blm_readout`` packs them into two data words. The header goes into the FIFO
 ahead of entry 0's words, and the trailer follows entry 2,047's words. The
 word format, the damage rules and the FIFO's drop rule are those of the
-*Coaldale-BLM interface*, Readout stream.
+*Coaldale-BLM interface*, Readout stream. A timing error reaches
+``blm_readout`` with the read-out flags, so it is counted in the turn in
+which the timer checked the marker. A realignment at a window start ends
+the read-out of the window that has just finished, and its trailer carries
+that window's damage.
 
 During a read-out the sums produce two words every three cycles, and the
 stream can take one word a cycle, so the FIFO drains between stalls. From an
@@ -275,10 +279,13 @@ sums and permits.
 A channel is armed from a slot 0 at which three conditions hold: its bit of
 ``CONTROL``, its baseline-valid level ``dcv_ready``, and the timer's aligned
 state outside the prologue and the unsure state. While any of them is false,
-P, H_w and C_w are held at zero and no trip is detected. The top ignores
-``dcv_`` and ``rd_`` of a channel while its own enable bit, delayed to match
-the partition pipeline, is low. A bad slot arrives as ``dcv_bad``, and two in
-a row trip the channel.
+P, H_w and C_w are held at zero and no trip is detected. Trips and the
+permit follow the timer's unsure state at once. P, H_w and C_w follow the
+timer state that travels with the slots on ``dcv_``, which a timing error
+reaches about 12 cycles later, so the slots ahead of the error still reach
+T(n). The top ignores ``dcv_`` and ``rd_`` of a channel while its own enable
+bit, delayed to match the partition pipeline, is low. A bad slot arrives as
+``dcv_bad``, and two in a row trip the channel.
 
 The turn sums T(n) of two channels share one history entry, as the
 *Coaldale-BLM interface*, Registers, gives. The history's single port serves
@@ -322,7 +329,11 @@ The counters keep running, so the windows and their read-out go on and are
 marked damaged. A second marker one turn after the first realigns the
 counters without waiting for a window boundary. The timer then starts a new
 prologue turn, and the running sums restart from zero when the channels arm
-again after it. No turn cut short by the realignment reaches a sum.
+again after it. No turn cut short by the realignment reaches a sum. A turn
+that ends at the realigning marker is whole, and the history writes its
+entries as at any other turn end. A realignment that comes while those
+writes are still due skips the rest of the catch-up reads and writes the
+entries at once.
 
 Clocks
 ------

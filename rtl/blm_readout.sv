@@ -56,6 +56,8 @@ module blm_readout
     logic [CHANNELS-1:0]                  event_turn;
     logic [CHANNELS-1:0]                  damage_accumulating;
     logic [CHANNELS-1:0]                  damage_readout;
+    logic [CHANNELS-1:0]                  damage_finished;
+    logic [CHANNELS-1:0]                  damage_trailer;
     logic                                 first_turn;
 
     // Word sequence of one entry
@@ -124,8 +126,10 @@ module blm_readout
     // Collect damaging events of the turn. An event in turn n damages the
     // windows holding turn n or n + 1, and in the first turn of a window
     // also the window read out in it. The turns follow the read-out flags,
-    // which lag the other events by less than the 32 cycles allowed.
+    // which lag the other events by less than the 32 cycles allowed. A
+    // timing error comes with those flags.
     assign event_now = slot_event | setting_event | ~chan_enable | (chan_enable ^ enable_q) | {CHANNELS{timing_error}};
+    assign damage_finished = damage_accumulating | event_now;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -143,7 +147,7 @@ module blm_readout
             end else if (window_start) begin
                 event_turn <= event_now;
                 damage_accumulating <= event_turn | event_now;
-                damage_readout <= damage_accumulating | event_now;
+                damage_readout <= damage_finished;
                 first_turn <= 1'b1;
             end else if (turn_start) begin
                 event_turn <= event_now;
@@ -211,8 +215,14 @@ module blm_readout
 
     assign end_by_realign = realign & reading;
 
+    // Flag the window that ends in this cycle by its own damage. A
+    // realignment at a window start cuts the finished window's read-out
+    // before damage_readout takes that damage, and no other trailer falls
+    // in a window start cycle.
+    assign damage_trailer = window_start ? damage_finished : damage_readout;
+
     assign header = {8'hA5, readout_sequence, 28'd0, readout_turns};
-    assign trailer = {8'h5A, window_sequence, ~damage_readout, 3'd0, window_dropping | end_by_realign, 32'(window_dropped)};
+    assign trailer = {8'h5A, window_sequence, ~damage_trailer, 3'd0, window_dropping | end_by_realign, 32'(window_dropped)};
 
     // Keep one entry for the trailer; once a word of a window finds no room,
     // drop the rest of its header and data words

@@ -108,6 +108,8 @@ module blm_running_sums
     logic [CHANNELS-1:0]                                 armable;
     logic [CHANNELS-1:0]                                 armed;
     logic [CHANNELS-1:0]                                 armed_next;
+    logic [CHANNELS-1:0]                                 summing;
+    logic [CHANNELS-1:0]                                 summing_next;
     logic [CHANNELS-1:0][SUM_BITS-1:0]                   partial;
     logic [CHANNELS-1:0][SUM_BITS-1:0]                   partial_next;
     logic [CHANNELS-1:0][LEVEL_BITS-1:0]                 trip_level;
@@ -220,6 +222,12 @@ module blm_running_sums
     assign armable = enable & dcv_ready_q & {CHANNELS{sure & ~unsure}};
     assign armed_next = armable & (armed | {CHANNELS{turn_start}});
 
+    // Sum the slots by the delayed timer state. A timing error sets unsure
+    // about 12 cycles before its slot reaches this point, and the slots
+    // ahead of it must still count in P and T(n). Trips and the permit
+    // stop at once.
+    assign summing_next = enable & dcv_ready_q & {CHANNELS{sure}} & (summing | {CHANNELS{turn_start}});
+
     // Add y to P from zero at slot 0. The loop closes in one cycle, so the
     // add starts straight from the registers: it is split at bits 11 and
     // 22, each upper block is formed for both carries in, and whether the
@@ -272,7 +280,7 @@ module blm_running_sums
             end else begin
                 overflow = current[31] & value[21] & high_zeros;
             end
-            if (!armed_next[c]) begin
+            if (!summing_next[c]) begin
                 partial_next[c] = '0;
             end else if (turn_start) begin
                 partial_next[c] = take ? SUM_BITS'($signed(value)) : '0;
@@ -289,11 +297,13 @@ module blm_running_sums
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             armed <= '0;
+            summing <= '0;
             partial <= '0;
             bad_previous <= '0;
             signal_lost <= '0;
         end else begin
             armed <= armed_next;
+            summing <= summing_next;
             partial <= partial_next;
             if (slot_start) begin
                 bad_previous <= slot_bad;
@@ -621,7 +631,7 @@ module blm_running_sums
         end
     end
 
-    // Hold C and the catch-up flag at zero while a channel is disarmed,
+    // Hold C and the catch-up flag at zero while a channel does not sum,
     // and clear them at a write of LENGTH
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -629,10 +639,10 @@ module blm_running_sums
         end else begin
             for (int c = 0; c < CHANNELS; c++) begin
                 for (int w = 0; w < WINDOWS; w++) begin
-                    if (!armed_next[c] || (channel_select[c] && window_select[w] && config_register == 2'd0)) begin
+                    if (!summing_next[c] || (channel_select[c] && window_select[w] && config_register == 2'd0)) begin
                         pending[c*WINDOWS+w] <= 1'b0;
                     end else if (turn_start) begin
-                        pending[c*WINDOWS+w] <= armed[c];
+                        pending[c*WINDOWS+w] <= summing[c];
                     end else if (write_back && level_channel == 2'(c) && level_window == 3'(w)) begin
                         pending[c*WINDOWS+w] <= 1'b0;
                     end
@@ -657,7 +667,7 @@ module blm_running_sums
             logic [7:0]                  length_value;
 
             // Take the catch-up result, or clear C; H then need not change
-            assign window_clear = !armed_next[c] || (channel_select[c] && window_select[w] && config_register == 2'd0);
+            assign window_clear = !summing_next[c] || (channel_select[c] && window_select[w] && config_register == 2'd0);
             assign window_take = write_back && (level_channel == 2'(c)) && (level_window == 3'(w)) && pending[c*WINDOWS+w];
 
             blm_clock_gate u_sum_gate (

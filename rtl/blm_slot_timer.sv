@@ -45,6 +45,7 @@ module blm_slot_timer
     output logic                  rd_turn_start,
     output logic                  rd_window_start,
     output logic                  rd_realign,
+    output logic                  rd_timing_error,
     output logic [CHANNELS-1:0]   rd_enable,
 
     // Window being read out, window accumulating and timer state
@@ -58,7 +59,7 @@ module blm_slot_timer
 
     localparam int MARKER_SPACING = SLOTS * WORDS_PER_SLOT;
     localparam int DCV_FLAGS = 5 + CHANNELS;
-    localparam int RD_FLAGS = 6;
+    localparam int RD_FLAGS = 7;
 
     // Timer state of the word on the partition inputs
     logic                    aligned;
@@ -384,11 +385,11 @@ module blm_slot_timer
     assign table_read_data = memory_read_q;
 
     // Delay the word's flags to the spine registers of dcv_. A turn start
-    // that coincides with a realignment is the new prologue's, so it is
-    // dropped there and in the readout line.
+    // that coincides with a realignment is kept, because it ends a whole
+    // turn whose sums the history must still write.
     assign dcv_line_in = {
         aligned & (slot_phase == 2'd0),
-        turn_start & ~realign_now,
+        turn_start,
         inject_bit & (inject_remaining != '0),
         sure,
         realign_now,
@@ -427,8 +428,9 @@ module blm_slot_timer
 
     // Delay the read-out flags to the spine registers of rd_. The
     // realignment travels with them, so that it ends the read-out after the
-    // entries of the slots before it.
-    assign rd_line_in = {send, first, last, turn_start & ~realign_now, window_start, realign_now};
+    // entries of the slots before it. A timing error travels with them too,
+    // and its damage falls in the turn in which the marker was checked.
+    assign rd_line_in = {send, first, last, turn_start, window_start, realign_now, marker_error};
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -440,7 +442,7 @@ module blm_slot_timer
         end
     end
 
-    assign {rd_send, rd_first, rd_last, rd_turn_start, rd_window_start, rd_realign} = rd_line[RD_LATENCY];
+    assign {rd_send, rd_first, rd_last, rd_turn_start, rd_window_start, rd_realign, rd_timing_error} = rd_line[RD_LATENCY];
     assign rd_enable = rd_enable_line[RD_LATENCY];
 
 endmodule

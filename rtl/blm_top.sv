@@ -91,6 +91,7 @@ module blm_top
     logic                                                   rd_turn_start;
     logic                                                   rd_window_start;
     logic                                                   rd_realign;
+    logic                                                   rd_timing_error;
     logic [CHANNELS-1:0]                                    rd_enable;
     logic [15:0]                                            readout_sequence;
     logic [11:0]                                            readout_turns;
@@ -233,6 +234,7 @@ module blm_top
         .rd_turn_start    (rd_turn_start),
         .rd_window_start  (rd_window_start),
         .rd_realign       (rd_realign),
+        .rd_timing_error  (rd_timing_error),
         .rd_enable        (rd_enable),
         .readout_sequence (readout_sequence),
         .readout_turns    (readout_turns),
@@ -432,7 +434,7 @@ module blm_top
         .chan_enable      (chan_enable),
         .slot_event       (slot_event),
         .setting_event    (setting_event),
-        .timing_error     (timing_error),
+        .timing_error     (rd_timing_error),
         .ro_data          (ro_data),
         .ro_valid         (ro_valid),
         .ro_last          (ro_last),

@@ -48,6 +48,7 @@ module blm_turn_history
     logic                  sweep_first_n;
     logic [TABLE_SIZE-1:0] window_select;
     logic [7:0]            turn_number;
+    logic [7:0]            write_turn;
     logic [7:0]            length;
     logic [7:0]            read_turn;
     logic [8:0]            engine_address;
@@ -72,6 +73,10 @@ module blm_turn_history
     // levels for the next one, this turn's first. Starting with the next
     // turn's levels left channels 2 and 3 without a next-turn sweep late in
     // some turns, so a THRESHOLD write took up to 143 cycles to act.
+    //
+    // A realignment skips the catch-up reads, since it clears every H. It
+    // writes at once the sums of a turn that ends with it, or of one whose
+    // writes were still due, so that every whole turn reaches the history.
     assign restart = turn_start | realign;
     assign engine_issue = issue_slot & ~restart;
     assign sweep_end = (sweep_channel == 2'(CHANNELS - 1)) && (sweep_window == 3'(WINDOWS - 1));
@@ -86,16 +91,20 @@ module blm_turn_history
             sweep_channel <= '0;
             sweep_window <= '0;
             turn_number <= '0;
+            write_turn <= '0;
         end else begin
             issue_slot <= ~issue_slot;
             if (restart) begin
-                catch_up <= turn_start;
+                catch_up <= turn_start | catch_up;
                 next_sweep <= 1'b0;
-                writing <= 1'b0;
+                writing <= realign & (turn_start | catch_up);
                 write_half <= 1'b0;
                 sweep_channel <= '0;
                 sweep_window <= '0;
                 turn_number <= turn_number + 1'b1;
+                if (turn_start) begin
+                    write_turn <= turn_number;
+                end
             end else if (engine_issue) begin
                 if (writing) begin
                     write_half <= ~write_half;
@@ -152,7 +161,7 @@ module blm_turn_history
 
     always_comb begin
         if (writing) begin
-            engine_address = {turn_number - 1'b1, write_half};
+            engine_address = {write_turn, write_half};
         end else begin
             engine_address = {read_turn, sweep_channel[1]};
         end
