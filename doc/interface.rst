@@ -55,8 +55,8 @@ may not have been done, and in both cases the register holds its reset
 value after the reset. A transfer presented while the core is in reset
 waits, and it is accepted in the first ``clk_axi`` cycle after the core
 reset ends and served normally, as is a transfer first presented in that
-cycle. A ``tim_turn`` marker in the first two ``clk_core`` cycles after
-``rst_core_n`` rises is ignored. The pattern table and the history keep
+cycle. A ``tim_turn`` marker in the first four ``clk_core`` cycles after
+``rst_core_n`` rises is ignored, and one in the fifth cycle aligns the timer. The pattern table and the history keep
 their contents through a core reset.
 
 An AXI reset alone clears the AXI slave, which then holds ``awready``,
@@ -121,22 +121,29 @@ error does the following:
 * sets the sticky error bit ``STATUS.timing_error`` and increments
   ``TIMING_ERRORS``;
 * puts the timer in the unsure state, in which the baselines stop learning
-  and every permit is held low;
+  and every enabled channel's permit is held low;
 * damages the windows of every channel (see Readout).
 
 In the unsure state the counters keep running, so windows and their
-read-out go on. The timer then waits for two markers 6,144 cycles apart.
-The second of them realigns the timer: its cycle becomes slot 0, phase 0
-of a new prologue turn. Realignment ends a read-out in progress at once
-with its trailer, drops the window that was accumulating without reading
-it out, and clears P, every H_w and every fill count of every channel. The
-window after the new prologue gets the next sequence number.
+read-out go on. The timer then waits for two markers 6,144 cycles apart,
+and the marker that caused the timing error can be the first of them.
+No further timing error is counted until the timer realigns. The second
+marker realigns the timer: its cycle becomes slot 0, phase 0 of a new
+prologue turn. Realignment ends a read-out in progress at once with its
+trailer, drops the window that was accumulating without reading it out,
+and clears P, every H_w and every fill count of every channel. The
+dropped window keeps its sequence number, which is never sent, and the
+window after the new prologue gets the number after it.
 
 A timing error in the last turn of a window follows the same rules. The
 window and the one after it are damaged on every channel. The window is
 read out in the next turn while the timer is unsure, and when the
 realignment falls in that turn, the read-out ends there with a truncated
-trailer.
+trailer. A window's read-out begins at slot 2,045 of its last turn, so a
+realignment from that slot up to and including the cycle of the turn's
+end also ends it at once with a truncated trailer. A realigning marker
+exactly on that turn's end also drops the window that would start there,
+and that window takes a sequence number.
 
 Bunch pattern
 -------------
@@ -174,7 +181,11 @@ entry.
 ``tim_inject`` opens the injection window at the next turn start, for
 ``INJECT_TURNS`` turns. A new pulse while the window is open restarts the
 count from the next turn start. ``INJECT_TURNS`` = 0 keeps the window
-closed.
+closed. Every cycle in which ``tim_inject`` is high counts as a pulse, and
+a pulse before the timer first aligns is ignored. Every turn start counts
+for the window, the prologue's and a realigning marker's included, and
+``INJECT_TURNS`` is read at the turn start at which the window opens or
+restarts.
 
 Channel processing
 ------------------
@@ -202,8 +213,8 @@ Baseline subtraction
 Slot integral
    With the channel's phase p (0 to 23), slot s is integrated as
    x[s] = d(24s + p) + ... + d(24s + p + 23), where d(i) is the i-th
-   sample of the stream counted from slot 0. For p > 0 the last word of
-   slot 2,047 is word 0 of the next turn. x is 20-bit signed. Slot s is
+   sample of the stream counted from slot 0. For p > 0 the last samples
+   of slot 2,047 lie in word (p - 1) div 8 of the next turn. x is 20-bit signed. Slot s is
    bad if any word that holds one of its 24 samples is invalid.
 
 Deconvolution
@@ -242,11 +253,15 @@ the last L_w complete turns and a fill count C_w.
 
 A channel is armed from the first slot 0 at which it is enabled, its
 baseline is valid and the timer is aligned outside the prologue and the
-unsure state. P, every H_w and every C_w are held at zero while the
-channel is not armed, and a channel that stops meeting these conditions is
-disarmed at once. After a timing error P still takes the slots that began
-before it, so a turn that ended before the error is written to the history
-with its whole sum. A write of LENGTH_w clears H_w and C_w of that window
+unsure state. The baseline must be valid for every word of that slot, and
+word w is subtracted with the baseline after word w-2. With the first gap
+word of a run at word 0 of slot 0, a channel therefore arms at that slot 0
+for p = 16 to 23 and one turn later for p = 0 to 15. P, every H_w and
+every C_w are held at zero while the channel is not armed, and a channel
+that stops meeting these conditions is disarmed at once. After a timing
+error P still takes the slots that began before it, so a turn that ended
+before the error is written to the history with its whole sum. A write of
+LENGTH_w clears H_w and C_w of that window
 of that channel. A write of LENGTH_w or THRESHOLD_w is in effect for the
 compares within 128 ``clk_core`` cycles of its response. Before that, a
 compare uses either the old or the new value of the register, and the
@@ -256,9 +271,12 @@ lower a threshold, you write THRESHOLD_LO first, and to raise it,
 THRESHOLD_HI first, so that no compare in between sees a threshold below
 both the old and the new one.
 
-A trip is latched. A channel also trips on loss of signal, when two
-consecutive slots are bad. Trips are only detected while the channel is
-armed. A write of 1 to the channel's bit of ``REARM``
+A trip is latched. A compare that trips holds until the next compare, so
+a rearm while S_w >= THRESHOLD_w leaves the latch set and the permit low.
+A channel also trips on loss of signal, when two consecutive slots are
+bad, and a bad slot just before the slot 0 at which the channel arms
+counts as the first of the two. Trips are only detected while the channel
+is armed. A write of 1 to the channel's bit of ``REARM``
 clears the latch, unless a trip occurs in the same cycle, in which case
 the latch stays set. A rearm clears the latch whether or not the channel
 is enabled or armed. ``prm_permit[c]`` is high when channel c is armed and
@@ -417,7 +435,7 @@ the order above. A disabled channel gives S[t] = 0. A channel's valid flag
 is cleared when an event damages the window:
 
 * the channel is disabled, enabled, or its PHASE or TAP registers are
-  written;
+  written (a write that is ignored damages nothing);
 * a bad slot of the channel, or a slot computed while its baseline was
   not valid;
 * a timing error (every channel).
@@ -431,10 +449,12 @@ read-out runs in turn n. A channel that is disabled for all or part of a
 turn gives that turn an event. An event within 32 cycles of a turn
 boundary may be counted in either turn.
 
-A FIFO of 16 words covers stalls of ``ro_ready``, and the sums never
-wait. One entry is always kept free for the trailer. A header or data
-word that finds no room beyond that entry is dropped, and so is every
-later header and data word of the same window. The trailer is sent with
+A FIFO of 16 words and the output register behind it cover stalls of
+``ro_ready``, and the sums never wait. One FIFO entry is always kept free
+for the trailer, so a stall holds 16 header and data words (15 in the FIFO
+and one in the output register) before one is dropped. A header or data
+word that finds no room beyond the trailer's entry is dropped, and so is
+every later header and data word of the same window. The trailer is sent with
 the drop count and the truncated flag, and it is written to the FIFO even
 when every other entry is full. The one exception is a stall so long that
 the previous window's trailer still waits in that entry when the next
@@ -453,7 +473,8 @@ as a write to the same register returns the written value. A read of an
 unmapped address returns zero with SLVERR, and a write to one is ignored
 with SLVERR. A write to a read-only register is ignored with OKAY, except
 in the history window, where it gets SLVERR. ``WSTRB`` selects bytes.
-``AWPROT`` and ``ARPROT`` are ignored.
+``AWPROT``, ``ARPROT`` and address bits 1:0 are ignored. Bits that a
+register does not list read zero and ignore writes.
 
 .. list-table::
    :header-rows: 1
@@ -557,8 +578,9 @@ Channel registers:
      - PHASE
      - RW
      - 0
-     - Bits 4:0, integration phase p (0 to 23). A write of 24 or more is
-       ignored.
+     - Bits 4:0, integration phase p (0 to 23). A write is ignored when
+       bits 4:0 of the value after ``WSTRB`` are 24 or more, so a write of
+       0x37 sets 23.
    * - 1 to 3
      - TAP1 to TAP3
      - RW
@@ -574,12 +596,15 @@ Channel registers:
      - BASELINE
      - RO
      - 0
-     - Bits 19:0, the baseline b.
+     - Bits 19:0, the baseline b. Not specified while the baseline is not
+       valid.
    * - 6
      - CHANNEL_STATUS
      - RO
      - 0
-     - Bit 0 baseline valid.
+     - Bit 0 baseline valid. For a disabled channel it keeps its value
+       until the channel is enabled again, while ``STATUS`` bit 12+c reads
+       0.
    * - 7
      -
      - RO
@@ -595,8 +620,9 @@ Turns are numbered from 0 at the prologue after a core reset, and the
 count goes on through a realignment. Every turn end after the first
 alignment writes both entries of its turn, with T(n) = 0 for a channel
 that is not armed. This includes a turn that ends at the realigning
-marker. A turn that a realignment cuts short has no turn end, and its
-entries are not written.
+marker. A turn that a realignment cuts short writes no entry, and a core
+reset within 96 ``clk_core`` cycles after a turn's end may leave that turn
+unwritten.
 Before a turn has been written, its entry holds whatever the SRAM held.
 A HISTORY read of the entry that a turn end is writing returns the old or
 the new turn sum, and the order is free. A read presented 96 ``clk_core``

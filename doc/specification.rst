@@ -262,8 +262,10 @@ that window's damage.
 
 During a read-out the sums produce two words every three cycles, and the
 stream can take one word a cycle, so the FIFO drains between stalls. From an
-empty FIFO a stall of about 20 cycles of ``ro_ready`` loses nothing, because
-15 entries are open to header and data words. The sums never wait for the
+empty FIFO a stall of up to 21 cycles of ``ro_ready`` loses nothing, because
+16 header and data words are kept before one is dropped: 15 in the FIFO,
+whose 16th entry is kept for the trailer, and one in the east-edge output
+register. The sums never wait for the
 stream. With N = 1 the read-out of one window runs while the next window
 accumulates, so read-outs follow each other with no gap.
 
@@ -325,8 +327,8 @@ The marker is compared with the timer's count delayed to the pins. The first
 timing error puts the timer in the unsure state at once. The timer then
 holds ``slot_gap`` low, so the baselines stop learning, and it drops the
 aligned state, so every enabled channel is disarmed and its permit falls.
-The counters keep running, so the windows and their read-out go on and are
-marked damaged. A second marker one turn after the first realigns the
+The counters keep running, so the windows and their read-out go on, and the
+windows that hold the error's turn or the next one are marked damaged. A second marker one turn after the first realigns the
 counters without waiting for a window boundary. The timer then starts a new
 prologue turn, and the running sums restart from zero when the channels arm
 again after it. No turn cut short by the realignment reaches a sum. A turn
@@ -392,8 +394,8 @@ timed path.
 The synchronized core reset goes first to the AXI slave, which samples it on
 ``clk_axi`` over a timed path. Two more ``clk_core`` registers delay it
 before it reaches the core logic and the partitions' ``rst_core_n``. The
-slave thus stops accepting transfers, and marks an accepted one for SLVERR,
-before any core register is cleared. The core domain in turn samples the
+slave thus takes no transfer after the core has entered reset, and marks an
+accepted one for SLVERR. The core domain in turn samples the
 synchronized AXI reset and ignores requests while it is low. What a reset of
 one domain alone does is given in the *Coaldale-BLM interface*, Clocks and
 resets.
@@ -437,10 +439,11 @@ or loses, for every register whose value can reach an output.
    * - Unit
      - State after a core reset alone
    * - ``blm_axi_slave``
-     - Not reset. It accepts no transfer from two ``clk_core`` cycles after
-       the pin falls until the first ``clk_axi`` edge after the core has
-       left reset. A transfer that it accepted and had not answered is
-       answered with SLVERR. Its request toggle is held at zero, so the
+     - Not reset. The last transfer that it can accept is one taken at the
+       ``clk_axi`` edge at which the core enters reset, which it answers
+       with SLVERR without doing it. It accepts none after that edge until
+       the first ``clk_axi`` edge after the core has left reset. A transfer
+       that it accepted and had not answered is answered with SLVERR. Its request toggle is held at zero, so the
        core finds no request when it comes out of reset.
    * - ``blm_registers``
      - ``CONTROL``, ``WINDOW_TURNS`` and ``INJECT_TURNS`` at zero, the
@@ -480,9 +483,10 @@ The SRAM contents are not reset:
   are never read out. The prologue has no read-out, and the first turn of
   window 0 clears every entry before its read-out.
 
-A marker on ``tim_turn`` in the first two ``clk_core`` cycles after
-``rst_core_n`` rises comes while the core is still in reset and is ignored.
-A marker from the third cycle on can align the timer. A transfer presented
+A marker on ``tim_turn`` in the first four ``clk_core`` cycles after
+``rst_core_n`` rises comes while the core is still in reset and is ignored,
+since the west-edge register of ``tim_turn`` is held in reset until then. A
+marker from the fifth cycle on can align the timer. A transfer presented
 in the first ``clk_axi`` cycle after the reset ends is served normally.
 
 After a core reset alone the design therefore behaves exactly as after
