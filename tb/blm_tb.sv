@@ -34,7 +34,7 @@ module blm_tb;
     localparam int SWEEP_MARGIN = 12;
     localparam int SWEEP_ALIGN = 16;
     localparam int SWEEP_WRITE = 64;
-    localparam int RUN_LIMIT = 160000;
+    localparam int RUN_LIMIT = 250000;
 
     // Register map
     localparam logic [15:0] ADDR_ID = 16'h0000;
@@ -149,6 +149,10 @@ module blm_tb;
 
     function automatic void progress(string text);
         $display("[%0s %0d] %s", test_name, cycle, text);
+    endfunction
+
+    function automatic void begin_case(string name);
+        progress($sformatf("case %0s", name));
     endfunction
 
     // ------------------------------------------------------------------
@@ -266,6 +270,8 @@ module blm_tb;
     longint invalid_first [4][4];
     longint invalid_last [4][4];
     int     invalid_sample = 16383;
+    longint pulse_first [4][2];
+    int     pulse_height [4][2];
 
     bit     marker_periodic = 1'b0;
     longint marker_reference = 0;
@@ -295,7 +301,15 @@ module blm_tb;
                 invalid_last[c][k] = -2;
             end
             inject_at[c] = -1;
+            for (int k = 0; k < 2; k++) begin
+                pulse_first[c][k] = -100;
+                pulse_height[c][k] = 0;
+            end
         end
+        clear_markers();
+    endfunction
+
+    function automatic void clear_markers();
         for (int k = 0; k < 8; k++) begin
             marker_extra[k] = -1;
             marker_skip[k] = -1;
@@ -330,6 +344,8 @@ module blm_tb;
                     if (bump_spread[channel][k] > 0) value = value + ((slot * 7919 + turn * 104729) % bump_spread[channel][k]);
                 end
         end
+        for (int k = 0; k < 2; k++)
+            if (8 * at + index >= pulse_first[channel][k] && 8 * at + index < pulse_first[channel][k] + 24) value = value + pulse_height[channel][k];
         if (8 * at + index >= override_first[channel] && 8 * at + index <= override_last[channel]) value = override_value[channel];
         if (value > 16383) value = 16383;
         if (value < 0) value = 0;
@@ -1195,6 +1211,7 @@ module blm_tb;
     int          windows_checked = 0;
     int          windows_truncated = 0;
     int          last_sequence = -1;
+    logic [63:0] last_trailer;
     longint      header_cycle [4];
     longint      workload_dropped = 0;
 
@@ -1314,6 +1331,7 @@ module blm_tb;
         if (last_sequence >= 0 && window_number != ((last_sequence + 1) & 'hFFFF) && !record_cut[record])
             note($sformatf("window %0d follows window %0d", window_number, last_sequence));
         last_sequence = window_number;
+        last_trailer = trailer;
         windows_checked++;
         progress($sformatf("window %0d: %0d data words, flags %h, truncated %0d, dropped %0d, %0d mismatches", window_number, rx_count,
                            flags, trailer[32], dropped, mismatches));
@@ -2232,6 +2250,52 @@ module blm_tb;
         reg_expect_model(ADDR_WINDOW_COUNT, "window count after the restart");
         check_turn_sums(2, 2, 1'b0);
         wait_windows(base + 3);
+        check_status_at_core_reset();
+    endtask
+
+    // A read answered before the core follows rst_core_n, four cycles after the pin falls, reads the
+    // core's state as it was. Only prm_permit falls at once, so STATUS bits 7:4 must still show the permits.
+    task automatic check_status_at_core_reset();
+        logic [31:0] previous, data;
+        logic [1:0] response;
+        bit answered;
+        real accepted, taken;
+        int guard;
+        begin_case("status_at_core_reset");
+        reg_read(ADDR_STATUS, previous);
+        if (previous[7:4] !== 4'hF) fail($sformatf("bench: permits %b before the core reset, expected all high", previous[7:4]));
+
+        // Drop rst_core_n 1 ns after the edge that takes the read's address
+        axi_align();
+        fork
+            axi_read_now(ADDR_STATUS, data, response, answered, accepted);
+            begin
+                guard = 0;
+                do begin
+                    axi_step();
+                    guard++;
+                end while (!edge_ar && guard < 100);
+                #0.5;
+                rst_core_n = 1'b0;
+                progress("rst_core_n falls 1 ns after the STATUS read is accepted");
+                repeat (8) @(posedge clk_core);
+                #1;
+                rst_core_n = 1'b1;
+            end
+        join
+        wait_cycles(8);
+
+        // Judge the read against the STATUS read just before
+        taken = read_responded - core_fall_time;
+        if (!answered) begin
+            fail("status_at_core_reset: no response to the STATUS read");
+        end else if (taken > 4.5 * period_ns) begin
+            fail($sformatf("bench: status_at_core_reset: read answered %0.1f ns after rst_core_n fell, after the core followed it", taken));
+        end else if (response !== OKAY || data !== previous) begin
+            fail($sformatf("status_at_core_reset: STATUS read taken %0.1f ns after rst_core_n fell answers %0d with %08h, expected OKAY with %08h (permits %b, were %b)",
+                           taken, response, data, previous, data[7:4], previous[7:4]));
+        end
+        progress($sformatf("STATUS read taken %0.1f ns after rst_core_n fell: response %0d, %08h, before %08h", taken, response, data, previous));
     endtask
 
     task automatic run_reset_axi();
@@ -2337,6 +2401,91 @@ module blm_tb;
         check_model_registers("after the AXI resets");
         reg_expect_model(ADDR_STATUS, "status after the AXI resets");
         wait_windows(3);
+
+        check_window_write_reset();
+        check_unaccepted_write(1'b0);
+        check_unaccepted_write(1'b1);
+    endtask
+
+    // AXI reset at each clk_axi cycle of a THRESHOLD write, which may be done whole or not at all and
+    // must leave every other register alone
+    task automatic check_window_write_reset();
+        localparam logic [31:0] WRITTEN = 32'h12345616;
+        logic [15:0] target;
+        logic [31:0] data;
+        logic [1:0] response;
+        bit answered;
+        real accepted;
+        begin_case("axi_reset_in_window_write");
+        target = length_address(3, 5) + 4;
+        marker_periodic = 1'b0;
+        clear_markers();
+
+        // The core's schedule against clk_axi follows the release of its reset, so sweep after a release on each clk_core phase
+        for (int phase = 0; phase < 2; phase++) begin
+            pulse_core_reset(8 + phase);
+            wait_cycles(8);
+            progress($sformatf("THRESHOLD_LO of channel 3 window 5 written with rst_axi_n falling in each cycle, core released on phase %0d", phase));
+            for (int offset = 0; offset < 8; offset++) begin
+                axi_align();
+                fork
+                    axi_write_now(target, WRITTEN, 4'hF, response, answered, accepted);
+                    begin
+                        repeat (offset) axi_step();
+                        pulse_axi_reset(4);
+                    end
+                join
+                repeat (4) @(posedge clk_axi);
+
+                // Judge the written register, then the register at address 0 of the window block
+                reg_read(target, data);
+                if (answered ? data !== WRITTEN : (data !== WRITTEN && data !== 32'hFFFFFFFF))
+                    fail($sformatf("axi_reset_in_window_write: phase %0d, rst_axi_n %0d cycles into the write (%0s): THRESHOLD_LO(3,5) reads %08h",
+                                   phase, offset, answered ? "answered" : "abandoned", data));
+                if (data !== 32'hFFFFFFFF) reg_write(target, 32'hFFFFFFFF);
+                reg_read(length_address(0, 0), data);
+                if (data !== 0) begin
+                    fail($sformatf("axi_reset_in_window_write: phase %0d, rst_axi_n %0d cycles into the write (%0s): LENGTH(0,0) reads %08h, expected 0",
+                                   phase, offset, answered ? "answered" : "abandoned", data));
+                    reg_write(length_address(0, 0), 0);
+                end
+            end
+            check_model_registers($sformatf("after the window write sweep on phase %0d", phase));
+        end
+    endtask
+
+    // A write whose AWREADY and WREADY are high when rst_axi_n falls, before the edge that would take it.
+    // The master drops its valids at once, as it must in reset, and never presents the write again.
+    // With no handshake no transfer took place, so INJECT_TURNS keeps its value.
+    task automatic check_unaccepted_write(input bit data_held);
+        bit ready;
+        begin_case(data_held ? "unaccepted_write_data_held" : "unaccepted_write_data_cleared");
+        reg_write(ADDR_INJECT_TURNS, 32'h05);
+        axi_align();
+        s_axi_awaddr = ADDR_INJECT_TURNS;
+        s_axi_awprot = 3'b000;
+        s_axi_awvalid = 1'b1;
+        s_axi_wdata = 32'h21;
+        s_axi_wstrb = 4'hF;
+        s_axi_wvalid = 1'b1;
+        axi_step();
+        ready = s_axi_awready === 1'b1 && s_axi_wready === 1'b1;
+
+        // Reset three clk_core cycles after the write was presented, one before the next clk_axi edge
+        @(posedge clk_core);
+        #0.5;
+        rst_axi_n = 1'b0;
+        s_axi_awvalid = 1'b0;
+        s_axi_wvalid = 1'b0;
+        if (!data_held) s_axi_wdata = 32'h0;
+        progress($sformatf("rst_axi_n falls with AWREADY and WREADY high; valids dropped, WDATA %0s", data_held ? "held" : "driven to 0"));
+        repeat (4) @(posedge clk_axi);
+        #1;
+        rst_axi_n = 1'b1;
+        repeat (4) axi_step();
+        if (!ready) fail("bench: AWREADY and WREADY were not high one clk_axi edge after the write was presented");
+        reg_expect(ADDR_INJECT_TURNS, 32'h05, data_held ? "unaccepted_write_data_held: INJECT_TURNS" : "unaccepted_write_data_cleared: INJECT_TURNS");
+        reg_write(ADDR_INJECT_TURNS, 32'h0);
     endtask
 
     task automatic run_reset_both();
@@ -2765,6 +2914,46 @@ module blm_tb;
         check_timing_errors("early marker in the last turn of a window");
         reg_expect_model(ADDR_WINDOW_COUNT, "window count after the realignment in a read-out");
         wait_windows(windows_needed);
+
+        check_window_end_realign(3, 0);
+        check_window_end_realign(4, 1);
+    endtask
+
+    // A stray marker in the second-to-last turn of a window of several turns, with the regular markers
+    // going on, so that the second of them realigns the timer exactly where the window ends, 9 cycles
+    // into its read-out. The read-out is cut there, and its trailer must clear every valid flag, because
+    // the timing error damaged the window. The window before it is one turn long and clean, so that its
+    // flags differ from the cut window's.
+    task automatic check_window_end_realign(input int turns, input int index);
+        int first, sequence_number;
+        longint stray, realign;
+        begin_case($sformatf("realign_at_window_end_%0d_turns", turns));
+        if (timer_position > TURN_CYCLES - 300) wait_slot(relative_turn() + 1, 30);
+        reg_write(ADDR_WINDOW_TURNS, 0);
+        first = window_current >= 0 ? record_last_turn(window_current) + 1 - prologue_turn : 1;
+        wait_slot(first, 300);
+        if (window_current < 0 || record_start[window_current] != prologue_turn + first || record_turns[window_current] != 1)
+            fail($sformatf("bench: no one-turn window starts at turn %0d", first));
+        reg_write(ADDR_WINDOW_TURNS, turns - 1);
+
+        // The cut window holds turns first + 1 to first + turns
+        stray = turn_cycle(first + turns - 1) + 3 * 600;
+        realign = turn_cycle(first + turns + 1);
+        marker_extra[index] = stray;
+        progress($sformatf("window of %0d turns from turn %0d, stray marker at cycle %0d, realignment at cycle %0d", turns, first + 1, stray,
+                           realign));
+        wait_slot(first + 1, 100);
+        sequence_number = record_sequence[window_current];
+        if (record_turns[window_current] != turns) fail($sformatf("bench: window %0d has %0d turns in the model", sequence_number, record_turns[window_current]));
+
+        // Judge the trailer that the realignment forces out
+        while (cycle < realign + 300) @(posedge clk_core);
+        if (last_sequence != sequence_number)
+            fail($sformatf("realign_at_window_end_%0d_turns: last trailer is of window %0d, expected window %0d", turns, last_sequence, sequence_number));
+        else if (!last_trailer[32] || last_trailer[39:36] != 4'h0)
+            fail($sformatf("realign_at_window_end_%0d_turns: window %0d cut at its end has trailer %016h, expected truncated with valid flags 0",
+                           turns, sequence_number, last_trailer));
+        else progress($sformatf("window %0d cut at its end: trailer %016h", sequence_number, last_trailer));
     endtask
 
     task automatic check_timing_errors(input string label);
@@ -3353,6 +3542,114 @@ module blm_tb;
         reg_read(ADDR_TIMING_ERRORS, data);
         if (data != 0) fail($sformatf("TIMING_ERRORS reads %0d, expected 0", data));
         wait_windows(3);
+
+        check_realign_turn_end();
+        check_error_after_turn();
+    endtask
+
+    // Read the four turn sums of turn n from the history
+    task automatic read_turn_sums(input int turn, output logic [31:0] sums [4]);
+        for (int c = 0; c < 4; c++) reg_read(history_address(2 * (turn % 256) + c / 2, c % 2), sums[c]);
+    endtask
+
+    // Every turn end writes both entries of its turn, with T(n) = 0 for a channel that is not armed.
+    // Turn 4 below ends exactly at a realignment and turn 7 ends 9 cycles before one, both in the unsure
+    // state. Their entries still hold the armed sums that the run wrote before the core reset, so a
+    // write that is lost shows.
+    task automatic check_realign_turn_end();
+        logic [31:0] old_sums [2][4];
+        logic [31:0] sums [4];
+        int turns [2] = '{4, 7};
+        longint start;
+        begin_case("realign_at_turn_end");
+        read_turn_sums(4, old_sums[0]);
+        read_turn_sums(7, old_sums[1]);
+        for (int k = 0; k < 2; k++)
+            for (int c = 0; c < 4; c++)
+                if (old_sums[k][c] == 0) fail($sformatf("bench: T(%0d) of channel %0d is 0 before the case", turns[k], c));
+        marker_periodic = 1'b0;
+        clear_markers();
+        pulse_core_reset(8);
+        wait_cycles(8);
+
+        // Two-turn windows, so that each read-out cut below belongs to a window that holds a damaged turn
+        reg_write(ADDR_CONTROL, 32'hF);
+        reg_write(ADDR_WINDOW_TURNS, 1);
+        schedule_marker(16);
+        start = marker_reference;
+
+        // Armed in turn 2; the marker of turn 3 is left out, so the marker of turn 4 is the first of two
+        // and the next one realigns the timer exactly where turn 4 ends
+        marker_skip[0] = start + 3 * TURN_CYCLES;
+        progress($sformatf("marker of turn 3 left out, realignment at the end of turn 4 (cycle %0d)", start + 5 * TURN_CYCLES));
+        while (cycle < start + 5 * TURN_CYCLES + HISTORY_SETTLE) @(posedge clk_core);
+        read_turn_sums(4, sums);
+        for (int c = 0; c < 4; c++)
+            if (sums[c] !== 0)
+                fail($sformatf("realign_at_turn_end: T(4) of channel %0d reads %08h, expected 0 (the entry held %08h)", c, sums[c], old_sums[0][c]));
+
+        // The new prologue is turn 5. Its end marker is left out, and every marker from turn 7 on is 9 cycles
+        // late, so the realignment falls 9 cycles after turn 7 ends.
+        marker_skip[1] = start + 6 * TURN_CYCLES;
+        while (cycle <= start + 6 * TURN_CYCLES) @(posedge clk_core);
+        marker_reference = start + 7 * TURN_CYCLES + 9;
+        progress($sformatf("marker of turn 6 left out, markers 9 cycles late from turn 7, realignment at cycle %0d", marker_reference + TURN_CYCLES));
+        while (cycle < start + 8 * TURN_CYCLES + 9 + HISTORY_SETTLE) @(posedge clk_core);
+        read_turn_sums(7, sums);
+        for (int c = 0; c < 4; c++)
+            if (sums[c] !== 0)
+                fail($sformatf("realign_at_turn_end: T(7) of channel %0d reads %08h, expected 0 (the entry held %08h)", c, sums[c], old_sums[1][c]));
+        progress("turn sums of the turns ended at a realignment read");
+    endtask
+
+    // A timing error o cycles after the end of a whole armed turn must leave that turn's sum in the
+    // history. The signal is flat, so with phase 0 and no taps the turn sum is 24 times the heights of
+    // the pulses at slots 600 and 2047, the last slot, whose samples all reach the pins before the error.
+    task automatic check_error_after_turn();
+        int offsets [3] = '{0, 3, 9};
+        logic [31:0] sums [4];
+        longint start, expected;
+        int offset;
+        begin_case("error_after_turn_end");
+        stim_started = 1'b0;
+        for (int trial = 0; trial < 3; trial++) begin
+            offset = offsets[trial];
+            marker_periodic = 1'b0;
+            clear_markers();
+            pulse_core_reset(8);
+            wait_cycles(8);
+
+            // Keep the baselines off slots 2044 to 2047
+            if (trial == 0) reg_write(pattern_address(511), 32'h4444);
+            reg_write(ADDR_CONTROL, 32'hF);
+            start = cycle + 16;
+            marker_reference = start;
+            marker_periodic = 1'b1;
+            for (int c = 0; c < 4; c++) begin
+                pulse_first[c][0] = 8 * (start + 2 * TURN_CYCLES + 3 * 600);
+                pulse_height[c][0] = 60 + 40 * trial + 11 * c;
+                pulse_first[c][1] = 8 * (start + 2 * TURN_CYCLES + 3 * 2047);
+                pulse_height[c][1] = 20 + 7 * trial + 3 * c;
+            end
+            if (offset == 0) marker_skip[0] = start + 3 * TURN_CYCLES;
+            else marker_extra[0] = start + 3 * TURN_CYCLES + offset;
+            progress($sformatf("timing error %0d cycles after the end of turn 2 (%0s)", offset, offset == 0 ? "marker left out" : "extra marker"));
+
+            // Read T(2) once the next turn has run for the settling time
+            while (cycle < start + 3 * TURN_CYCLES + HISTORY_SETTLE + offset) @(posedge clk_core);
+            read_turn_sums(2, sums);
+            for (int c = 0; c < 4; c++) begin
+                expected = 24 * (pulse_height[c][0] + pulse_height[c][1]);
+                if (!turn_known[c][prologue_turn + 2] || turn_total[c][prologue_turn + 2] != expected)
+                    fail($sformatf("bench: the model's T(2) of channel %0d is %0d, the pulses give %0d", c, turn_total[c][prologue_turn + 2], expected));
+                if (sums[c] !== 32'(expected))
+                    fail($sformatf("error_after_turn_end: error %0d cycles after turn 2: T(2) of channel %0d reads %08h, expected %08h", offset, c,
+                                   sums[c], 32'(expected)));
+            end
+        end
+        for (int c = 0; c < 4; c++)
+            for (int k = 0; k < 2; k++) pulse_first[c][k] = -100;
+        reg_write(pattern_address(511), {16'h0, pattern_entry(511)});
     endtask
 
     // ------------------------------------------------------------------
