@@ -349,8 +349,11 @@ enters reset. What a reset of one domain alone does is given in the
 reset that you drive must be free of glitches. After a core reset the permits
 stay low until each enabled channel is armed again. That takes the first
 ``tim_turn``, a prologue turn, a valid baseline from the gap slots of the next
-turn, and the following slot 0, so the permits come back two turns
-(12,288 ``clk_core`` cycles, 102 us) after the first marker at the earliest.
+turn, and the slot 0 at which the channel arms. When slot 0 is a gap slot
+and the channel's phase is 16 or more, it arms at the slot 0 one turn after
+the first marker, and its permit rises 6,159 ``clk_core`` cycles (51.3 us)
+after that marker. Otherwise it arms a turn later, and the permit rises
+12,303 cycles (102.5 us) after the first marker at the earliest.
 The machine-protection system will see them low for that time after each
 core reset.
 

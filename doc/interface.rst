@@ -173,7 +173,9 @@ bits:
      - Stored for software, not used by the logic.
 
 The timer reads each entry once in every turn, ahead of the slots that it
-describes. An AXI write to an entry takes effect from the timer's first
+describes. It reads entry e at the ``clk_core`` edge 8 cycles before the
+cycle in which word 0 of slot 4e is on ``smp_data`` (entry 0 in the turn
+before). An AXI write to an entry takes effect from the timer's first
 read of that entry that comes after the write's response. Slots read
 before it use the old bits. No slot ever sees a mix of the old and new
 entry.
@@ -295,7 +297,10 @@ see the response.
 The latency from the pins to ``prm_permit`` is at most 24 ``clk_core``
 cycles, counted from the cycle in which the first sample of a slot is on
 ``smp_data``, at any phase, to the cycle in which the permit that the slot
-trips has fallen.
+trips has fallen. The permit of a channel that arms rises 15 cycles after
+the cycle in which word 0 of the arming slot 0 is on ``smp_data``. At a
+timing error the permit of every enabled channel has fallen 4 cycles after
+the cycle in which the marker is, or should have been, on ``tim_turn``.
 
 Test trip
 ~~~~~~~~~
@@ -475,6 +480,63 @@ with SLVERR. A write to a read-only register is ignored with OKAY, except
 in the history window, where it gets SLVERR. ``WSTRB`` selects bytes.
 ``AWPROT``, ``ARPROT`` and address bits 1:0 are ignored. Bits that a
 register does not list read zero and ignore writes.
+
+The slave raises ``bvalid`` or ``rvalid`` a fixed number of ``clk_core``
+cycles after the edge at which it accepts the transfer, as the table gives.
+With ``bready`` or ``rready`` high the response is taken at the next
+``clk_axi`` edge, two cycles later. The counts hold while neither domain
+is in reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Access
+     - Cycles to ``bvalid`` or ``rvalid``
+   * - Registers from 0x0000 to 0x0020, unmapped addresses, writes to
+       read-only channel registers and to the history, ``PATTERN`` writes
+       with ``WSTRB`` bits 1:0 clear
+     - 2
+   * - ``PATTERN`` writes with ``WSTRB`` bits 1:0 set
+     - 4
+   * - ``LENGTH``, ``THRESHOLD_LO``, ``THRESHOLD_HI`` and the channel
+       registers
+     - 6
+   * - ``PATTERN`` reads, ``PATTERN`` writes with one of ``WSTRB`` bits 1:0
+       set, ``HISTORY`` reads
+     - 6 or 8 (8 for the partial writes)
+
+A ``CONTROL`` write changes the enables at the ``clk_core`` edge one cycle
+before the slave raises ``bvalid``. A partition that it enables takes its
+first word from ``smp_data`` in the cycle before ``bvalid`` rises, one that
+it disables takes its last word two cycles before, and the permit of a
+disabled channel holds its value from the edge at which ``bvalid`` rises.
+A ``BASELINE_SHIFT`` write applies to every gap word that is on
+``smp_data`` from two cycles before the slave raises ``bvalid``.
+
+A ``STATUS`` read returns the fields as they stand in the ``clk_core``
+cycle that begins at the edge at which the slave accepts the read. Behind
+their events at the pins, the fields lag as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Lag
+   * - 0
+     - Rises 1 cycle after the cycle in which word 0 of the turn after a
+       prologue is on ``smp_data``, and falls 2 cycles after the cycle in which the marker
+       of a timing error is, or should have been, on ``tim_turn``.
+   * - 1
+     - Set 3 cycles after that cycle, as ``TIMING_ERRORS`` counts.
+   * - 7:4
+     - Change in the same cycle as ``prm_permit``, except after
+       ``rst_core_n`` falls (see Clocks and resets).
+   * - 11:8
+     - Set in the cycle in which the trip's permit falls, and cleared at the
+       edge at which the slave raises ``bvalid`` for the rearm.
+   * - 15:12
+     - Follow the slots, 13 cycles after word 0 of a slot (word 3s of the
+       turn) is on ``smp_data``.
 
 .. list-table::
    :header-rows: 1
