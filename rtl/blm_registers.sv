@@ -310,7 +310,11 @@ module blm_registers
                     // Give the running sums a cycle to select the window
                     // from the registered address
                     WINDOW_SELECT: begin
-                        state <= request_write ? WINDOW_WRITE : WINDOW_READ;
+                        if (request_write) begin
+                            state <= WINDOW_WRITE;
+                        end else begin
+                            state <= WINDOW_READ;
+                        end
                     end
 
                     WINDOW_READ: begin
