@@ -58,6 +58,9 @@ module blm_readout
     logic [CHANNELS-1:0]                  damage_readout;
     logic [CHANNELS-1:0]                  damage_finished;
     logic [CHANNELS-1:0]                  damage_trailer;
+    logic [CHANNELS-1:0]                  damage_cut;
+    logic                                 readout_early;
+    logic                                 cut_pending;
     logic                                 first_turn;
 
     // Word sequence of one entry
@@ -213,13 +216,42 @@ module blm_readout
         end
     end
 
-    assign end_by_realign = realign & reading;
+    // A realignment in the cycle of a header leaves the trailer to the
+    // next cycle, since the FIFO takes one word a cycle
+    assign end_by_realign = (realign | cut_pending) & reading;
 
-    // Flag the window that ends in this cycle by its own damage. A
-    // realignment at a window start cuts the finished window's read-out
-    // before damage_readout takes that damage, and no other trailer falls
-    // in a window start cycle.
-    assign damage_trailer = window_start ? damage_finished : damage_readout;
+    // Track a read-out that began before its window ended, and keep the
+    // damage of one that a realignment cuts at its header
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            readout_early <= 1'b0;
+            cut_pending <= 1'b0;
+            damage_cut <= '0;
+        end else begin
+            cut_pending <= push_header & realign;
+            if (push_header && realign) begin
+                damage_cut <= damage_finished;
+            end
+            if (window_start || end_by_realign) begin
+                readout_early <= 1'b0;
+            end else if (push_header) begin
+                readout_early <= 1'b1;
+            end
+        end
+    end
+
+    // Flag a cut window by its own damage. Until its window ends, the
+    // read-out's damage is still accumulating and damage_readout holds
+    // the previous window's.
+    always_comb begin
+        if (cut_pending) begin
+            damage_trailer = damage_cut;
+        end else if (window_start || readout_early) begin
+            damage_trailer = damage_finished;
+        end else begin
+            damage_trailer = damage_readout;
+        end
+    end
 
     assign header = {8'hA5, readout_sequence, 28'd0, readout_turns};
     assign trailer = {8'h5A, window_sequence, ~damage_trailer, 3'd0, window_dropping | end_by_realign, 32'(window_dropped)};
