@@ -59,10 +59,12 @@ class Window:
 
 class SlotContext:
 
-    def __init__(self, turn, slot, prologue, clear, source, inject_masked):
+    def __init__(self, turn, slot, prologue, sure, ended, clear, source, inject_masked):
         self.turn = turn
         self.slot = slot
         self.prologue = prologue
+        self.sure = sure
+        self.ended = ended
         self.clear = clear
         self.source = source
         self.inject_masked = inject_masked
@@ -79,6 +81,7 @@ class SlotTimer:
         self.count = 0
         self.turn = -1
         self.prologue_turn = -1
+        self.whole_turn_ended = False
         self.next_start = 0
         self.cycle = 0
         self.last_marker = None
@@ -112,11 +115,13 @@ class SlotTimer:
             self.turn += 1
             self.count = 0
             self.prologue_turn = self.turn
+            self.whole_turn_ended = False
         else:
             self.count += 1
             if self.count == WORDS_PER_TURN:
                 self.count = 0
                 self.turn += 1
+                self.whole_turn_ended = True
 
             # Check the marker, or wait for a pair when unsure
             if self.unsure:
@@ -140,11 +145,16 @@ class SlotTimer:
         return turn_start, error, realigned
 
     # A realignment starts a new prologue turn at once, so a cut turn keeps
-    # its number and the accumulating window is dropped with its number.
+    # its number and the accumulating window is dropped with its number. On
+    # a turn end the turn is whole, and the window that would start there
+    # is dropped and takes a number as well.
     def _realign(self):
         if self.count:
             self.turn += 1
             self.count = 0
+            self.whole_turn_ended = False
+        elif self.turn == self.next_start:
+            self.next_sequence = (self.next_sequence + 1) & 0xFFFF
         self.unsure = False
         self.prologue_turn = self.turn
         self.window = None
@@ -177,8 +187,9 @@ class SlotTimer:
         else:
             clear = self.window is not None and self.turn == self.window.first_turn
             source = self.previous
+        ended = self.turn - 1 if self.count == 0 and self.whole_turn_ended else None
         inject_masked = bool(pattern_bits & INJECT) and self.inject_left > 0
-        return SlotContext(self.turn, slot, prologue, clear, source, inject_masked)
+        return SlotContext(self.turn, slot, prologue, self.sure, ended, clear, source, inject_masked)
 
     # An event in turn n damages the windows holding turn n or n + 1, and the
     # window read out in turn n when n starts a window. Events before the
@@ -318,6 +329,7 @@ class RunningSums:
 
     def disarm(self):
         self.armed = False
+        self.summing = False
         self.partial = 0
         self.window_sums = [0] * WINDOWS
         self.fill = [0] * WINDOWS
@@ -434,6 +446,7 @@ class BlmModel:
 
         # Apply the timer's events
         if realigned:
+            self._realign_slots()
             self.readout.truncate()
             self.pending.clear()
             for channel in self.channels:
@@ -443,7 +456,7 @@ class BlmModel:
         if error:
             timer.damage(ALL_CHANNELS)
             for sums in self.running:
-                sums.disarm()
+                sums.armed = False
         if turn_start and self.control != ALL_CHANNELS:
             timer.damage(ALL_CHANNELS & ~self.control)
 
@@ -465,6 +478,21 @@ class BlmModel:
         # Finish the slot before this one, whose last sample has now arrived
         if timer.count % WORDS_PER_SLOT == WORDS_PER_SLOT - 1:
             self._finish_slot(global_slot - 1)
+
+    # The slots begun before a realignment are never finished. A whole turn
+    # that one of them ends is still written, and the read-out still takes
+    # their entries, whose final sums do not depend on the cut slot.
+    def _realign_slots(self):
+        for global_slot in sorted(self.pending):
+            context = self.pending[global_slot]
+            if context.ended is not None:
+                for index in range(CHANNELS):
+                    self._close_turn(index, context.ended)
+            if context.clear and context.source is not None:
+                entry = (context.slot + 3) % SLOTS
+                finals = [channel.sums[entry] if self.enabled(index) else 0
+                          for index, channel in enumerate(self.channels)]
+                self.readout.entry(context.source, entry, finals)
 
     def _finish_slot(self, global_slot):
         context = self.pending.pop(global_slot, None)
@@ -489,32 +517,37 @@ class BlmModel:
     def _update_running(self, index, context, y, bad):
         sums = self.running[index]
 
-        # Close the previous turn at slot 0, reading before writing because
-        # T(n - 256) and T(n) share an entry
-        if context.slot == 0 and not context.prologue:
-            turn = context.turn - 1
-            turn_sum = sums.partial
-            if sums.armed:
-                sums.close_turn(turn_sum, lambda length: self.turn_sum(turn - length, index))
-            self._write_history(turn, index, turn_sum)
-            sums.partial = 0
+        # Close the turn that this slot 0 ends
+        if context.ended is not None:
+            self._close_turn(index, context.ended)
 
-        # Arm at slot 0, disarm at once
+        # Sum by the timer state at the slot's first word, so that a slot
+        # begun before a timing error still reaches T(n). The error itself
+        # has disarmed the channel at once, which stops trips and the permit.
         channel = self.channels[index]
-        ready = self.enabled(index) and channel.baseline_valid and self.timer.sure and not context.prologue
+        ready = self.enabled(index) and channel.baseline_valid and context.sure
         if not ready:
             sums.disarm()
         elif context.slot == 0:
-            sums.armed = True
+            sums.summing = True
+            sums.armed = self.timer.sure
 
-        # Add the slot and compare
-        if sums.armed:
+        # Add the slot, and compare while armed
+        if sums.summing:
             tripped = sums.add_slot(0 if context.inject_masked else y)
             if bad and sums.last_bad:
                 tripped = True
-            if tripped:
+            if tripped and sums.armed:
                 sums.tripped = True
         sums.last_bad = bad
+
+    # Read before writing, because T(n - 256) and T(n) share an entry
+    def _close_turn(self, index, turn):
+        sums = self.running[index]
+        if sums.summing:
+            sums.close_turn(sums.partial, lambda length: self.turn_sum(turn - length, index))
+        self._write_history(turn, index, sums.partial)
+        sums.partial = 0
 
     def _write_history(self, turn, channel, value):
         entry = 2 * (turn % HISTORY_TURNS) + channel // 2

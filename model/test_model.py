@@ -7,6 +7,7 @@ from blm_model import (BlmModel, Channel, RunningSums, SLOTS, THRESHOLD_RESET, W
                        pattern_entries)
 
 QUIET = [0] * 8
+POWER_UP = 0x13EC35A6
 results = {"passed": 0, "failed": 0}
 
 
@@ -30,10 +31,17 @@ def channel_zero_model(phase=0, gap_slots=(), window_turns=0):
     return model
 
 
-def run(model, first, last, samples_at, valid_at=lambda cycle: True):
+def regular_marker(cycle):
+    return cycle >= 0 and cycle % WORDS_PER_TURN == 0
+
+
+def run(model, first, last, samples_at, valid_at=lambda cycle: True, marker_at=regular_marker):
     for cycle in range(first, last):
-        marker = cycle >= 0 and cycle % WORDS_PER_TURN == 0
-        model.step([samples_at(cycle), QUIET, QUIET, QUIET], [valid_at(cycle), True, True, True], marker)
+        model.step([samples_at(cycle), QUIET, QUIET, QUIET], [valid_at(cycle), True, True, True], marker_at(cycle))
+
+
+def turn_sums(model, turn):
+    return [model.read(0x2000 + 16 * (turn % 256) + 4 * channel)[0] for channel in range(4)]
 
 
 def trailers(model):
@@ -149,8 +157,110 @@ def test_damaged_window():
     check("headers carry N - 1 = 1", [word & 0xFFF for word in headers], [1] * 5)
 
 
+def test_realign_at_turn_end():
+    print("history of a turn that ends at or just before a realignment")
+
+    # Slot 100 carries n per sample in turn n, so an armed turn has T(n) = 24n
+    def samples_at(cycle):
+        turn, word = divmod(cycle, WORDS_PER_TURN)
+        if cycle >= 0 and 300 <= word < 303:
+            return [1000 + turn] * 8
+        return [1000] * 8
+
+    # Leave out the marker of turn 8 and delay every marker from turn 9 on
+    # by o, so that the second of them realigns the timer o cycles after
+    # turn 9 ends
+    for offset in (0, 3, 9):
+        def marker_at(cycle):
+            if cycle < 9 * WORDS_PER_TURN:
+                return cycle != 8 * WORDS_PER_TURN and regular_marker(cycle)
+            return (cycle - offset) % WORDS_PER_TURN == 0
+
+        model = channel_zero_model(gap_slots=range(2000, SLOTS))
+        for entry in range(16, 22):
+            model.history[entry] = [POWER_UP, POWER_UP]
+        run(model, -4, 10 * WORDS_PER_TURN + offset + 12, samples_at, marker_at=marker_at)
+        check(f"o = {offset}: T(6) armed", turn_sums(model, 6), [144, 0, 0, 0])
+        check(f"o = {offset}: one timing error, timer realigned", model.read(0x000C)[0], 1)
+        check(f"o = {offset}: T(9) written as 0 on every channel", turn_sums(model, 9), [0, 0, 0, 0])
+        if offset:
+            check(f"o = {offset}: turn 10, cut short, keeps its entries", turn_sums(model, 10), [POWER_UP] * 4)
+
+
+def test_error_after_turn_end():
+    print("turn sum of an armed turn ended just before a timing error")
+
+    # Slots 600 and 2047 of turn 2 carry 200 and 90 on every sample, so
+    # T(2) = 24 x 290 = 0x1b30 at phase 0 with no taps. Slot 2047 is kept
+    # out of the gap, so that the baseline does not learn the pulse.
+    def samples_at(cycle):
+        turn, word = divmod(cycle, WORDS_PER_TURN)
+        if turn == 2 and word // 3 == 600:
+            return [1200] * 8
+        if turn == 2 and word // 3 == 2047:
+            return [1090] * 8
+        return [1000] * 8
+
+    # Leave out the marker of turn 3 (o = 0) or add one o cycles after it
+    for offset in (0, 3, 6, 9, 12, 30):
+        error = 3 * WORDS_PER_TURN + offset
+
+        def marker_at(cycle):
+            if offset == 0:
+                return cycle != error and regular_marker(cycle)
+            return cycle == error or regular_marker(cycle)
+
+        model = channel_zero_model(gap_slots=range(2000, 2044))
+        run(model, -4, error, samples_at, marker_at=marker_at)
+        permit_before = model.read(0x0008)[0] >> 4 & 0xF
+        run(model, error, error + 1, samples_at, marker_at=marker_at)
+        permit_after = model.read(0x0008)[0] >> 4 & 0xF
+        check(f"o = {offset}: permit falls in the cycle of the error", (permit_before, permit_after), (0x1, 0x0))
+        run(model, error + 1, 3 * WORDS_PER_TURN + 100, samples_at, marker_at=marker_at)
+        check(f"o = {offset}: T(2) holds the whole turn", turn_sums(model, 2), [0x1B30, 0, 0, 0])
+
+
+def test_realign_at_window_end():
+    print("read-out cut by a realignment at the end of its window")
+
+    # Windows of N turns: window 2 holds turns 2N + 1 to 3N. A stray marker
+    # at slot 600 of its second-to-last turn, with the regular markers
+    # going on, realigns the timer exactly where window 2 ends. The window
+    # that would start there is dropped and takes number 3.
+    for turns in (3, 4):
+        last = 3 * turns
+        stray = (last - 1) * WORDS_PER_TURN + 3 * 600
+
+        def marker_at(cycle):
+            return cycle == stray or regular_marker(cycle)
+
+        model = channel_zero_model(gap_slots=range(2000, SLOTS), window_turns=turns - 1)
+        run(model, -4, (last + 2) * WORDS_PER_TURN + 12, lambda cycle: [1000] * 8, marker_at=marker_at)
+        found = trailers(model)
+        check(f"N = {turns}: window 1 complete with valid flag 1", found[1] >> 32 & 0x1F, 0x10)
+        check(f"N = {turns}: window 2 truncated with valid flags 0", found[2] >> 32 & 0x1F, 0x01)
+        check(f"N = {turns}: WINDOW_COUNT after the new prologue", model.read(0x0020)[0], 4)
+
+    # Move the markers to slot 2046 of turn 8, so that the realignment
+    # falls in window 2's read-out, which began at slot 2045 of turn 9
+    shift = 3 * 2046
+
+    def marker_at(cycle):
+        if cycle < 9 * WORDS_PER_TURN:
+            return cycle == 8 * WORDS_PER_TURN + shift or regular_marker(cycle)
+        return (cycle - shift) % WORDS_PER_TURN == 0
+
+    model = channel_zero_model(gap_slots=range(2000, SLOTS), window_turns=2)
+    run(model, -4, 9 * WORDS_PER_TURN + shift + 12, lambda cycle: [1000] * 8, marker_at=marker_at)
+    found = trailers(model)
+    check("realigned at slot 2046 of turn 9: window 2 truncated with valid flags 0",
+          found[2] >> 32 & 0x1F if 2 in found else None, 0x01)
+
+
 def main():
-    for test in (test_slot_integral_across_wrap, test_saturation, test_fill_count, test_damaged_window):
+    tests = (test_slot_integral_across_wrap, test_saturation, test_fill_count, test_damaged_window,
+             test_realign_at_turn_end, test_error_after_turn_end, test_realign_at_window_end)
+    for test in tests:
         test()
     print(f"{results['passed']} passed, {results['failed']} failed")
     sys.exit(1 if results["failed"] else 0)
