@@ -256,9 +256,11 @@ ahead of entry 0's words, and the trailer follows entry 2,047's words. The
 word format, the damage rules and the FIFO's drop rule are those of the
 *Coaldale-BLM interface*, Readout stream. A timing error reaches
 ``blm_readout`` with the read-out flags, so it is counted in the turn in
-which the timer checked the marker. A realignment at a window start ends
-the read-out of the window that has just finished, and its trailer carries
-that window's damage.
+which the timer checked the marker. A realignment from the header of a
+window's read-out up to its window start ends that read-out, and its
+trailer carries the window's own damage, which is still accumulating then.
+A realignment in the cycle of the header writes the trailer in the next
+cycle, since the FIFO takes one word a cycle.
 
 During a read-out the sums produce two words every three cycles, and the
 stream can take one word a cycle, so the FIFO drains between stalls. From an
