@@ -83,6 +83,7 @@ class SlotTimer:
         self.prologue_turn = -1
         self.whole_turn_ended = False
         self.next_start = 0
+        self.cut_header = None
         self.cycle = 0
         self.last_marker = None
         self.error_flag = False
@@ -106,6 +107,7 @@ class SlotTimer:
         self.cycle += 1
         error = False
         realigned = False
+        self.cut_header = None
 
         # Align on the first marker
         if not self.aligned:
@@ -147,8 +149,13 @@ class SlotTimer:
     # A realignment starts a new prologue turn at once, so a cut turn keeps
     # its number and the accumulating window is dropped with its number. On
     # a turn end the turn is whole, and the window that would start there
-    # is dropped and takes a number as well.
+    # is dropped and takes a number as well. A realigning marker on the
+    # first word of slot 2,045 of a window's last turn still sends the
+    # window's header, which then ends with a truncated trailer.
     def _realign(self):
+        header_cycle = self.count == WORDS_PER_SLOT * (SLOTS - 3) and self.turn + 1 == self.next_start
+        if header_cycle and self.turn != self.prologue_turn:
+            self.cut_header = self.window
         if self.count:
             self.turn += 1
             self.count = 0
@@ -367,11 +374,14 @@ class Readout:
         self.active = None
         self.dropped = 0
 
+    def begin(self, window):
+        self.active = window
+        header = HEADER_MARK << 56 | window.sequence << 40 | (window.turns - 1)
+        self.words.append((header, False))
+
     def entry(self, window, entry, sums):
         if entry == 0:
-            self.active = window
-            header = HEADER_MARK << 56 | window.sequence << 40 | (window.turns - 1)
-            self.words.append((header, False))
+            self.begin(window)
         if window is not self.active:
             return
         for low, high in ((0, 1), (2, 3)):
@@ -447,6 +457,8 @@ class BlmModel:
         # Apply the timer's events
         if realigned:
             self._realign_slots()
+            if timer.cut_header is not None:
+                self.readout.begin(timer.cut_header)
             self.readout.truncate()
             self.pending.clear()
             for channel in self.channels:

@@ -257,9 +257,35 @@ def test_realign_at_window_end():
           found[2] >> 32 & 0x1F if 2 in found else None, 0x01)
 
 
+def test_realign_at_header():
+    print("read-out cut by a realignment in the cycle of its header")
+
+    # Move the markers to slot 2045 of turn 8, so that the realignment falls
+    # on the first word of slot 2045 of turn 9, the header of the window
+    # that ends with turn 9. That window is 2 for N = 3 and 8 for N = 1,
+    # and the timing error in turn 8 clears its valid flags.
+    shift = 3 * 2045
+
+    def marker_at(cycle):
+        if cycle < 9 * WORDS_PER_TURN:
+            return cycle == 8 * WORDS_PER_TURN + shift or regular_marker(cycle)
+        return (cycle - shift) % WORDS_PER_TURN == 0
+
+    for turns, cut, previous_flags in ((3, 2, 0x1), (1, 8, 0x0)):
+        model = channel_zero_model(gap_slots=range(2000, SLOTS), window_turns=turns - 1)
+        run(model, -4, 9 * WORDS_PER_TURN + shift + 12, lambda cycle: [1000] * 8, marker_at=marker_at)
+        header = 0xA5 << 56 | cut << 40 | (turns - 1)
+        trailer = 0x5A << 56 | cut << 40 | 1 << 32
+        complete = 0x5A << 56 | (cut - 1) << 40 | previous_flags << 36
+        check(f"N = {turns}: window {cut - 1} complete, then window {cut} as header and truncated trailer",
+              [(f"{word:016x}", last) for word, last in model.readout.words[-3:]],
+              [(f"{complete:016x}", True), (f"{header:016x}", False), (f"{trailer:016x}", True)])
+
+
 def main():
     tests = (test_slot_integral_across_wrap, test_saturation, test_fill_count, test_damaged_window,
-             test_realign_at_turn_end, test_error_after_turn_end, test_realign_at_window_end)
+             test_realign_at_turn_end, test_error_after_turn_end, test_realign_at_window_end,
+             test_realign_at_header)
     for test in tests:
         test()
     print(f"{results['passed']} passed, {results['failed']} failed")
