@@ -2915,45 +2915,66 @@ module blm_tb;
         reg_expect_model(ADDR_WINDOW_COUNT, "window count after the realignment in a read-out");
         wait_windows(windows_needed);
 
-        check_window_end_realign(3, 0);
-        check_window_end_realign(4, 1);
+        check_window_end_realign("realign_at_window_end_3_turns", 3, 0);
+        check_window_end_realign("realign_at_window_end_4_turns", 4, 0);
+        check_window_end_realign("realign_at_window_header", 3, 9);
     endtask
 
-    // A stray marker in the second-to-last turn of a window of several turns, with the regular markers
-    // going on, so that the second of them realigns the timer exactly where the window ends, 9 cycles
-    // into its read-out. The read-out is cut there, and its trailer must clear every valid flag, because
-    // the timing error damaged the window. The window before it is one turn long and clean, so that its
-    // flags differ from the cut window's.
-    task automatic check_window_end_realign(input int turns, input int index);
-        int first, sequence_number;
-        longint stray, realign;
-        begin_case($sformatf("realign_at_window_end_%0d_turns", turns));
+    // A stray marker in the second-to-last turn of a window of several turns, then two markers a turn
+    // apart, the second of which realigns the timer lead cycles before the window ends. With lead 0 the
+    // realignment falls 9 cycles into the window's read-out, with lead 9 in the cycle of its header. The
+    // read-out is cut there and must end at once with the window's own trailer, truncated and with every
+    // valid flag cleared, because the timing error damaged the window. The window before it is one turn
+    // long and clean, so that its flags differ from the cut window's.
+    task automatic check_window_end_realign(input string name, input int turns, input int lead);
+        int first, last, sequence_number, previous_number;
+        longint stray, pair, realign;
+        begin_case(name);
         if (timer_position > TURN_CYCLES - 300) wait_slot(relative_turn() + 1, 30);
         reg_write(ADDR_WINDOW_TURNS, 0);
         first = window_current >= 0 ? record_last_turn(window_current) + 1 - prologue_turn : 1;
         wait_slot(first, 300);
         if (window_current < 0 || record_start[window_current] != prologue_turn + first || record_turns[window_current] != 1)
             fail($sformatf("bench: no one-turn window starts at turn %0d", first));
+        previous_number = window_current >= 0 ? record_sequence[window_current] : -1;
         reg_write(ADDR_WINDOW_TURNS, turns - 1);
 
-        // The cut window holds turns first + 1 to first + turns
-        stray = turn_cycle(first + turns - 1) + 3 * 600;
-        realign = turn_cycle(first + turns + 1);
-        marker_extra[index] = stray;
-        progress($sformatf("window of %0d turns from turn %0d, stray marker at cycle %0d, realignment at cycle %0d", turns, first + 1, stray,
-                           realign));
+        // The cut window holds turns first + 1 to last
+        last = first + turns;
+        stray = turn_cycle(last - 1) + 3 * 600;
+        pair = turn_cycle(last) - lead;
+        realign = pair + TURN_CYCLES;
+        progress($sformatf("window of %0d turns from turn %0d, stray marker at cycle %0d, realignment at cycle %0d, %0d cycles before its end",
+                           turns, first + 1, stray, realign, lead));
         wait_slot(first + 1, 100);
         sequence_number = record_sequence[window_current];
         if (record_turns[window_current] != turns) fail($sformatf("bench: window %0d has %0d turns in the model", sequence_number, record_turns[window_current]));
 
+        // Check that the window before is clean, then replace the regular markers
+        wait_slot(last - 1, 100);
+        if (last_sequence != previous_number || last_trailer[39:36] != 4'hF)
+            fail($sformatf("bench: window %0d before the cut window is not read out clean, last trailer %016h", previous_number, last_trailer));
+        marker_periodic = 1'b0;
+        marker_extra[0] = stray;
+        marker_extra[1] = pair;
+        marker_extra[2] = realign;
+        while (cycle < realign + 40) @(posedge clk_core);
+        marker_reference = realign;
+        marker_periodic = 1'b1;
+        stim_reference = realign;
+
         // Judge the trailer that the realignment forces out
         while (cycle < realign + 300) @(posedge clk_core);
+        if (in_window) begin
+            fail($sformatf("%0s: header of window %0d is not followed by a trailer", name, record_sequence[rx_record]));
+            in_window = 1'b0;
+        end
         if (last_sequence != sequence_number)
-            fail($sformatf("realign_at_window_end_%0d_turns: last trailer is of window %0d, expected window %0d", turns, last_sequence, sequence_number));
-        else if (!last_trailer[32] || last_trailer[39:36] != 4'h0)
-            fail($sformatf("realign_at_window_end_%0d_turns: window %0d cut at its end has trailer %016h, expected truncated with valid flags 0",
-                           turns, sequence_number, last_trailer));
-        else progress($sformatf("window %0d cut at its end: trailer %016h", sequence_number, last_trailer));
+            fail($sformatf("%0s: last trailer is of window %0d, expected window %0d", name, last_sequence, sequence_number));
+        else if (last_trailer[55:40] != 16'(sequence_number) || !last_trailer[32] || last_trailer[39:36] != 4'h0)
+            fail($sformatf("%0s: window %0d cut %0d cycles before its end has trailer %016h, expected its number, truncated and valid flags 0",
+                           name, sequence_number, lead, last_trailer));
+        else progress($sformatf("window %0d cut %0d cycles before its end: trailer %016h", sequence_number, lead, last_trailer));
     endtask
 
     task automatic check_timing_errors(input string label);
