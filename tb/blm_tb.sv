@@ -34,7 +34,7 @@ module blm_tb;
     localparam int SWEEP_MARGIN = 12;
     localparam int SWEEP_ALIGN = 16;
     localparam int SWEEP_WRITE = 64;
-    localparam int RUN_LIMIT = 250000;
+    localparam int RUN_LIMIT = 300000;
 
     // Register map
     localparam logic [15:0] ADDR_ID = 16'h0000;
@@ -2918,6 +2918,7 @@ module blm_tb;
         check_window_end_realign("realign_at_window_end_3_turns", 3, 0);
         check_window_end_realign("realign_at_window_end_4_turns", 4, 0);
         check_window_end_realign("realign_at_window_header", 3, 9);
+        check_window_end_realign("realign_after_window_header", 3, 4);
     endtask
 
     // A stray marker in the second-to-last turn of a window of several turns, then two markers a turn
