@@ -966,10 +966,14 @@ its own.
 Every trunk net, from the root to the last buffer level, is routed on Metal4
 and Metal5 at double width and double spacing (0.40 um wide at 0.42 um
 spacing), and only leaf nets use other layers. A trunk net is a clock net
-that drives at least one buffer, inverter, delay cell or clock gate of the
-tree, and the level's clock port net is one. A trunk net drives tree cells
-only, so registers that the tree builder hangs on a trunk net get a buffer
-of their own, and no tree net drives more than eight loads.
+that drives at least one stage of the tree, and the level's clock port net
+is one. The stages are the tree's buffers, inverters, delay cells and clock
+gates, and at the top each partition's clock pin, because the partition's
+root clock gate and its whole tree stand behind that pin. The last net of
+every partition feed is therefore a trunk net. An SRAM's clock pin is a sink
+and never a stage. A trunk net drives tree stages only, so registers that
+the tree builder hangs on a trunk net get a buffer of their own, and no tree
+net drives more than eight loads.
 
 The tree builder divides a gated branch by sink count alone and stops at
 eight registers, however far apart they stand, and the registers behind one
@@ -1024,6 +1028,14 @@ and length, and it is not a departure. Any other wire off Metal4 and Metal5
 is a departure, and so is a gap under 0.42 um between a trunk shape on
 Metal4 or Metal5 (wire, via landing or patch) and any shape of another net
 or object on that layer.
+
+A partition's clock pin is 0.20 um wide on Metal4 at the partition's south
+edge, inside the obstruction of its abstract. The router lands on it at the
+pin's width, so narrower Metal4 wire whose ends both lie within 2.0 um of
+the pin is pin access, and the feed is measured to the obstruction only
+beyond 2.0 um of the pin. The top's report gives each partition feed a line
+of its own, with its length on each layer, and a partition clock pin that
+no trunk net reaches is a departure.
 
 The flow routes the trunks alone on Metal4 and Metal5 before any other net,
 and holds them out of the detailed router while the rest is routed, as fixed

@@ -345,6 +345,26 @@ routed runs.
      - 0 after the hook (overflow allowed)
      - 0
      - 783,260
+   * - top-s7
+     - blm_top
+     - trial of the commit after bb73b63, partition stand-in with a trial insertion delay
+     - trunks routed
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not run
+     - not recorded
+   * - top-s8
+     - blm_top
+     - as top-s7, a later insertion delay
+     - trunks routed
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not run
+     - not recorded
 
 Records: taps-sizing, channel-p1, top-p1, channel-p2, top-p2, channel-p3,
 top-p3, top-p4, channel-p4, top-p5, top-p6, top-q1, bench-trial and
@@ -356,4 +376,5 @@ channel-r6, top-r6 and top-s6 in release-1.3, and the analysis of top-r3 in
 top-r3-review. The trials of the
 trunk procedure, the ECO stage, the top's slew, the trunk report, the
 mutants and the hand-off read-back are in trunks-first, eco-stage,
-top-p6-slew, trunk-report, mutants-top and handoff-readback.
+top-p6-slew, trunk-report, mutants-top and handoff-readback, and top-s7 and
+top-s8 in trunk-feeds.

@@ -51,6 +51,21 @@ if {![info exists ::env(TREE_CLOCK_PORTS)] || $::env(TREE_CLOCK_PORTS) eq ""} {
 }
 set clock_ports $::env(TREE_CLOCK_PORTS)
 
+# Take the hardened blocks with trees of their own from the environment or
+# the level's flow settings. A level without them sets none.
+if {![info exists ::env(TREE_BLOCKS)]} {
+    if {![file readable $config]} {
+        error "trunk_report: no file $config"
+    }
+    set handle [open $config]
+    set settings [read $handle]
+    close $handle
+    if {[regexp -line {^export\s+TREE_BLOCKS\s*\??=\s*(.*)$} $settings -> masters]} {
+        set ::env(TREE_BLOCKS) [string trim $masters]
+    }
+}
+set tree_blocks [expr {[info exists ::env(TREE_BLOCKS)] ? $::env(TREE_BLOCKS) : ""}]
+
 # Load the routed layout
 puts "trunk_report: $level: reading $odb"
 read_db $odb
@@ -147,6 +162,66 @@ foreach net $trunks {
 }
 puts "trunk_report: $level: [llength $trunks] trunk nets from $clock_ports"
 
+# Find the clock pins of the blocks in TREE_BLOCKS by a walk of their own
+# from the clock ports through every tree cell, so that a feed that
+# trunk_nets leaves out is listed as a departure
+proc is_tree_block {inst} {
+    set master [$inst getMaster]
+    return [expr {[$master isBlock] && [$master getName] in $::tree_blocks}]
+}
+set block_insts {}
+foreach inst [$block getInsts] {
+    if {[is_tree_block $inst]} {
+        lappend block_insts $inst
+    }
+}
+foreach master_name $tree_blocks {
+    if {![llength [lsearch -all -exact [lmap inst $block_insts {[$inst getMaster] getName}] $master_name]]} {
+        error "trunk_report: TREE_BLOCKS names $master_name, of which $level has no instance"
+    }
+}
+set feeds {}
+set walked {}
+set pending {}
+foreach port $clock_ports {
+    lappend pending [[$block findBTerm $port] getNet]
+}
+while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {[dict exists $walked [$net getName]]} continue
+    dict set walked [$net getName] 1
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] ne "INPUT"} continue
+        set inst [$iterm getInst]
+        if {[is_tree_block $inst]} {
+            lappend feeds [list [$inst getName]/[[$iterm getMTerm] getName] [$net getName] [$inst getName] $iterm]
+            continue
+        }
+        set master [[$inst getMaster] getName]
+        if {$master ni $::longlife_tree_cells} continue
+        if {[string match *lgcp* $master] && [[$iterm getMTerm] getName] ne "CLK"} continue
+        foreach out [$inst getITerms] {
+            if {[$out getIoType] eq "OUTPUT" && [$out getNet] ne "NULL"} {
+                lappend pending [$out getNet]
+            }
+        }
+    }
+}
+set unfed {}
+foreach inst $block_insts {
+    if {[lsearch -exact -index 2 $feeds [$inst getName]] < 0} {
+        lappend unfed [$inst getName]
+    }
+}
+set off_trunk {}
+foreach feed $feeds {
+    if {![dict exists $trunk_names [lindex $feed 1]]} {
+        lappend off_trunk $feed
+    }
+}
+puts "trunk_report: $level: [llength $feeds] clock pins of [llength $block_insts] blocks in TREE_BLOCKS, [llength $off_trunk] of them off the trunks"
+
 # Find the pin of a net nearest to both ends of a segment, and its distance
 # from the farther end
 proc nearest_pin {pins x0 y0 x1 y1} {
@@ -189,9 +264,11 @@ foreach net $trunks {
 
     # Collect the net's pins, its driver and its tree cell loads. A tree
     # cell whose output drives nothing is a dummy load that the tree builder
-    # added for balance. Only the pins of tree cells and antenna diodes, and
-    # clock ports, can take pin access.
+    # added for balance. Only the pins of tree cells, blocks in TREE_BLOCKS
+    # and antenna diodes, and clock ports, can take pin access.
     set pins {}
+    set block_pins {}
+    set has_block_pin 0
     set driver ""
     set loads 0
     set tree_loads 0
@@ -200,9 +277,14 @@ foreach net $trunks {
         set inst [$iterm getInst]
         set pin_name [$inst getName]/[[$iterm getMTerm] getName]
         set tree_cell [expr {[[$inst getMaster] getName] in $::longlife_tree_cells}]
-        if {$tree_cell || [[$inst getMaster] getName] eq "sg13g2_antennanp"} {
+        set block_pin [expr {[$iterm getIoType] eq "INPUT" && [is_tree_block $inst]}]
+        if {$tree_cell || $block_pin || [[$inst getMaster] getName] eq "sg13g2_antennanp"} {
             set box [$iterm getBBox]
             lappend pins $pin_name [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+        }
+        if {$block_pin} {
+            set has_block_pin 1
+            lappend block_pins $pin_name [$box xMin] [$box yMin] [$box xMax] [$box yMax]
         }
         if {[$iterm getIoType] eq "OUTPUT"} {
             set driver $pin_name
@@ -223,6 +305,9 @@ foreach net $trunks {
         }
     }
     set kind [expr {$tree_loads > 0 && $dummy_loads == $tree_loads ? "dummy" : "trunk"}]
+    if {$has_block_pin} {
+        set kind "feed"
+    }
     if {$kind eq "dummy"} {
         incr dummy_nets
     }
@@ -318,8 +403,15 @@ foreach net $trunks {
                         set entry [list $name $layer_name $length $width $where $pin $kind]
                         if {$layer_name in $trunk_layers} {
                             set trunk_length [expr {$trunk_length + $length}]
+                            # A block's clock pin is narrower than the rule, so the
+                            # router lands on it at the pin's width
                             if {round($width * $dbu) < round([dict get $rule_widths $layer_name] * $dbu)} {
-                                lappend narrow $entry
+                                lassign [nearest_pin $block_pins $x0 $y0 $x1 $y1] block_pin block_far
+                                if {$block_pin ne "" && $block_far <= $pin_reach} {
+                                    lappend access $entry
+                                } else {
+                                    lappend narrow $entry
+                                }
                             }
                         } elseif {$layer_name in $lower_layers && $far <= $pin_reach} {
                             lappend access $entry
@@ -434,10 +526,38 @@ foreach net $trunks {
 }
 puts "trunk_report: $level: $shape_count trunk shapes on [join $trunk_layers { and }], measuring spacing"
 
+# Cut a window out of a box, as up to four boxes
+proc cut_window {box window} {
+    lassign $box left bottom right top
+    lassign $window wx0 wy0 wx1 wy1
+    if {$wx0 >= $right || $wx1 <= $left || $wy0 >= $top || $wy1 <= $bottom} {
+        return [list $box]
+    }
+    set pieces {}
+    if {$bottom < $wy0} {
+        lappend pieces [list $left $bottom $right $wy0]
+    }
+    if {$top > $wy1} {
+        lappend pieces [list $left $wy1 $right $top]
+    }
+    set y0 [expr {max($bottom, $wy0)}]
+    set y1 [expr {min($top, $wy1)}]
+    if {$left < $wx0} {
+        lappend pieces [list $left $y0 $wx0 $y1]
+    }
+    if {$right > $wx1} {
+        lappend pieces [list $wx1 $y0 $right $y1]
+    }
+    return $pieces
+}
+
 # Measure one shape of another net or object against the trunk shapes near
-# it. A pair of trunk nets is listed once, under the net with the earlier name.
+# it. A pair of trunk nets is listed once, under the net with the earlier
+# name. The obstruction of a block in TREE_BLOCKS surrounds its clock pin,
+# so the feed's shapes are measured to it only outside a window of the pin
+# reach around that pin (windows: a list of net and window box).
 array set close {}
-proc measure {layer net label x0 y0 x1 y1} {
+proc measure {layer net label x0 y0 x1 y1 {windows {}}} {
     upvar #0 grid grid trunk_shape trunk_shape nearest nearest close close
     set step $::bucket
     set other_trunk [dict exists $::trunk_names $net]
@@ -447,9 +567,23 @@ proc measure {layer net label x0 y0 x1 y1} {
             foreach index $grid($layer,$ix,$iy) {
                 lassign $trunk_shape($index) trunk_net - left bottom right top
                 if {$trunk_net eq $net} continue
-                set dx [expr {max(0, $left - $x1, $x0 - $right)}]
-                set dy [expr {max(0, $bottom - $y1, $y0 - $top)}]
-                set distance [expr {hypot($dx, $dy)}]
+                set pieces [list [list $left $bottom $right $top]]
+                foreach {window_net window} $windows {
+                    if {$window_net ne $trunk_net} continue
+                    set cut {}
+                    foreach piece $pieces {
+                        lappend cut {*}[cut_window $piece $window]
+                    }
+                    set pieces $cut
+                }
+                if {![llength $pieces]} continue
+                set distance inf
+                foreach piece $pieces {
+                    lassign $piece left bottom right top
+                    set dx [expr {max(0, $left - $x1, $x0 - $right)}]
+                    set dy [expr {max(0, $bottom - $y1, $y0 - $top)}]
+                    set distance [expr {min($distance, hypot($dx, $dy))}]
+                }
                 if {$distance < [lindex $nearest($index) 0]} {
                     set nearest($index) [list $distance $label]
                 }
@@ -457,6 +591,7 @@ proc measure {layer net label x0 y0 x1 y1} {
                         || ($other_trunk && [string compare $net $trunk_net] < 0)} continue
 
                 # Keep one entry for each pair of objects at one place
+                lassign $trunk_shape($index) - - left bottom right top
                 set where [format "(%.2f %.2f)" [expr {(max($x0, $left) + min($x1, $right)) / 2 / $::dbu}] \
                     [expr {(max($y0, $bottom) + min($y1, $top)) / 2 / $::dbu}]]
                 set key [list $trunk_net $layer $label $where]
@@ -552,6 +687,16 @@ foreach inst [$block getInsts] {
     set orient [$inst getOrient]
     lassign [$inst getOrigin] origin_x origin_y
     set inst_name [$inst getName]
+    set windows {}
+    if {[is_tree_block $inst]} {
+        foreach feed $feeds {
+            lassign $feed - feed_net feed_inst iterm
+            if {$feed_inst ne $inst_name} continue
+            set box [$iterm getBBox]
+            lappend windows $feed_net [list [expr {[$box xMin] - $pin_reach}] [expr {[$box yMin] - $pin_reach}] \
+                [expr {[$box xMax] + $pin_reach}] [expr {[$box yMax] + $pin_reach}]]
+        }
+    }
     foreach {pin layer x0 y0 x1 y1} $boxes {
         set net ""
         if {$pin eq ""} {
@@ -563,7 +708,8 @@ foreach inst [$block getInsts] {
                 set net [[$iterm getNet] getName]
             }
         }
-        measure $layer $net $label {*}[place_box $orient $origin_x $origin_y $x0 $y0 $x1 $y1]
+        measure $layer $net $label {*}[place_box $orient $origin_x $origin_y $x0 $y0 $x1 $y1] \
+            [expr {$pin eq "" ? $windows : {}}]
         incr object_count
     }
 }
@@ -639,7 +785,7 @@ puts $out [format "Trunk nets: %d, %d of them with dummy loads only, routed leng
 puts $out ""
 puts $out "Trunk nets"
 puts $out ""
-puts $out "A net of kind dummy drives tree cells only through dummy loads, whose outputs are unconnected."
+puts $out "A net of kind dummy drives tree cells only through dummy loads, whose outputs are unconnected. A net of kind feed drives the clock pin of a block in TREE_BLOCKS."
 puts $out ""
 set header [format "%-44s %-44s %5s %-6s %-15s" net driver loads kind rule]
 foreach layer $layer_order {
@@ -661,6 +807,111 @@ foreach row [lsort -index 0 $rows] {
     }
     append line "  [join $width_text {, }]"
     puts $out $line
+}
+
+# Sum a net's routed wire by layer
+proc layer_lengths {net} {
+    set lengths {}
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        return $lengths
+    }
+    $::decoder begin $wire
+    set layer ""
+    set previous ""
+    while {1} {
+        set opcode [dict get $::opcodes [$::decoder next]]
+        switch -- $opcode {
+            PATH - SHORT - VWIRE {
+                set layer [[$::decoder getLayer] getName]
+                set previous ""
+            }
+            JUNCTION {
+                set layer [[$::decoder getLayer] getName]
+                set point [$wire getCoord [$::decoder getJunctionValue]]
+                set previous [list [$point getX] [$point getY]]
+            }
+            VIA - TECH_VIA {
+                set layer [[$::decoder getLayer] getName]
+            }
+            POINT - POINT_EXT {
+                set point [lrange [expr {$opcode eq "POINT" ? [$::decoder getPoint] : [$::decoder getPoint_ext]}] 0 1]
+                if {$previous ne ""} {
+                    lassign $previous x0 y0
+                    lassign $point x1 y1
+                    set length [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / $::dbu}]
+                    dict set lengths $layer [expr {[dict exists $lengths $layer] ? [dict get $lengths $layer] + $length : $length}]
+                }
+                set previous $point
+            }
+        }
+        if {$opcode eq "END_DECODE"} break
+    }
+    return $lengths
+}
+
+# Count the departures listed against one net
+proc net_departures {name} {
+    set count 0
+    foreach entries [list $::away $::away_vias $::narrow $::without_rule] {
+        incr count [llength [lsearch -all -exact -index 0 $entries $name]]
+    }
+    incr count [llength [lsearch -all -exact $::unrouted $name]]
+    foreach entry $::spacing_list {
+        if {[lindex $entry 0] eq $name || [lindex $entry 3] eq $name} {
+            incr count
+        }
+    }
+    return $count
+}
+
+# List the clock feeds of the blocks in TREE_BLOCKS
+puts $out ""
+puts $out "Block clock feeds"
+puts $out ""
+if {![llength $tree_blocks]} {
+    puts $out "$level has no block with a clock tree of its own (TREE_BLOCKS is not set)."
+} else {
+    puts $out "The clock pin of a block in TREE_BLOCKS ([join $tree_blocks {, }]) is a tree stage, so the net that feeds it is a trunk net."
+    puts $out [format "%d blocks, %d clock pins found from %s, %d of them on trunk nets." \
+        [llength $block_insts] [llength $feeds] $clock_ports [expr {[llength $feeds] - [llength $off_trunk]}]]
+    puts $out ""
+    set feed_layers {}
+    foreach feed $feeds {
+        dict for {layer length} [layer_lengths [$block findNet [lindex $feed 1]]] {
+            dict set feed_layers $layer 1
+        }
+    }
+    set feed_order {}
+    foreach layer [$tech getLayers] {
+        if {[$layer getType] eq "ROUTING" && [dict exists $feed_layers [$layer getName]]} {
+            lappend feed_order [$layer getName]
+        }
+    }
+    set header [format "%-24s %-36s %-6s %-15s %9s" pin net trunk rule length]
+    foreach layer $feed_order {
+        append header [format " %9s" $layer]
+    }
+    append header "  departures"
+    puts $out $header
+    foreach feed [lsort -index 0 $feeds] {
+        lassign $feed pin name
+        set net [$block findNet $name]
+        set lengths [layer_lengths $net]
+        set net_rule [$net getNonDefaultRule]
+        set on_trunk [dict exists $trunk_names $name]
+        set line [format "%-24s %-36s %-6s %-15s %9.1f" $pin $name [expr {$on_trunk ? "yes" : "no"}] \
+            [expr {$net_rule eq "NULL" ? "none" : [$net_rule getName]}] [tcl::mathop::+ 0.0 {*}[dict values $lengths]]]
+        foreach layer $feed_order {
+            append line [format " %9.1f" [expr {[dict exists $lengths $layer] ? [dict get $lengths $layer] : 0.0}]]
+        }
+        if {$on_trunk} {
+            append line "  [net_departures $name]"
+        } else {
+            append line "  off the trunks"
+        }
+        puts $out $line
+    }
 }
 
 # List wire segments with their lengths
@@ -692,6 +943,16 @@ foreach entry $without_rule {
 puts $out ""
 puts $out "Nets without routing: [llength $unrouted]"
 foreach name $unrouted {
+    puts $out "  $name"
+}
+puts $out ""
+puts $out "Block clock pins on nets that are not trunk nets: [llength $off_trunk]"
+foreach feed $off_trunk {
+    puts $out "  [lindex $feed 0] on [lindex $feed 1]"
+}
+puts $out ""
+puts $out "Blocks in TREE_BLOCKS with no clock pin reached from $clock_ports: [llength $unfed]"
+foreach name $unfed {
     puts $out "  $name"
 }
 write_segments $out "Wire on other layers, away from pins" $away
@@ -743,8 +1004,8 @@ if {[llength $spacing_list]} {
 puts $out ""
 puts $out "Pin access"
 puts $out ""
-puts $out [format "Wire on %s is pin access where both its ends lie within %.1f um of one tree-cell pin or clock port of its net, and so are the vias and landing pads of a stack down to such a pin. They are allowed and listed here." \
-    [join $lower_layers {, }] $pin_reach_um]
+puts $out [format "Wire on %s is pin access where both its ends lie within %.1f um of one tree-cell pin, block clock pin or clock port of its net, and so are the vias and landing pads of a stack down to such a pin. Wire on %s narrower than the rule is pin access where both its ends lie within %.1f um of a block clock pin of its net, which is narrower than the rule. They are allowed and listed here." \
+    [join $lower_layers {, }] $pin_reach_um [join $trunk_layers { or }] $pin_reach_um]
 write_segments $out "Pin access wires" $access
 puts $out ""
 puts $out "Pin access vias and landing pads: $access_vias"
@@ -771,12 +1032,13 @@ foreach layer $trunk_layers {
         : [format "%s %.3f um" $layer [expr {$distance / $dbu}]]}]
 }
 set departures [expr {[llength $rule_problems] + [llength $without_rule] + [llength $unrouted] + [llength $away] \
-    + [llength $away_vias] + [llength $narrow] + [llength $spacing_list]}]
+    + [llength $away_vias] + [llength $narrow] + [llength $spacing_list] + [llength $off_trunk] + [llength $unfed]}]
 set verdict [expr {$departures ? "FAIL" : "PASS"}]
-set summary [format "%s: %d trunk nets (%d with dummy loads only), %.1f um routed, %.1f%% on %s, %d departures (%d rule, %d without rule, %d unrouted, %d wires away from pins (%.1f um), %d vias or pads away from pins, %d narrow, %d spacing, %d of the wires on dummy-load nets), closest spacing %s, pin access allowed: %d wires (%.1f um), %d vias and pads" \
-    $verdict [llength $trunks] $dummy_nets $total_length [expr {$total_length > 0 ? 100.0 * $trunk_length / $total_length : 0.0}] \
+set summary [format "%s: %d trunk nets (%d with dummy loads only, %d feeding block clock pins), %.1f um routed, %.1f%% on %s, %d departures (%d rule, %d without rule, %d unrouted, %d block clock pins off the trunks, %d blocks without a feed, %d wires away from pins (%.1f um), %d vias or pads away from pins, %d narrow, %d spacing, %d of the wires on dummy-load nets), closest spacing %s, pin access allowed: %d wires (%.1f um), %d vias and pads" \
+    $verdict [llength $trunks] $dummy_nets [expr {[llength $feeds] - [llength $off_trunk]}] $total_length \
+    [expr {$total_length > 0 ? 100.0 * $trunk_length / $total_length : 0.0}] \
     [join $trunk_layers /] $departures [llength $rule_problems] [llength $without_rule] [llength $unrouted] \
-    [llength $away] $away_length [llength $away_vias] [llength $narrow] [llength $spacing_list] $on_dummy \
+    [llength $off_trunk] [llength $unfed] [llength $away] $away_length [llength $away_vias] [llength $narrow] [llength $spacing_list] $on_dummy \
     [join $worst_text {, }] [llength $access] $access_length $access_vias]
 puts $out ""
 puts $out $summary

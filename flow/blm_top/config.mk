@@ -120,6 +120,9 @@ export SPARE_CELLS = nand2 sg13g2_nand2_1 nor2 sg13g2_nor2_1 o21ai sg13g2_o21ai_
 # repair after the tree is skipped: the hook marks the trunk nets, reads the
 # constraints again with the tree built and repairs then.
 export TREE_CLOCK_PORTS = clk_core clk_axi
+# The partitions carry their own clock trees, so their clock pins count as
+# tree stages and the nets that feed them are trunks
+export TREE_BLOCKS = blm_channel
 # Leaves whose registers span more than this (um, half-perimeter) get a
 # copy of their buffer (flow/common/clock_tree.tcl); a leaf of 638 um
 # reached 157.7 ps of clock slew at the typical corner, over sign-off's

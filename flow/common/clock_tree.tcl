@@ -389,7 +389,8 @@ foreach net [::trunk_nets $block] {
         if {[$iterm getIoType] ne "INPUT"} continue
         set inst [$iterm getInst]
         set master [$inst getMaster]
-        if {![$master isSequential] || [$master getName] in $::longlife_tree_cells} continue
+        if {![$master isSequential] || [$master getName] in $::longlife_tree_cells
+                || [::tree_block_pin $iterm]} continue
         lappend loads "[$inst getName]/[[$iterm getMTerm] getName]"
         set first $iterm
         lassign [::centre_um [$inst getBBox] $dbu] inst_x inst_y
@@ -577,10 +578,16 @@ global_connect
 
 set ndr [$block findNonDefaultRule longlife_trunk]
 set trunks [::trunk_nets $block]
+set feeds 0
 foreach net $trunks {
     $net setNonDefaultRule $ndr
+    foreach iterm [$net getITerms] {
+        if {[::tree_block_pin $iterm]} {
+            incr feeds
+        }
+    }
 }
-puts "Clock tree: [llength $trunks] trunk nets on rule longlife_trunk"
+puts "Clock tree: [llength $trunks] trunk nets on rule longlife_trunk, $feeds block clock pins among their loads"
 
 # Keep two sites free on each side of every tree cell. The trunks reach its
 # Metal1 pins through via stacks routed ahead of the other nets, and with
@@ -589,6 +596,7 @@ puts "Clock tree: [llength $trunks] trunk nets on rule longlife_trunk"
 set tree_cells {}
 foreach net $trunks {
     foreach iterm [$net getITerms] {
+        if {[::tree_block_pin $iterm]} continue
         dict set tree_cells [[$iterm getInst] getName] 1
     }
 }

@@ -1,8 +1,21 @@
 # Clock trunk nets
 
-# A trunk net is a net of the tree that drives another tree cell (buffer,
-# inverter or clock gate), from the clock port down to the last buffer
-# level. The nets that reach the registers and macros are leaves.
+# The clock pin of a hardened block that carries a clock tree of its own
+# (a master named in TREE_BLOCKS) is a tree stage like a buffer: its root
+# clock gate and every buffer level of its tree stand behind it. An SRAM's
+# clock pin is a sink and never one.
+proc ::tree_block_pin {iterm} {
+    if {![info exists ::env(TREE_BLOCKS)] || [$iterm getIoType] ne "INPUT"} {
+        return 0
+    }
+    set master [[$iterm getInst] getMaster]
+    return [expr {[$master isBlock] && [$master getName] in $::env(TREE_BLOCKS)}]
+}
+
+# A trunk net is a net of the tree that drives another tree stage (buffer,
+# inverter, delay cell, clock gate or the clock pin of a block in
+# TREE_BLOCKS), from the clock port down to the last buffer level. The nets
+# that reach the registers and macros are leaves.
 proc ::trunk_nets {block} {
     set trunks {}
     set visited {}
@@ -22,6 +35,10 @@ proc ::trunk_nets {block} {
         set drives_tree 0
         foreach iterm [$net getITerms] {
             if {[$iterm getIoType] ne "INPUT"} continue
+            if {[::tree_block_pin $iterm]} {
+                set drives_tree 1
+                continue
+            }
             set inst [$iterm getInst]
             set master [[$inst getMaster] getName]
             if {$master ni $::longlife_tree_cells} continue
