@@ -403,15 +403,16 @@ cells.
 
 Every clock trunk net, from the clock pin to the last buffer level, is routed
 on Metal4 and Metal5 at 0.40 um width and 0.42 um spacing, twice the kit's
-minimum, and only leaf nets use other layers. Each level is handed over with
-a trunk report. It lists each trunk net with its driver, load count, routing
-rule, routed length on each layer and the widths used. The top's report
-also gives a line for the net that feeds each partition's clock pin, which
-is a trunk net. It then lists each wire that departs from the rule, split
-into wires away from pins and pin-access wires within 2 um of a tree cell's
-pin, and it ends with a PASS or FAIL line and the totals. If your chip is closed at the same grade, route the
-nets that feed ``clk_core`` and ``clk_axi`` as trunks under the same rule,
-because the block's report stops at its clock pins.
+minimum, and only leaf nets use other layers. Each level is handed over with a
+trunk report. It lists each trunk net with its driver, load count, routing
+rule, routed length on each layer and the widths used. The top's report also
+gives a line for the net that feeds each partition's clock pin, which is a
+trunk net. It then lists each wire that departs from the rule, split into
+wires away from pins and pin-access wires within 2 um of a tree cell's pin,
+and it ends with a PASS or FAIL line and the totals. If your chip is closed at
+the same grade, route the nets that feed ``clk_core`` and ``clk_axi`` as
+trunks under the same rule, because the block's report stops at its clock
+pins.
 
 Latency and throughput
 ----------------------
