@@ -161,6 +161,13 @@ export SETUP_SLACK_MARGIN = 0.0
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/common/post_global_route.tcl
+# Keep the rebuffer chains that the setup repair strings. Taken out inside
+# the global router's incremental session, the 295 rebuffers in chains of
+# four or more left the worst path at -5.4 ns in the router's estimate, and
+# the incremental update then stopped the flow (GRT-0229) twice at the same
+# edge. Taken out with every net routed again (REBUFFER_CHAINS = reroute)
+# they repair to -0.262 ns (trial top-s9), against -0.269 ns kept.
+export REBUFFER_CHAINS = keep
 # The clock trunks are routed alone on Metal4 and Metal5 first, then held
 # out of the router while every other net is routed
 export PRE_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/common/detail_route_pre.tcl

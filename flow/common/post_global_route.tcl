@@ -89,7 +89,22 @@ proc ::rebuffer_chains {block length} {
 }
 set chained [::rebuffer_chains [ord::get_db_block] 4]
 puts "Rebuffer chains: [llength $chained] rebuffers in chains of four or more"
-if {[llength $chained]} {
+set chain_mode [expr {[info exists ::env(REBUFFER_CHAINS)] ? $::env(REBUFFER_CHAINS) : "remove"}]
+if {[llength $chained] && $chain_mode eq "keep"} {
+    puts "Rebuffer chains: kept, as REBUFFER_CHAINS sets"
+} elseif {[llength $chained] && $chain_mode eq "reroute"} {
+
+    # Take the chains out between incremental sessions and route every net
+    # again before the repair
+    remove_buffers {*}$chained
+    global_route -allow_congestion
+    estimate_parasitics -global_routing
+    global_route -start_incremental -allow_congestion
+    repair_timing_helper
+    detailed_placement
+    global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_post_chains.rpt
+    puts "Rebuffer chains: [llength [::rebuffer_chains [ord::get_db_block] 4]] rebuffers in chains of four or more after the repair"
+} elseif {[llength $chained]} {
     global_route -start_incremental -allow_congestion
     remove_buffers {*}$chained
     estimate_parasitics -global_routing
