@@ -10,8 +10,9 @@ does at its ports and registers is given in the *Coaldale-BLM interface*, and
 how it is built in the *Coaldale-BLM specification*.
 
 Figures that name a run come from the run of release 1.0 (channel-r3 for
-the partition, top-r3 for the top), of release 1.1 (channel-r4, top-r4) or
-of release 1.2 (channel-r5, top-r5).
+the partition, top-r3 for the top), of release 1.1 (channel-r4, top-r4), of
+release 1.2 (channel-r5, top-r5) or of the repair layout (channel-r7,
+top-r7).
 
 Placing the block
 -----------------
@@ -22,7 +23,8 @@ Placing the block
    * - Item
      - Value
    * - Outline
-     - 2,928.48 x 2,010.96 um (5.89 mm2, run top-r3)
+     - 2,928.48 x 2,014.74 um (5.90 mm2, run top-r7); releases 1.0 to 1.2
+       are 2,010.96 um high, with every ``smp_`` pin 0.84 um further south
    * - Orientation
      - R0 only
    * - Layers
@@ -519,27 +521,24 @@ failure is on the pending list in ``signoff/pending``.
 Open at hand-off
 ----------------
 
-Release 1.2 (commit 5a0b555) is signed off: in its run (channel-r5, top-r5)
-both levels end ``SIGNOFF PASS`` with ``--record`` and at the release bars,
-and all 28 project checks pass, the antenna check without driver credit
-and the spare cells' reach among them. Release 1.0 (commit 39e7845) is
-signed off too; release 1.1 (commit f840971) is not. What stays open is
-listed below.
+The repair layout (commit 885b4f7, runs channel-r7 and top-r7) is signed
+off: both levels end ``SIGNOFF PASS`` with ``--record``, and all project
+checks pass. It has not been through the release bars or the hand-off, so
+release 1.3 is not made yet. Release 1.2 (commit 5a0b555) is signed off: in
+its run (channel-r5, top-r5) both levels end ``SIGNOFF PASS`` with
+``--record`` and at the release bars, and all 28 project checks pass.
+Release 1.0 (commit 39e7845) is signed off too; release 1.1 (commit
+f840971) is not. What stays open is listed below.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Required
-     - Release 1.2 run
-   * - Clock-pin slew at the typical corner
-     - Sign-off's 150 ps
-     - 134.4 ps at the top. The flow does not hold it by construction: a
-       clean run of the commit before release 1.2 read 157.7 ps on a leaf
-       whose registers spanned 638 um.
+     - Repair layout
    * - Decoupling
      - Ten times the switched capacitance
-     - 4.69 times in the partition and 3.79 at the top, every free site
+     - 4.69 times in the partition and 3.89 at the top, every free site
        that takes a decap holding one
    * - STATUS bit 1 against a timing error in the same cycle
      - Set wins, as the *Coaldale-BLM interface* states

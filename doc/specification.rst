@@ -575,11 +575,11 @@ from the centre of an island.
    * - ``blm_channel``
      - 8 x 4, 170.6 x 181.4 um
      - 26
-     - 135.4 um (channel-r5)
+     - 135.4 um (channel-r7)
    * - ``blm_top``
      - 11 x 17, 169.9 x 179.4 um
      - 47
-     - 126.8 um (top-r5)
+     - 125.3 um (top-r7)
 
 At the top, tiles of 200 um left one repair buffer 150.6 um from its island
 in run top-r4, so the pitch there is 180 um.
@@ -1033,13 +1033,13 @@ at the typical one, so 150 ps at the typical corner stands for about
      - 360 um, 400 um
      - 29.8 ps
      - 120.2 ps
-     - channel-r6
+     - channel-r7
    * - ``blm_top``
      - 0.5 ns
      - 360 um, 400 um
-     - 55.3 ps
-     - 94.7 ps
-     - top-s6
+     - 56.1 ps
+     - 93.9 ps
+     - top-r7
 
 The tree cells have their pins on Metal1, so a trunk reaches each of them,
 and the level's clock port, through a via stack (Via1 to Via3) with landing
@@ -1123,16 +1123,16 @@ that takes a decap already holds one.
      - Decap capacitance
      - Switched capacitance
      - Ratio
-   * - ``blm_channel`` (channel-r5)
+   * - ``blm_channel`` (channel-r7)
      - 22,814
      - 752.2 pF
      - 160.2 pF
      - 4.69
-   * - ``blm_top`` without the partitions (top-r5)
-     - 33,510
-     - 1,077.1 pF
-     - 284.5 pF
-     - 3.79
+   * - ``blm_top`` without the partitions (top-r7)
+     - 34,268
+     - 1,104.2 pF
+     - 283.9 pF
+     - 3.89
 
 The project's decap check fails below a ratio of 4.5 in the partition and
 3.5 at the top. A ``sg13g2_decap_8`` leaks 0.20 nW at the slow corner and

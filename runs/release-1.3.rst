@@ -1,24 +1,295 @@
 Release 1.3 runs
 ================
 
-Release 1.3 keeps release 1.2's design and adds four changes to the flow:
-every clock leaf is held within 360 um by copies of its buffer, at both
-levels; the clock trunks' antennas are checked on their own wires before
-they are held; the hand-off manifests name their commit plainly; and a
-digest of each level's routed database is written for a later rebuild to
-be compared with. The RTL, constraints and outline are those of release
-1.0.
+Release 1.3 mends faults found in release 1.2's RTL and flow: history
+writes around a realignment, the turn sum at a timing error, the valid
+flags and trailer of a read-out cut by a realignment, the register safety
+of an AXI reset, the clock feeds of the partitions under the trunk rule
+and the source of the permit bits in ``STATUS``. It keeps the flow
+changes made after release 1.2: clock leaves held within 360 um, the clock
+trunks' antennas checked on their own wires before they are held, hand-off
+manifests that name their commit and digests of the routed databases.
 
-Release 1.3 is not made yet. The first clean run, of commit a5c1a0e (runs
-channel-r6 and top-r6), stopped in the top's ECO stage, which had a hold
-miss to repair for the first time since decaps fill the free sites, and
-whose filler then overlapped every decap. Commit 0c10f48 fixes that. The
-routed databases of that run were taken on through the fixed ECO stage and
-the sign-off checks as trial top-s6, which is not a release. The clean run
-of main that makes release 1.3 is still to be made.
+The repair layout, runs channel-r7 and top-r7, is signed off: ``signoff run
+--record`` ends SIGNOFF PASS on both levels, 29 of the 30 project checks
+pass in the run, and the pin-order check passes against pin tables written
+anew from this layout. It was built in one checkout by the stages of ``make signoff`` at 8
+threads, the partition at commit bb73b63 and the top at commit 885b4f7.
+The partition's RTL, constraints and settings did not change between the
+two, and the shared hooks that did change act only on settings that the
+partition does not make, so its databases are those that 885b4f7 builds:
+its final DEF of the ECO variant has release 1.2's sha256 ``028d82fd...``.
+The release bars, the hand-off and one uninterrupted run of a clean clone
+were not run, so release 1.3 is not made yet.
 
-The clean run
+Faults mended
 -------------
+
+Each design fault has a case in the project's bench that failed on the RTL
+before its mend and passes after it. The failing lines below are from the
+bench built on the RTL before the mend (commit bb73b63 for the first seven,
+6253a58 for the last two). The cases run inside the existing runs, since the
+bench allows twelve, and each prints its name as it starts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Cause and mend
+     - Case (run)
+     - Before the mend
+   * - A turn that ends whole at a realigning marker, or up to about 50
+       cycles before it, does not write its history entries
+     - The timer dropped a turn start that coincided with a realignment,
+       and the history restarted its sweep on the realignment, abandoning
+       the turn's writes. The turn start now passes with the realignment,
+       and the history writes a due turn at once (7e69b71).
+     - ``realign_at_turn_end`` (turn_edges)
+     - ``T(4) of channel 0 reads 000164ad, expected 0 (the entry held
+       000164ad)``, the same on channels 1 to 3 and for T(7) with the
+       marker 9 cycles late
+   * - A timing error up to 11 cycles after a turn's end writes T(n) = 0
+     - The running sums armed with the timer's undelayed unsure state, 12
+       cycles ahead of the turn start on ``dcv_``. P, the catch-up flags and
+       the window clears now follow the delayed state, while trips and the
+       permit still stop at once (7e69b71).
+     - ``error_after_turn_end`` (turn_edges)
+     - ``error 0 cycles after turn 2: T(2) of channel 0 reads 00000000,
+       expected 00000780``, on every channel and at o = 3 and 9
+   * - A read-out cut by a realignment on its window's end carries the
+       previous window's valid flags
+     - The readout took its realignment branch before loading the finished
+       window's damage. The trailer now takes the finished window's damage
+       (7e69b71), and a timing error reaches the readout with the read-out
+       flags, in the turn in which the marker was checked.
+     - ``realign_at_window_end_3_turns``, ``_4_turns`` (markers)
+     - ``window 16 cut at its end has trailer 5a0010f100000000, expected
+       truncated with valid flags 0``
+   * - A realignment in the cycle of a window's header leaves the header
+       without a trailer
+     - The readout ends a read-out only while it is reading, which the
+       header sets a cycle later. The cut is now noted and the trailer
+       written in the next cycle (e1baa38).
+     - ``realign_at_window_header`` (markers)
+     - ``header of window 22 is not followed by a trailer``
+   * - A realignment between a window's header and its end carries the
+       previous window's valid flags
+     - Until the window start, the read-out's own damage is still
+       accumulating. The trailer of a read-out that began before its window
+       ended now takes that damage (e1baa38).
+     - ``realign_after_window_header`` (markers)
+     - ``window 24 cut 4 cycles before its end has trailer
+       5a0018f100000000, expected its number, truncated and valid flags 0``
+   * - An AXI reset at the end of a window register write writes LENGTH of
+       channel 0, window 0
+     - The window register address was decoded from the slave's request
+       address, which the AXI reset clears at the edge that sets
+       ``config_write``. It is now registered when the request is taken
+       (c07c9d8).
+     - ``axi_reset_in_window_write`` (reset_axi)
+     - ``phase 1, rst_axi_n 2 cycles into the write (abandoned):
+       LENGTH(0,0) reads 00000016, expected 0``
+   * - A write that the slave never took is done at an AXI reset
+     - The slave's accept states took the address and data without
+       checking the valids. They now return to idle unless the valids are
+       high (c07c9d8).
+     - ``unaccepted_write_data_cleared``, ``_data_held`` (reset_axi)
+     - ``INJECT_TURNS: register 0014 reads 00000000, expected 00000005``,
+       and ``00000021`` with the data held
+   * - STATUS samples the permit registers that the raw reset clears
+     - STATUS read ``prm_permit``. It now reads a copy with the same next
+       state that only the synchronized reset clears, and the reset
+       waivers of the top's sign-off configuration say what the RTL does
+       (c07c9d8).
+     - ``status_at_core_reset`` (reset_core)
+     - ``STATUS read taken 32.3 ns after rst_core_n fell answers 0 with
+       0000f001, expected OKAY with 0000f0f1``
+
+The reference model follows the interface in the same cases (e5dacf3,
+bac85ba), and its new checks fail on the model before and pass after. The
+workload files that it generates are unchanged.
+
+The feed of each partition's clock pin was routed as a leaf, outside the
+trunk rule: the trunk list counted a net as a trunk only when it drove a
+tree cell. A partition's clock pin now counts as a tree stage at the top
+(5d49de0), so the four feed nets are routed, held and checked as trunks, and
+the trunk report gives each a line. The report fails when a feed is moved
+to Metal3 or when the old trunk list is used (``runs/trunk-feeds.rst``).
+
+The repair layout
+-----------------
+
+The partition ran ``make channel-eco`` and ``make channel-abstract`` at
+commit bb73b63 (28 min to its ECO stage, 8 threads). The top ran ``make
+top-final``, ``make top-eco`` and ``make top-abstract`` at commit 885b4f7,
+and ``SIGNOFF_RECORD=1 scripts/signoff_checks.sh`` then ran the sign-off
+command on both levels with ``--record`` and the project's checks. The
+top's stages to its final report took 65 min at 8 threads. Its ECO stage
+read setup +0.156 ns and hold +0.014 ns from sign-off's extraction and had
+nothing to repair, and its two antenna rounds placed 3 diodes and then 1
+on a net that the first round's routes had lengthened on Metal3::
+
+    ECO before slow: setup 0.156 ns, hold 0.152 ns
+    ECO before fast: setup 1.767 ns, hold 0.014 ns
+    ECO: nothing to repair, the routed database is written unchanged
+    Antenna margin: diode antenna_margin_23 at _27369_/D on net18210, 3.4 um away
+
+The sign-off command's verdicts::
+
+    SIGNOFF PASS blm_channel: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS blm_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - channel-r5 (1.2)
+     - channel-r7
+     - top-r5 (1.2)
+     - top-r7
+   * - Setup, slow corner (ns)
+     - +0.145
+     - +0.145
+     - +0.215
+     - +0.357
+   * - Hold, every corner and mode (ns)
+     - +0.035
+     - +0.035
+     - +0.011
+     - +0.014
+   * - Worst clock-pin slew, typical corner (ps)
+     - 29.8
+     - 29.8
+     - 134.4
+     - 56.1
+   * - Longest clock leaf (um)
+     - 206.6
+     - 206.6
+     - 779.5
+     - 356.1
+   * - Tree buffers, inverters and delay cells
+     - 312
+     - 312
+     - 1,826
+     - 1,822
+   * - Cells in sign-off's count, buffers and ties aside
+     - 15,858
+     - 15,858
+     - 20,217
+     - 20,347
+   * - Cell area (um2)
+     - 265,545
+     - 265,545
+     - 776,023
+     - 775,660
+   * - Power (mW)
+     - 27.7
+     - 27.7
+     - 160.0
+     - 159.9
+   * - Static IR drop (%)
+     - 0.13
+     - 0.13
+     - 0.08
+     - 0.08
+   * - Wire length (um)
+     - 768,199
+     - 768,199
+     - 3,409,557
+     - 3,340,100
+   * - Decaps (pF, times the switched capacitance)
+     - 752.2, 4.69
+     - 752.2, 4.69
+     - 1,077.1, 3.79
+     - 1,104.2, 3.89
+   * - Spares, worst distance to an island (um)
+     - 135.4
+     - 135.4
+     - 126.8
+     - 125.3
+   * - Mutants caught, all and control
+     - 27, 18
+     - 27, 18
+     - 26, 20
+     - 26, 19
+
+The top's worst setup path is the port path from ``ro_ready`` to the
+readout's read pointer (+0.357 ns), and its worst hold is
+``u_running_sums.g_next[1].level_for_next[10]`` to
+``turn_difference[45]`` at the fast corner (+0.014 ns). The crossing check
+reads the waivers as written: one crossing for each reset pin to its
+synchronizer, and four from ``rst_core_n`` to the permit registers, which
+only the pins read now. The top's tree has 1,822 cells against top-s6's
+1,929, since fewer leaves needed a copy (67 over 360 um as built, 0 after
+two rounds, 95 copies).
+
+The partition feeds in the top's trunk report::
+
+    u_channel0/clk_core      u_channel0_clock_feed_net_5          yes    longlife_trunk      299.9      18.6     281.3  0
+    u_channel1/clk_core      u_channel1_clock_delay_net_1115789   yes    longlife_trunk       14.8      14.8       0.0  0
+    u_channel2/clk_core      u_channel2_clock_delay_net_1415792   yes    longlife_trunk       14.2      14.2       0.0  0
+    u_channel3/clk_core      u_channel3_clock_feed_net_5          yes    longlife_trunk      271.8      16.0     255.8  0
+    trunk_report: blm_top: PASS: 647 trunk nets (0 with dummy loads only, 4 feeding block clock pins), 151703.0 um routed, 100.0% on Metal4/Metal5, 0 departures ...
+
+and the trunks' antennas, read on their own wires before they were held::
+
+    Trunk antennas: the router's check read 1969 gate pins on 647 of 647 trunk nets, worst 53.5% of its ratio (clk_axi_delay_215782/A on Metal4), 0 over 90%
+
+The global router gave up the trunk rule of the four feeds in its own
+estimate (GRT-0273, to reduce congestion), but the trunks are routed alone
+under the rule before every other net, and the report reads them at
+0.40 um on Metal4 and Metal5 but for the 6.7 um of pin access at the four
+pins.
+
+The project's checks (``scripts/signoff_checks.sh``) passed 29 of 30 steps.
+The pin-order check failed against the tables of release 1.2: the die grew
+by 3.78 um to 2,014.74 um with the synthesized area (21,808 cells against
+21,640), and every ``smp_`` pin of the west edge sat 0.84 um, one pitch,
+north of its place in the table, with the order unchanged. The tables in
+``doc/pins/`` were written anew from this layout with ``make handoff-pins``,
+and the check passes against them. Some of the other lines::
+
+    clock_leaves: blm_top: 1078 leaves, the longest 356.1 um, 0 over 400 um
+    clock_slew: blm_top func slow: PASS, 0 of 10942 clock pins over 0.5 ns, worst 0.208 ns at clkbuf_leaf_42/A
+    flat_timing: func fast: PASS, setup WNS 1.735 ns, hold WNS 0.011 ns, across the boundary setup 3.657 ns, hold 0.060 ns
+    antenna: 31 rules checked, 0 items above the kit's limits, 0 above the tolerance of 200 or not a ratio rule
+    spare_cells: PASS reach: worst cell input329 at 125.3 um from island 04, limit 150 um, 33791 cells checked
+    scan_flush: PASS blm_top: 21 chains, 12190 scan flops, 151 of them spares outside the chains, 1677 shift cycles at 40 ns
+    pin_order: FAIL, 456 differences between final.odb and the committed pin orders
+    pin_order: PASS, every pin matches the committed order
+
+The first two attempts of the top at global routing stopped in the hook
+after it (see Rebuffer chains), and the top was run again from its clock
+tree stage. The make run time is therefore given in stages: the partition
+to its ECO stage 28 min, the top to its final report 65 min, its ECO stage
+and abstract about 22 min, and both sign-offs with the project's checks
+75 min, all at 8 threads.
+
+.. image:: pictures/top-r7-routed.png
+   :width: 60%
+
+Rebuffer chains
+---------------
+
+Release 1.2 takes every chain of four or more rebuffers out after global
+routing and repairs again. In this layout the setup repair had strung 295
+such rebuffers at the top. Taken out inside the global router's
+incremental session, the estimate read the worst path at -5.4 ns
+(``u_running_sums.sum_held[38]``), and the repair that followed stopped the
+flow with GRT-0229 (vertical edge usage 65533 against 3100, an underflow of
+the incremental update), twice at the same edge. A first change kept the
+chains whose path runs close to the distance between their ends, but 287 of
+the 295 wandered by that rule and the stop came again. Trial top-s9 took
+the chains out between incremental sessions and routed every net again
+before the repair (``REBUFFER_CHAINS = reroute``): the estimate then read
+-0.296 ns and the repair reached -0.262 ns with 55 rebuffers left in
+chains, so the -5.4 ns came from the incremental update. The top keeps its
+chains in this layout (``REBUFFER_CHAINS = keep``, -0.269 ns in the same
+estimate), since top-s9 was stopped after its global routing to leave the
+cores to top-r7, and sign-off reads its setup at +0.357 ns.
+
+The first clean run
+-------------------
 
 In a fresh clone of a5c1a0e, with an empty ``build/`` link, one script ran
 ``make signoff NUM_CORES=8``, to be followed by ``make signoff-release``,
@@ -336,7 +607,14 @@ other run on the cores.
 Open
 ----
 
-* The clean run of main that makes release 1.3, with ``make
-  signoff-release``, the hand-off, the read-back and the digest.
+* Release 1.3 itself: the release bars, the hand-off with its read-back
+  and the route digest on the repair layout, in one uninterrupted run of a
+  clean clone.
+* The top's rebuffer chains stay; ``REBUFFER_CHAINS = reroute`` has run only
+  to global routing (top-s9).
+* No bench case withdraws ``ARVALID`` at the read-accept edge (lines 122
+  and 123 of ``rtl/blm_axi_slave.sv`` are not covered), and mutant 9 of the
+  top's draw, on the ``WRITE_ACCEPT`` case item in the logic of
+  ``request_write``, survived.
 * The trunk antenna check has placed diodes only with a forced margin; at
   the real margin no trunk gate came near it.

@@ -9,7 +9,7 @@ blm_channel,excepted_endpoints,0
 blm_channel,exceptions,2
 blm_channel,hold_slack_ns,0.035004
 blm_channel,period_ns,8.333
-blm_channel,power_mw,27.7086
+blm_channel,power_mw,27.7073
 blm_channel,setup_slack_ns,0.145326
 blm_channel,synth_cells,16918
 blm_channel,timed_endpoints,8798
@@ -17,16 +17,16 @@ blm_channel,wire_length_um,768199
 blm_top,bench_dropped_slots,0
 blm_top,bench_permit_latency_cycles,16
 blm_top,bench_slot_cycles,3
-blm_top,cell_area_um2,776023
-blm_top,core_area_um2,5.6988e+06
-blm_top,die_area_um2,5.88906e+06
+blm_top,cell_area_um2,775658
+blm_top,core_area_um2,5.70972e+06
+blm_top,die_area_um2,5.90013e+06
 blm_top,excepted_endpoints,16
 blm_top,exceptions,5
-blm_top,hold_slack_ns,0.010907
+blm_top,hold_slack_ns,0.013927
 blm_top,max_delays_ns,24.999
 blm_top,period_ns,8.333
-blm_top,power_mw,160.028
-blm_top,setup_slack_ns,0.214689
-blm_top,synth_cells,21640
-blm_top,timed_endpoints,40792
-blm_top,wire_length_um,3.40956e+06
+blm_top,power_mw,159.928
+blm_top,setup_slack_ns,0.357188
+blm_top,synth_cells,21808
+blm_top,timed_endpoints,41050
+blm_top,wire_length_um,3.34012e+06

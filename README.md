@@ -11,24 +11,39 @@ framer. It is built as one hardened partition, `blm_channel`, placed four
 times under `blm_top`, and closes at a long-life grade (aging derate,
 transition limits, clock-trunk rule).
 
-![Routed top, release run top-r5](runs/pictures/top-r5-routed.png)
+![Routed top, run top-r7](runs/pictures/top-r7-routed.png)
 
-The picture is the routed top of release run top-r5: the four partitions in
-a row along the north edge, the spine below them with the pattern table at
-its centre and the turn history at its east end.
+The picture is the routed top of run top-r7: the four partitions in a row
+along the north edge, the spine below them with the pattern table at its
+centre and the turn history at its east end.
 
-**Release 1.3 is not made yet.** Main carries its flow: every clock leaf
-held within 360 um at both levels, the clock trunks' antennas checked on
-their own wires before they are held, hand-off manifests that name their
-commit plainly, and a digest of each routed database. Its first clean run,
-of commit a5c1a0e (runs channel-r6 and top-r6), stopped in the top's ECO
-stage, whose filler overlapped the decaps after a hold repair; commit
-0c10f48 places that filler in a session of its own. Trial top-s6 took the
-run's routed databases on through the fixed ECO stage and the checks: the
-sign-off command passes both levels (not recorded, no release bars), every
-project check passes, and the top's worst clock-pin slew at the typical
-corner is 55.3 ps (134.4 ps in release 1.2). `runs/release-1.3.rst` records
-both. The clean run of main that makes release 1.3 is the next step.
+**The repair layout, runs channel-r7 and top-r7 of commit 885b4f7, is
+signed off.** It mends faults found in release 1.2: history entries lost
+when a realignment meets a turn's end, a turn sum written as zero when a
+timing error follows the turn's end, the valid flags and the trailer of a
+read-out cut by a realignment, a window register written at another
+address or a write done without its handshake at an AXI reset, the clock
+feeds of the partitions, which were routed as leaves outside the trunk
+rule, and `STATUS`, which read the permit registers that the raw reset
+clears. Each design fault has a bench case that failed before its mend.
+`signoff run --record` ends SIGNOFF PASS on the partition and on the top.
+Of the 30 project checks, 29 pass in the run, and the pin-order check
+passes against pin tables written anew from this layout: the die grew by
+3.78 um to 2,014.74 um with the synthesized area, and the west edge's
+sample bus moved 0.84 um north. The layout was built in one checkout by
+the stages of `make signoff` at 8 threads, the partition at commit bb73b63,
+whose partition inputs 885b4f7 keeps, so its databases are release 1.2's
+(final DEF sha256 `028d82fd...`). `runs/release-1.3.rst` records the
+faults, their cases and the runs.
+
+**Release 1.3 is not made yet.** It is to be this layout, through the
+release bars, the hand-off with its read-back and the route digest, in one
+uninterrupted run of a clean clone. Main also carries the flow changes made
+for it after release 1.2: every clock leaf held within 360 um, the clock
+trunks' antennas checked on their own wires before they are held, hand-off
+manifests that name their commit plainly, and a digest of each routed
+database. Its first clean run (channel-r6, top-r6, commit a5c1a0e) stopped
+in the top's ECO stage; commit 0c10f48 fixed the cause.
 
 **Release 1.2 is commit 5a0b555, and it is signed off.** It keeps release
 1.1's spare cell islands, decap cells in every free site, antenna diodes
@@ -52,119 +67,123 @@ read 200.3 to 202.9 without driver credit, and one repair buffer stood
 off** (runs channel-r3 and top-r3, `runs/release-1.0.rst`); it has no spares
 or decaps. Both stay buildable from their commits.
 
-**RTL freeze** was declared at commit 43274d6. The RTL has changed once
-since, at commit b013148, for a failing bench run: a THRESHOLD write on
-channels 2 and 3 took up to 143 cycles to act against the interface's 128
-(`runs/mutants-top.rst`), and this turn's trip levels are now swept first
-after the catch-up.
+**RTL freeze** was declared at commit 43274d6. The RTL has changed since
+for failing cases only: at commit b013148 a THRESHOLD write on channels 2
+and 3 took up to 143 cycles to act against the interface's 128
+(`runs/mutants-top.rst`), and at commits c07c9d8, 7e69b71, 6253a58 and
+e1baa38 for the faults that the repair layout mends.
 
-The figures below come from the release 1.2 run (channel-r5 and top-r5,
-commit 5a0b555), with release 1.1's after "was" where they moved. Each
-figure names its run.
+The figures below come from the repair layout (channel-r7 and top-r7,
+commit 885b4f7), with release 1.2's (channel-r5 and top-r5) after "was"
+where they moved. Each figure names its run.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, core | 8.333 ns (120 MHz) | met at both levels | channel-r5, top-r5 |
-| Setup, slow corner with 5% OCV and 8% aging | met | +0.145 ns (partition, was +0.149), +0.215 ns (top, was +0.009) | channel-r5, top-r5 |
-| Hold, every corner and mode | met | +0.035 ns (partition), +0.011 ns (top, was +0.019); flat across the hierarchy +0.011 ns, across the partition boundary +0.061 ns (project check) | channel-r5, top-r5 |
-| Maximum transition, data | 1.0 ns | met at both levels | channel-r5, top-r5 |
-| Maximum transition, clock paths | 0.5 ns | 0.157 ns (partition) and 0.208 ns (top) worst (project check, every tree pin); clock pins at the typical corner 29.8 and 134.4 ps against sign-off's 150 ps; 55.3 ps at the top with the leaves split (trial, not a release) | channel-r5, top-r5, top-s6 |
-| SRAM pin limits | within the macros' Liberty | met at both levels | channel-r5, top-r5 |
-| Clock trunks on Metal4 and Metal5 at double width and spacing | no departures | no departure at either level: 93 and 737 trunk nets, all of their 17,425 and 150,969 um on Metal4 and Metal5, closest gap to another shape 0.440 and 0.420 um (project check) | channel-r5, top-r5 |
-| Throughput | one slot a channel every 3 cycles, no stall | 3 cycles a slot, 0 dropped slots | top-r5 (bench) |
-| Latency, sample pins to permit | at most 24 cycles | 16 cycles | top-r5 (bench) |
-| Partition size | about 15,000 cells (TAPS = 3) | 15,858 logic cells synthesized, 19,574 placed and routed with 234 spares and 78 ties (was 19,556) | channel-r5 |
-| Top size | about 12,000 cells, ceiling 24,000 | 20,217 logic cells synthesized, 35,474 placed and routed with 423 spares and 141 ties (was 35,621) | top-r5 |
-| Cell area | none set | 265,545 um2 (partition, was 265,338), 776,023 um2 (top, was 774,678), decaps not counted | channel-r5, top-r5 |
-| Starting utilization, partition | 52% | 52.2% | channel-r5 |
-| Outline | about 3:2, partitions in a row | 2,928.48 x 2,010.96 um (1.46); partition 692.16 x 1,466.64 um | top-r5, channel-r5 |
-| Channels between partitions | at most 40 um | 39.84 um | top-r5 |
-| Static IR drop | 1.5% partition, 1.0% top | 0.13% (partition), 0.08% (top, was 0.09%) | channel-r5, top-r5 |
-| DRC, LVS, antennas | clean | clean at both levels in sign-off, and no gate above the kit's 200 without driver credit at either level (project check; was five top gates at 200.3 to 202.9) | channel-r5, top-r5 |
-| Spare cells | no cell over 150 um from an island, about 1% of the logic cells | partition 26 islands, worst 135.4 um, 1.25%; top 47 islands, worst 126.8 um (was 150.6), 1.27% | channel-r5, top-r5 |
-| Decoupling | ten times the switched capacitance, or what the free sites hold | 752.2 pF, 4.69 times (partition); 1,077.1 pF, 3.79 times (top) | channel-r5, top-r5 |
-| Coverage, lines and branches | 90% | 99.3% and 99.1% (partition), 99.4% and 98.3% (top bench) | channel-r5, top-r5 |
-| Mutants | 26 of 30 and 14 of 20 | partition 27 and 18, top 26 and 20 | channel-r5, top-r5 |
-| Scan | full scan, chains in one clock domain | 21 chains, every flop a scan flop but the spares; the shift simulation passes all chains at both levels | channel-r5, top-r5 |
-| Power | none set | 27.7 mW a partition, 160.0 mW the top with its four partitions (was 159.3) | channel-r5, top-r5 |
-| `make signoff` run time | none set | 205 min at 8 threads, with two trial runs sharing the cores (was 184 min) | r5 |
+| Clock, core | 8.333 ns (120 MHz) | met at both levels | channel-r7, top-r7 |
+| Setup, slow corner with 5% OCV and 8% aging | met | +0.145 ns (partition), +0.357 ns (top, was +0.215) | channel-r7, top-r7 |
+| Hold, every corner and mode | met | +0.035 ns (partition), +0.014 ns (top, was +0.011); flat across the hierarchy +0.011 ns, across the partition boundary +0.060 ns (project check) | channel-r7, top-r7 |
+| Maximum transition, data | 1.0 ns | met at both levels | channel-r7, top-r7 |
+| Maximum transition, clock paths | 0.5 ns | 0.157 ns (partition) and 0.208 ns (top) worst (project check, every tree pin); clock pins at the typical corner 29.8 and 56.1 ps against sign-off's 150 ps (top was 134.4 ps) | channel-r7, top-r7 |
+| SRAM pin limits | within the macros' Liberty | met at both levels | channel-r7, top-r7 |
+| Clock trunks on Metal4 and Metal5 at double width and spacing | no departures | no departure at either level: 93 and 647 trunk nets, the top's with the four nets that feed the partitions' clock pins, all of their 17,425 and 151,703 um on Metal4 and Metal5, closest gap to another shape 0.440 and 0.420 um (project check) | channel-r7, top-r7 |
+| Throughput | one slot a channel every 3 cycles, no stall | 3 cycles a slot, 0 dropped slots | top-r7 (bench) |
+| Latency, sample pins to permit | at most 24 cycles | 16 cycles | top-r7 (bench) |
+| Partition size | about 15,000 cells (TAPS = 3) | 15,858 logic cells synthesized, 19,574 placed and routed with 234 spares and 78 ties | channel-r7 |
+| Top size | about 12,000 cells, ceiling 24,000 | 20,347 cells in sign-off's count, buffers and ties aside (was 20,217); 35,609 cells other than filler and decaps, with 423 spares and 141 ties | top-r7 |
+| Cell area | none set | 265,545 um2 (partition), 775,660 um2 (top, was 776,023), decaps not counted | channel-r7, top-r7 |
+| Starting utilization, partition | 52% | 52.2% | channel-r7 |
+| Outline | about 3:2, partitions in a row | 2,928.48 x 2,014.74 um (1.45); partition 692.16 x 1,466.64 um | top-r7, channel-r7 |
+| Channels between partitions | at most 40 um | 39.84 um | top-r7 |
+| Static IR drop | 1.5% partition, 1.0% top | 0.13% (partition), 0.08% (top) | channel-r7, top-r7 |
+| DRC, LVS, antennas | clean | clean at both levels in sign-off, and no gate above the kit's 200 without driver credit at either level (project check) | channel-r7, top-r7 |
+| Spare cells | no cell over 150 um from an island, about 1% of the logic cells | partition 26 islands, worst 135.4 um, 1.25%; top 47 islands, worst 125.3 um (was 126.8), 1.26% | channel-r7, top-r7 |
+| Decoupling | ten times the switched capacitance, or what the free sites hold | 752.2 pF, 4.69 times (partition); 1,104.2 pF, 3.89 times (top, was 1,077.1 pF and 3.79) | channel-r7, top-r7 |
+| Coverage, lines and branches | 90% | 99.3% and 99.1% (partition), 99.4% and 98.4% (top bench, was 98.3% of branches) | channel-r7, top-r7 |
+| Mutants | 26 of 30 and 14 of 20 | partition 27 and 18, top 26 and 19 (was 20) | channel-r7, top-r7 |
+| Scan | full scan, chains in one clock domain | 21 chains, every flop a scan flop but the spares; the shift simulation passes all chains at both levels | channel-r7, top-r7 |
+| Power | none set | 27.7 mW a partition, 159.9 mW the top with its four partitions (was 160.0) | channel-r7, top-r7 |
+| `make signoff` run time | none set | about 200 min at 8 threads in stages (partition to its ECO stage 28 min, top to its final report 65 min, both sign-offs and the project checks 75 min), not one run | r7 |
 
 ## What is closed and what is open
 
-Closed (release 1.2 run, channel-r5 and top-r5):
+Closed in the repair layout (channel-r7 and top-r7, commit 885b4f7,
+`runs/release-1.3.rst`):
 
 - Both levels pass the sign-off command: `signoff run --record` ends
-  SIGNOFF PASS on the partition and on the top, DRC, LVS and the command's
-  antenna check included, and both pass at the release bars
-  (`make signoff-release`). All 28 steps of the project's checks pass.
-- Spare islands at both levels, placed after global placement and held
-  through repair, clock tree and routing: 26 islands and 234 spares in the
-  partition (worst distance 135.4 um, 1.25% of the logic cells), 47 islands
-  and 423 spares at the top (worst 126.8 um, 1.27%). Their inputs are tied
-  low by tie cells of the island, their outputs are open, and the spare
-  flops stand off the clock tree and the chains. The scan checks count them
-  apart (`runs/release-1.2.rst`, pictures in `runs/pictures/`).
-- Decaps fill every free site that takes one at both levels: 752.2 pF in
-  the partition and 1,077.1 pF at the top, 4.69 and 3.79 times the
-  switched capacitance, with DRC clean and static IR drop within each
-  level's share.
-- Antennas without driver credit meet the kit's 200 at both levels, and
-  the project's check holds 200 with no tolerance above it. The ECO stage
-  puts a diode beside every gate that the router's check of the routed
-  wires reads above 90% of its ratio (3 in the partition, 26 at the top),
-  and the top's flow reads an antenna budget view of the partition's
-  inputs.
-- Both abstract LEFs carry the gate and diffusion areas of their pins from
-  the layout, so the sign-off command's antenna check of the top judges the
-  nets into the partitions.
-- The release review's findings of release 1.1 are answered in
-  `runs/release-1.1.rst` and `runs/top-r3-review.rst`; the top's setup,
-  which fell to +0.009 ns on a chain of 28 rebuffers, is +0.215 ns with the
-  chains taken out (`runs/release-1.2.rst`).
-- The other project checks pass in the release run: the trunk report at
-  both levels with no departure, clock-path slew at every tree pin, flat
-  timing across the hierarchy in both modes at both corners, TopMetal2
-  spacing, the targets, the top's pin orders, the decap ratios, the scan
-  shift through all 21 chains and the four-state reset simulation.
-- Carried from release 1.0 and run again in top-r5: the ECO stage inside
-  `make signoff`, the mutant draws, the interface cases and the hand-off
-  with its read-back.
-
-Closed after release 1.2, in the flow of main and not yet in a release
-(channel-r6 and trial top-s6, `runs/release-1.3.rst`):
-
-- The flow holds every clock leaf within 360 um, which the tree builder
-  cannot do itself, and the project's checks hold 400 um on the final
-  layout. The top's worst clock-pin slew at the typical corner is 55.3 ps,
-  94.7 ps under sign-off's 150 ps (top-s6); the partition's is 29.8 ps
-  (channel-r6).
-- The clock trunks' antennas are read on their own wires before they are
-  held, and a gate above 90% of its ratio gets a diode there (none did:
-  worst 25.8% in the partition, 48.0% at the top).
-- The hand-off manifest names its commit plainly and lists modified files
-  by path; `make route-digest` writes digests of the routed databases.
-- The ECO stage's filler no longer overlaps the decaps after a repair.
+  SIGNOFF PASS on the partition and on the top, DRC, LVS, crossings,
+  equivalence, gate-level simulation and the command's antenna check
+  included. The project's checks pass, the pin orders against tables
+  written anew from this layout (`doc/pins/`, the west edge's sample bus
+  0.84 um north of release 1.2's).
+- The faults mended, each with the bench case that failed before its mend:
+  history entries of a turn that ends at or just before a realignment
+  (`realign_at_turn_end`), the turn sum at a timing error just after the
+  turn's end (`error_after_turn_end`), the valid flags and trailer of a
+  read-out cut by a realignment from its header to its window's end
+  (`realign_at_window_end_3_turns`, `_4_turns`,
+  `realign_at_window_header`, `realign_after_window_header`), a window
+  register written at another address at an AXI reset
+  (`axi_reset_in_window_write`), a write done without its handshake at an
+  AXI reset (`unaccepted_write_data_cleared`, `_data_held`), and `STATUS`
+  reading the permit registers that the raw reset clears
+  (`status_at_core_reset`). The reference model follows the interface in
+  the same cases.
+- The nets that feed the partitions' clock pins are trunk nets: a
+  partition's clock pin counts as a tree stage at the top, so the four
+  feeds are routed on Metal4 and Metal5 under the trunk rule, held, checked
+  for antennas and listed in the top's trunk report (299.9, 14.8, 14.2 and
+  271.8 um, no departure).
+- The reset waivers of the top's sign-off configuration say what the RTL
+  does, and the permit waiver's "only the pins read them" holds.
+- The flow changes made after release 1.2 are in this layout: every clock
+  leaf within 360 um (longest 356.1 um at the top, clock-pin slew 56.1 ps
+  at the typical corner), the trunks' antennas read on their own wires
+  before they are held (worst 53.5% of the ratio at the top), and the ECO
+  stage's filler placed in a session of its own.
+- Carried from release 1.2 and run again here: spare islands (worst 135.4
+  and 125.3 um), decaps in every free site, antennas without driver credit
+  at the kit's 200, abstract antenna areas, the ECO stage, clock-path slew
+  at every tree pin, flat timing across the hierarchy, TopMetal2 spacing,
+  the targets, the pin orders, the scan shift through all 21 chains and the
+  four-state reset simulation.
 
 Open:
 
-- Release 1.3: the clean run of main, through `make signoff`, `make
-  signoff-release`, `make handoff`, `make handoff-readback` and `make
-  route-digest`.
+- Release 1.3 itself: the release bars (`make signoff-release`), the
+  hand-off with its read-back and the route digest were not run on the
+  repair layout, and it was not built in one uninterrupted run of a clean
+  clone.
+- The top's rebuffer chains stay in this layout. Taken out inside the
+  global router's incremental session they stopped the flow twice
+  (GRT-0229); taking them out with every net routed again worked in trial
+  top-s9 (`REBUFFER_CHAINS = reroute`) and is not yet used.
+- No bench case withdraws `ARVALID` at the read-accept edge, so the read
+  half of the slave's handshake check is not covered (lines 122 and 123 of
+  `rtl/blm_axi_slave.sv` in the coverage report), and mutant 9 of the top's
+  draw (the `WRITE_ACCEPT` case item of `request_write`) survived; neither
+  has a better test yet.
+- The bench's constant for the markers missed after a core reset still
+  says two cycles, where the interface now gives four.
 - Release 1.4, the software test trip as a metal-only change on release
   1.3's routed top: the interface, the plan, its review (findings T1 to
-  T7) and the RTL and bench patches are in `doc/` and `eco/test_trip/`, and
-  the four bench cases pass on the patched RTL and fail without it. The
-  ECO script, its sign-off configuration and the make targets that apply
-  the patches are not written or run yet.
+  T7) and the RTL and bench patches are in `doc/` and `eco/test_trip/`.
+  The patches apply at commit 885b4f7 and after, outside the build and CI,
+  and the four bench cases pass on the patched RTL. The ECO script, its
+  sign-off configuration and the make targets that apply the patches are
+  not written or run yet.
 - The base bench does not check the edge at which a `REARM` write acts,
-  which the interface now gives; only the test-trip cases check it.
+  which the interface gives; only the test-trip cases check it.
 - Ten times the switched capacitance in decaps does not fit in either
   level's free sites; the die-area goal leaves no room to grow.
 - The STATUS sweep cannot tell a set that wins at the coincident cycle from
   a clear that wins, since the write's core cycle is not defined at the
   pins (`runs/mutants-top.rst`).
+- The cycle counts that the interface gives for responses, STATUS lags,
+  the permit's rise and fall and the pattern read were derived from the
+  RTL; the bench checks the permit latency and the REARM edge, not the
+  others.
 
 ## Using it
 
