@@ -371,6 +371,13 @@ registers, the ``cfg_`` port and the registers that drive ``dcv_valid``,
 configure a disabled channel, and its outputs are held low as the
 *Coaldale-BLM interface*, Partition ports, requires.
 
+The datapath keeps its registers while the gate is closed. At the first
+gated edge after an enable, the restart pulse makes the baseline invalid
+and clears the integrator's ready flags, and ``dcv_ready`` ignores the
+integrator in that cycle. ``dcv_ready`` therefore stays low from the
+disable until a slot of new words has been integrated with a valid
+baseline.
+
 Resets
 ------
 

@@ -675,7 +675,7 @@ class BlmModel:
             status = int(timer.sure) | int(timer.error_flag) << 1 | self.permits << 4
             for index in range(CHANNELS):
                 status |= int(self.running[index].tripped) << (8 + index)
-                status |= int(self.channels[index].baseline_valid) << (12 + index)
+                status |= int(self.enabled(index) and self.channels[index].baseline_valid) << (12 + index)
             return status, OKAY
         if address == 0x000C:
             return timer.error_count, OKAY

@@ -282,10 +282,28 @@ def test_realign_at_header():
               [(f"{complete:016x}", True), (f"{header:016x}", False), (f"{trailer:016x}", True)])
 
 
+def test_status_after_enable():
+    print("STATUS baseline bit of channel 0 across a disable and an enable")
+
+    # Gap slots 1000 to 1099 give a baseline in every turn
+    model = channel_zero_model(gap_slots=range(1000, 1100))
+    run(model, -4, 2 * WORDS_PER_TURN + 400, lambda cycle: [1000] * 8)
+    check("baseline valid in turn 2", model.read(0x0008)[0] >> 12 & 0xF, 0x1)
+    model.write(0x0004, 0x0)
+    check("bit 12 reads 0 while disabled", model.read(0x0008)[0] >> 12 & 0xF, 0x0)
+    run(model, 2 * WORDS_PER_TURN + 400, 2 * WORDS_PER_TURN + 600, lambda cycle: [1000] * 8)
+    model.write(0x0004, 0x1)
+    check("bit 12 reads 0 after the enable", model.read(0x0008)[0] >> 12 & 0xF, 0x0)
+    run(model, 2 * WORDS_PER_TURN + 600, 2 * WORDS_PER_TURN + 2999, lambda cycle: [1000] * 8)
+    check("and until the gap run", model.read(0x0008)[0] >> 12 & 0xF, 0x0)
+    run(model, 2 * WORDS_PER_TURN + 2999, 2 * WORDS_PER_TURN + 3100, lambda cycle: [1000] * 8)
+    check("bit 12 reads 1 after the gap words", model.read(0x0008)[0] >> 12 & 0xF, 0x1)
+
+
 def main():
     tests = (test_slot_integral_across_wrap, test_saturation, test_fill_count, test_damaged_window,
              test_realign_at_turn_end, test_error_after_turn_end, test_realign_at_window_end,
-             test_realign_at_header)
+             test_realign_at_header, test_status_after_enable)
     for test in tests:
         test()
     print(f"{results['passed']} passed, {results['failed']} failed")

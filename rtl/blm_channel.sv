@@ -124,6 +124,7 @@ module blm_channel
     blm_slot_integrator u_slot_integrator (
         .clk              (gated_clk),
         .rst_n            (rst_core_n),
+        .restart          (restart),
         .phase            (phase),
         .difference       (difference),
         .difference_valid (difference_valid),
@@ -144,6 +145,7 @@ module blm_channel
         .clk_core       (clk_core),
         .rst_n          (rst_core_n),
         .enable         (enable),
+        .restart        (restart),
         .coefficient    (coefficient),
         .integral       (integral),
         .integral_slot  (integral_slot),

@@ -7,6 +7,7 @@ module blm_deconvolver
     input  logic                                clk_core,
     input  logic                                rst_n,
     input  logic                                enable,
+    input  logic                                restart,
     input  logic [TAPS-1:0][15:0]               coefficient,
     input  logic signed [INTEGRAL_BITS-1:0]     integral,
     input  logic [SLOT_BITS-1:0]                integral_slot,
@@ -79,14 +80,16 @@ module blm_deconvolver
     end
 
     // Drive the valid and ready flags from the free-running clock, so that
-    // they fall while the channel is disabled
+    // they fall while the channel is disabled. The integrator's ready flag
+    // is stale until the restart's first gated edge, so it is not taken
+    // then.
     always_ff @(posedge clk_core or negedge rst_n) begin
         if (!rst_n) begin
             dcv_valid <= 1'b0;
             dcv_ready <= 1'b0;
         end else begin
             dcv_valid <= enable & (grid_phase == 2'd2);
-            if (!enable) begin
+            if (!enable || restart) begin
                 dcv_ready <= 1'b0;
             end else if (grid_phase == 2'd2) begin
                 dcv_ready <= integral_ready;

@@ -5,6 +5,7 @@ module blm_slot_integrator
 (
     input  logic                                        clk,
     input  logic                                        rst_n,
+    input  logic                                        restart,
     input  logic [4:0]                                  phase,
     input  logic [SAMPLES_PER_WORD-1:0][SAMPLE_BITS:0]  difference,
     input  logic                                        difference_valid,
@@ -97,7 +98,7 @@ module blm_slot_integrator
             part_phase <= difference_phase;
             part_clear <= difference_clear;
             part_invalid <= ~difference_valid;
-            part_ready <= difference_ready;
+            part_ready <= difference_ready & ~restart;
         end
     end
 
@@ -116,27 +117,47 @@ module blm_slot_integrator
             accumulator_slot <= '0;
             accumulator_clear <= 1'b0;
             accumulator_bad <= 1'b0;
-            accumulator_ready <= 1'b0;
             held <= '0;
             held_slot <= '0;
             held_clear <= 1'b0;
             held_bad <= 1'b0;
-            held_ready <= 1'b0;
         end else if (start) begin
             accumulator <= INTEGRAL_BITS'(total_q) - INTEGRAL_BITS'(head_q);
             accumulator_slot <= part_slot;
             accumulator_clear <= part_clear;
             accumulator_bad <= part_invalid;
-            accumulator_ready <= part_ready;
             held <= complete;
             held_slot <= accumulator_slot;
             held_clear <= accumulator_clear;
             held_bad <= complete_bad;
-            held_ready <= complete_ready;
         end else begin
             accumulator <= accumulator + INTEGRAL_BITS'(total_q);
             accumulator_bad <= accumulator_bad | part_invalid;
-            accumulator_ready <= accumulator_ready & part_ready;
+        end
+    end
+
+    // Clear the ready flags at a restart. They were frozen with the clock
+    // and would still call the slots ready until the restart's invalid
+    // baseline had come through.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            accumulator_ready <= 1'b0;
+            held_ready <= 1'b0;
+            integral_ready <= 1'b0;
+        end else if (restart) begin
+            accumulator_ready <= 1'b0;
+            held_ready <= 1'b0;
+            integral_ready <= 1'b0;
+        end else begin
+            if (start) begin
+                accumulator_ready <= part_ready;
+                held_ready <= complete_ready;
+            end else begin
+                accumulator_ready <= accumulator_ready & part_ready;
+            end
+            if (part_phase == 2'd2) begin
+                integral_ready <= late ? complete_ready : held_ready;
+            end
         end
     end
 
@@ -148,7 +169,6 @@ module blm_slot_integrator
             integral_slot <= '0;
             integral_clear <= 1'b0;
             integral_bad <= 1'b0;
-            integral_ready <= 1'b0;
             grid_phase <= '0;
         end else begin
             grid_phase <= part_phase;
@@ -157,7 +177,6 @@ module blm_slot_integrator
                 integral_slot <= late ? accumulator_slot : held_slot;
                 integral_clear <= late ? accumulator_clear : held_clear;
                 integral_bad <= late ? complete_bad : held_bad;
-                integral_ready <= late ? complete_ready : held_ready;
             end
         end
     end
