@@ -507,9 +507,11 @@ is in reset.
 
 A ``CONTROL`` write changes the enables at the ``clk_core`` edge one cycle
 before the slave raises ``bvalid``. A partition that it enables takes its
-first word from ``smp_data`` in the cycle before ``bvalid`` rises, one that
-it disables takes its last word two cycles before, and the permit of a
-disabled channel holds its value from the edge at which ``bvalid`` rises.
+first word from ``smp_data`` in the cycle before ``bvalid`` rises. One that
+it disables takes its last word two cycles before, and its baseline learns
+from the gap words up to four cycles before, as ``BASELINE`` shows while
+the channel stays disabled. The permit of a disabled channel holds its value
+from the edge at which ``bvalid`` rises.
 A ``BASELINE_SHIFT`` write applies to every gap word that is on
 ``smp_data`` from two cycles before the slave raises ``bvalid``.
 
