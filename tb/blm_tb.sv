@@ -25,6 +25,11 @@ module blm_tb;
     localparam int RELEASE_BLIND = 2;
     // Cycles from a disable to the enable that releases a frozen channel's read-out valid one cycle after the others'
     localparam int REENABLE_GAP = 22;
+    // STATUS bits 15:12 follow each slot this many cycles after its word 0, and reads within the allowance
+    // of the expected change, or within the slot after it, are not judged
+    localparam int STATUS_BASELINE_LAG = 13;
+    localparam int STATUS_ALLOWANCE = 2;
+    localparam int STATUS_READ_SPAN = 300;
     // A HISTORY read presented this long after the marker that ends a turn returns the new turn sum
     localparam int HISTORY_SETTLE = 96;
     localparam int HISTORY_LEAD = 48;
@@ -2784,6 +2789,124 @@ module blm_tb;
         progress($sformatf("enable channel 0 %0d cycles after the disable, %0d before turn 7", REENABLE_GAP, turn_cycle(7) - cycle));
         reg_write(ADDR_CONTROL, 4'hD);
         wait_windows(4);
+        check_status_after_enable();
+    endtask
+
+    // First gap word of each channel after its latest enable, -1 while it is disabled
+    longint status_gap_word [4];
+    longint status_edge;
+    string  status_step;
+
+    function automatic bit is_gap_slot(int slot);
+        return pattern_now[(slot % SLOTS) / 4][4 * (slot % 4)];
+    endfunction
+
+    // Cycle of the first gap word after the model's current slot
+    function automatic longint next_gap_word();
+        for (int k = timer_position / 3 + 1; k < 2 * SLOTS; k++)
+            if (is_gap_slot(k)) return turn_start[timer_turn] + 3 * longint'(k);
+        return -1;
+    endfunction
+
+    // Read STATUS back to back up to a cycle and judge bit 12+c of the listed channels. Each read is
+    // judged at the clk_core edge that accepted it, counted from the bvalid edge of the latest CONTROL write.
+    task automatic read_status_bits(input logic [3:0] channels, input longint last_cycle, output int reads, output int high);
+        logic [31:0] data;
+        logic [1:0] response;
+        bit answered, expected, judged;
+        real accepted;
+        longint taken, gap;
+        reads = 0;
+        high = 0;
+        axi_align();
+        while (cycle < last_cycle) begin
+            axi_read_now(ADDR_STATUS, data, response, answered, accepted);
+            if (!answered || response !== OKAY) begin
+                fail($sformatf("status_baseline_after_enable: STATUS read answered %0d", response));
+                continue;
+            end
+            taken = cycle - longint'($rtoi((read_responded - accepted) / period_ns + 0.5));
+            reads++;
+            for (int c = 0; c < 4; c++) begin
+                if (!channels[c]) continue;
+                if (data[12 + c] === 1'b1) high++;
+                gap = status_gap_word[c];
+                judged = 1'b1;
+                if (gap < 0 || taken < gap + STATUS_BASELINE_LAG - STATUS_ALLOWANCE) expected = 1'b0;
+                else if (taken >= gap + 3 + STATUS_BASELINE_LAG + STATUS_ALLOWANCE) expected = 1'b1;
+                else judged = 1'b0;
+                if (judged && data[12 + c] !== expected)
+                    fail($sformatf("status_baseline_after_enable: %0s: STATUS read accepted at cycle %0d%0s reads %08h, bit %0d is %b, expected %b",
+                                   status_step, taken, status_edge < 0 ? "" : $sformatf(" (E + %0d)", taken - status_edge), data, 12 + c,
+                                   data[12 + c], expected));
+            end
+        end
+    endtask
+
+    // Write CONTROL and note the edge at which bvalid rose, two cycles before the response was taken
+    task automatic write_control(input logic [3:0] control, input string step);
+        reg_write(ADDR_CONTROL, {28'h0, control});
+        status_edge = cycle - 2;
+        status_step = step;
+        for (int c = 0; c < 4; c++)
+            if (!control[c]) status_gap_word[c] = -1;
+            else if (status_gap_word[c] < 0) status_gap_word[c] = next_gap_word();
+    endtask
+
+    // A channel that is enabled again must show its baseline invalid in STATUS until its first gap word,
+    // even when the baseline was valid at the disable. Channel 1 has been disabled since turn 5, and channels
+    // 3 and 2 are disabled here, all with valid baselines. STATUS is read back to back from each CONTROL write.
+    task automatic check_status_after_enable();
+        int trial_channel [3] = '{1, 3, 2};
+        int trial_slot [3] = '{100, 600, 1100};
+        longint gap, run_end;
+        int reads, high, channel;
+        begin_case("status_baseline_after_enable");
+        for (int c = 0; c < 4; c++) status_gap_word[c] = channel_on[c] ? 0 : -1;
+        for (int k = 0; k < 3; k++) begin
+            channel = trial_channel[k];
+            if (channel_on[channel] == (k == 0) || !base_valid[channel])
+                fail($sformatf("bench: channel %0d is not in the state that the case needs", channel));
+
+            // Disable unless already off, then read while disabled
+            wait_slot(7, trial_slot[k]);
+            if (k == 0) begin
+                status_edge = -1;
+                status_step = "channel 1 disabled";
+            end else begin
+                hold_value = prm_permit[channel];
+                hold_channel = channel;
+                write_control(reg_control & ~(4'b1 << channel), $sformatf("channel %0d disabled", channel));
+            end
+            read_status_bits(4'b1 << channel, cycle + 200, reads, high);
+            progress($sformatf("channel %0d disabled: %0d STATUS reads, bit %0d high in %0d", channel, reads, 12 + channel, high));
+
+            // Enable at a different slot phase in each trial, because the bits follow the slot grid
+            axi_align();
+            while ((cycle - turn_start[timer_turn]) % 3 != k) axi_step();
+            hold_channel = -1;
+            write_control(4'hF, $sformatf("channel %0d enabled", channel));
+            read_status_bits(4'b1 << channel, status_edge + STATUS_READ_SPAN, reads, high);
+            progress($sformatf("channel %0d enabled, bvalid at cycle %0d (slot phase %0d): %0d STATUS reads, bit %0d high in %0d", channel,
+                               status_edge, (status_edge - turn_start[timer_turn]) % 3, reads, 12 + channel, high));
+        end
+
+        // Across the first gap word, where the bits rise
+        gap = status_gap_word[1];
+        if (status_gap_word[2] != gap || status_gap_word[3] != gap) fail("bench: the channels expect different gap words");
+        while (cycle < gap - 48) @(posedge clk_core);
+        status_edge = -1;
+        status_step = "first gap word";
+        read_status_bits(4'b1110, gap + STATUS_BASELINE_LAG + 48, reads, high);
+        progress($sformatf("around the gap word at cycle %0d: %0d STATUS reads, %0d of %0d bits 15:13 high", gap, reads, high, 3 * reads));
+
+        // After the gap run
+        run_end = gap;
+        while (is_gap_slot(int'((run_end - turn_start[timer_turn]) / 3))) run_end += 3;
+        while (cycle < run_end + STATUS_BASELINE_LAG + STATUS_ALLOWANCE) @(posedge clk_core);
+        status_step = "after the gap run";
+        read_status_bits(4'b1110, cycle + 16, reads, high);
+        progress($sformatf("after the gap run ending at cycle %0d: %0d STATUS reads, %0d of %0d bits 15:13 high", run_end, reads, high, 3 * reads));
     endtask
 
     task automatic run_markers();
