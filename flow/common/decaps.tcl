@@ -1,8 +1,8 @@
 # Decoupling cells
 
 # Fill the free sites with decap cells, largest first. The target lies
-# above what the free sites can hold, so every gap that takes a decap gets
-# one and filler is left for the narrower gaps.
+# above what the free sites can hold, but insert_decap still leaves some
+# runs of free sites to the filler.
 proc ::insert_decaps {} {
     analyze_power_grid -net VDD
     insert_decap -target_cap $::env(DECAP_TARGET_CAP) -cells $::env(DECAP_CELLS)
