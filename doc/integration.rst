@@ -11,8 +11,8 @@ how it is built in the *Coaldale-BLM specification*.
 
 Figures that name a run come from the run of release 1.0 (channel-r3 for
 the partition, top-r3 for the top), of release 1.1 (channel-r4, top-r4), of
-release 1.2 (channel-r5, top-r5) or of the repair layout (channel-r7,
-top-r7).
+release 1.2 (channel-r5, top-r5) or of the repair layout (channel-r8,
+top-r8).
 
 Placing the block
 -----------------
@@ -23,8 +23,11 @@ Placing the block
    * - Item
      - Value
    * - Outline
-     - 2,928.48 x 2,014.74 um (5.90 mm2, run top-r7); releases 1.0 to 1.2
-       are 2,010.96 um high, with every ``smp_`` pin 0.84 um further south
+     - 2,926.56 x 2,007.18 um (5.87 mm2, run top-r8). Releases 1.0 to 1.2
+       are 2,928.48 x 2,010.96 um and run top-r7 2,928.48 x 2,014.74 um.
+       In both, the east pins lie 1.92 um and the south pins 0.96 um
+       further east, and in releases 1.0 to 1.2 the west edge's ``smp_``
+       pins lie 0.84 to 3.36 um further south
    * - Orientation
      - R0 only
    * - Layers
@@ -521,10 +524,10 @@ failure is on the pending list in ``signoff/pending``.
 Open at hand-off
 ----------------
 
-The repair layout (commit 885b4f7, runs channel-r7 and top-r7) is signed
-off: both levels end ``SIGNOFF PASS`` with ``--record``, and all project
-checks pass. It has not been through the release bars or the hand-off, so
-release 1.3 is not made yet. Release 1.2 (commit 5a0b555) is signed off: in
+The repair layout (commit 6d9541c, runs channel-r8 and top-r8) is signed
+off: both levels end ``SIGNOFF PASS`` with ``--record``. Of the project's
+checks, all but the partition's decap ratio pass. It has not been through
+the release bars or the hand-off, so release 1.3 is not made yet. Release 1.2 (commit 5a0b555) is signed off: in
 its run (channel-r5, top-r5) both levels end ``SIGNOFF PASS`` with
 ``--record`` and at the release bars, and all 28 project checks pass.
 Release 1.0 (commit 39e7845) is signed off too; release 1.1 (commit
@@ -538,8 +541,8 @@ f840971) is not. What stays open is listed below.
      - Repair layout
    * - Decoupling
      - Ten times the switched capacitance
-     - 4.69 times in the partition and 3.89 at the top, every free site
-       that takes a decap holding one
+     - 4.44 times in the partition, below the project check's 4.5, and
+       3.81 at the top. Some runs of free sites hold filler
    * - STATUS bit 1 against a timing error in the same cycle
      - Set wins, as the *Coaldale-BLM interface* states
      - The bench sweeps the error over every cycle around the write, but

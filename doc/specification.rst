@@ -580,13 +580,13 @@ from the centre of an island.
      - Islands
      - Worst distance to an island
    * - ``blm_channel``
-     - 8 x 4, 170.6 x 181.4 um
-     - 26
-     - 135.4 um (channel-r7)
+     - 8 x 4, 170.5 x 181.0 um
+     - 25
+     - 124.2 um (channel-r8)
    * - ``blm_top``
-     - 11 x 17, 169.9 x 179.4 um
+     - 11 x 17, 169.8 x 179.0 um
      - 47
-     - 125.3 um (top-r7)
+     - 124.1 um (top-r8)
 
 At the top, tiles of 200 um left one repair buffer 150.6 um from its island
 in run top-r4, so the pitch there is 180 um.
@@ -1038,15 +1038,15 @@ at the typical one, so 150 ps at the typical corner stands for about
    * - ``blm_channel``
      - 0.5 ns
      - 360 um, 400 um
-     - 29.8 ps
-     - 120.2 ps
-     - channel-r7
+     - 30.0 ps
+     - 120.0 ps
+     - channel-r8
    * - ``blm_top``
      - 0.5 ns
      - 360 um, 400 um
-     - 56.1 ps
-     - 93.9 ps
-     - top-r7
+     - 54.4 ps
+     - 95.6 ps
+     - top-r8
 
 The tree cells have their pins on Metal1, so a trunk reaches each of them,
 and the level's clock port, through a via stack (Via1 to Via3) with landing
@@ -1107,9 +1107,11 @@ because their drops add. The partition may drop 1.5% and the top 1.0%.
 Decoupling
 ~~~~~~~~~~
 
-Decap cells fill the free sites of both levels before detailed routing, the
-wider ``sg13g2_decap_8`` first and ``sg13g2_decap_4`` in the narrower gaps,
-and filler cells take the gaps that no decap fits. The kit's datasheet gives
+Decap cells are placed in the free sites of both levels before detailed
+routing, the wider ``sg13g2_decap_8`` first and ``sg13g2_decap_4`` in the
+narrower gaps, and filler cells take the rest. ``insert_decap`` leaves some
+runs of free sites to the filler (6,786 ``sg13g2_fill_8`` between other
+filler in the partition of channel-r8). The kit's datasheet gives
 their area and leakage only, so their capacitance comes from an AC
 simulation of the kit's SPICE netlist of each cell with its typical MOS
 models at 1.2 V and 25 C: 35.47 fF for ``sg13g2_decap_8`` and 17.92 fF for
@@ -1119,8 +1121,7 @@ The charge that the logic draws each cycle is measured as its switched
 capacitance, the dynamic power of the sign-off power run over V\ :sup:`2`
 f, at 1.2 V and 120 MHz. A decap capacitance of ten times that is the usual
 first target. The free sites cannot hold it at either level, because the
-outlines are set by the die-area goal and the macros, and every free site
-that takes a decap already holds one.
+outlines are set by the die-area goal and the macros.
 
 .. list-table::
    :header-rows: 1
@@ -1130,19 +1131,19 @@ that takes a decap already holds one.
      - Decap capacitance
      - Switched capacitance
      - Ratio
-   * - ``blm_channel`` (channel-r7)
-     - 22,814
-     - 752.2 pF
-     - 160.2 pF
-     - 4.69
-   * - ``blm_top`` without the partitions (top-r7)
-     - 34,268
-     - 1,104.2 pF
-     - 283.9 pF
-     - 3.89
+   * - ``blm_channel`` (channel-r8)
+     - 21,752
+     - 714.7 pF
+     - 160.9 pF
+     - 4.44
+   * - ``blm_top`` without the partitions (top-r8)
+     - 34,086
+     - 1,095.7 pF
+     - 287.2 pF
+     - 3.81
 
 The project's decap check fails below a ratio of 4.5 in the partition and
-3.5 at the top. A ``sg13g2_decap_8`` leaks 0.20 nW at the slow corner and
+3.5 at the top, so it fails on channel-r8. A ``sg13g2_decap_8`` leaks 0.20 nW at the slow corner and
 0.79 nW at the typical one, so the decaps add 4 to 6 uW to each level at the
 slow corner and 17 to 25 uW at the typical corner of the power run. They
 draw no switching current, so static IR drop stays within each level's

@@ -4,17 +4,23 @@ Release 1.3 runs
 Release 1.3 mends faults found in release 1.2's RTL and flow: history
 writes around a realignment, the turn sum at a timing error, the valid
 flags and trailer of a read-out cut by a realignment, the register safety
-of an AXI reset, the clock feeds of the partitions under the trunk rule
-and the source of the permit bits in ``STATUS``. It keeps the flow
+of an AXI reset, the clock feeds of the partitions under the trunk rule,
+the source of the permit bits in ``STATUS`` and the baseline bits of a
+re-enabled channel in ``STATUS``. It keeps the flow
 changes made after release 1.2: clock leaves held within 360 um, the clock
 trunks' antennas checked on their own wires before they are held, hand-off
 manifests that name their commit and digests of the routed databases.
 
-The repair layout, runs channel-r7 and top-r7, is signed off: ``signoff run
---record`` ends SIGNOFF PASS on both levels, 29 of the 30 project checks
-pass in the run, and the pin-order check passes against pin tables written
-anew from this layout. It was built in one checkout by the stages of ``make signoff`` at 8
-threads, the partition at commit bb73b63 and the top at commit 885b4f7.
+The repair layout, runs channel-r8 and top-r8 of commit 6d9541c, is signed
+off: ``signoff run --record`` ends SIGNOFF PASS on both levels, and 29 of
+the 30 project checks pass in the run. The partition's decap check fails
+at a ratio of 4.44 against the project's 4.5.
+It replaces the first repair layout, runs channel-r7 and top-r7, which was
+signed off the same way: ``signoff run --record`` ends SIGNOFF PASS on both
+levels, 29 of the 30 project checks pass in the run, and the pin-order
+check passes against pin tables written anew from that layout. It was built
+in one checkout by the stages of ``make signoff`` at 8 threads, the
+partition at commit bb73b63 and the top at commit 885b4f7.
 The partition's RTL, constraints and settings did not change between the
 two, and the shared hooks that did change act only on settings that the
 partition does not make, so its databases are those that 885b4f7 builds:
@@ -27,8 +33,9 @@ Faults mended
 
 Each design fault has a case in the project's bench that failed on the RTL
 before its mend and passes after it. The failing lines below are from the
-bench built on the RTL before the mend (commit bb73b63 for the first seven,
-6253a58 for the last two). The cases run inside the existing runs, since the
+bench built on the RTL before the mend: commit 6253a58 for the two cases
+around a window's header, 16fbb31 for the last row and bb73b63 for the
+others. The cases run inside the existing runs, since the
 bench allows twelve, and each prints its name as it starts.
 
 .. list-table::
@@ -104,9 +111,22 @@ bench allows twelve, and each prints its name as it starts.
      - ``status_at_core_reset`` (reset_core)
      - ``STATUS read taken 32.3 ns after rst_core_n fell answers 0 with
        0000f001, expected OKAY with 0000f0f1``
+   * - STATUS shows a re-enabled channel's baseline as valid for a few
+       cycles after the enable
+     - The slot integrator's ready flags were frozen with the gated clock,
+       and the deconvolver took the stale ``integral_ready`` at the first
+       grid phase after the enable. STATUS reads ``dcv_ready`` without the
+       delayed enable. The restart now clears the integrator's ready flags,
+       and ``dcv_ready`` ignores the integrator in the restart cycle
+       (6d9541c).
+     - ``status_baseline_after_enable`` (enable_disable)
+     - ``channel 1 enabled: STATUS read accepted at cycle 49351 (E + 6)
+       reads 0000f0d1, bit 13 is 1, expected 0``, and the same on channels
+       3 and 2
 
 The reference model follows the interface in the same cases (e5dacf3,
-bac85ba), and its new checks fail on the model before and pass after. The
+bac85ba, and 6d9541c for a disabled channel's STATUS bit), and its new
+checks fail on the model before and pass after. The
 workload files that it generates are unchanged.
 
 The feed of each partition's clock pin was routed as a leaf, outside the
@@ -118,6 +138,158 @@ to Metal3 or when the old trunk list is used (``runs/trunk-feeds.rst``).
 
 The repair layout
 -----------------
+
+The restart mend changes the partition, so both levels were laid out
+again. In a clean clone of 6d9541c with an empty ``build/`` link, one make
+run took ``channel-final``, ``channel-eco``, ``channel-abstract``,
+``top-final``, ``top-eco`` and ``top-abstract`` through in 185 min 51 s at
+8 threads (runs channel-r8 and top-r8). The clone was then brought to
+8ecfcdd, which adds the bench case, an interface sentence and the pin
+tables written from top-r8 with ``make handoff-pins``, and
+``SIGNOFF_RECORD=1 scripts/signoff_checks.sh`` ran the sign-off command on
+both levels with ``--record`` and the project's checks (74 min). The
+clone lies outside the project's work folder, so the lock check found no
+lock there and reads N/A; ``signoff lock`` in the main checkout passes.
+
+The synthesized partition is 108 cells smaller, so its outline is
+691.68 x 1,462.86 um and the top's die 2,926.56 x 2,007.18 um. The order of
+the pins is unchanged on every edge. The partition's ECO stage had nothing
+to repair. The top's read setup -0.157 ns from sign-off's extraction on one
+endpoint, and its repair took out one buffer, sized up two cells and
+swapped one pin pair; two antenna rounds then placed 19 diodes and 1::
+
+    ECO before slow: setup 0.161 ns, hold 0.116 ns                (partition)
+    ECO before fast: setup 2.166 ns, hold 0.029 ns
+    ECO: nothing to repair, the routed database is written unchanged
+    ECO before slow: setup -0.157 ns, hold 0.117 ns               (top)
+    ECO before fast: setup 1.768 ns, hold 0.009 ns
+       0* |       0 |       0 |        0 |      0 |     0 |    +0.0% |   -0.157 |     -102.1 |       -0.2 |      1 | u_running_sums.select_operand\[2\]$_DFF_PN0_/D
+    final |       1 |       2 |        0 |      0 |     1 |    -0.0% |    0.089 |     -101.6 |        0.0 |      0 | u_running_sums.select_operand\[2\]$_DFF_PN0_/D
+    Antenna margin: 19 diodes on 18 nets
+    Antenna margin: 1 diodes on 1 nets
+
+The sign-off command's verdicts::
+
+    SIGNOFF PASS blm_channel: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS blm_top: 29 passed; not applicable: lock, frozen, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - channel-r7
+     - channel-r8
+     - top-r7
+     - top-r8
+   * - Setup, slow corner (ns)
+     - +0.145
+     - +0.161
+     - +0.357
+     - +0.117
+   * - Hold, every corner and mode (ns)
+     - +0.035
+     - +0.029
+     - +0.014
+     - +0.020
+   * - Worst clock-pin slew, typical corner (ps)
+     - 29.8
+     - 30.0
+     - 56.1
+     - 54.4
+   * - Longest clock leaf (um)
+     - 206.6
+     - 191.8
+     - 356.1
+     - 352.7
+   * - Tree buffers, inverters and delay cells
+     - 312
+     - 311
+     - 1,822
+     - 1,838
+   * - Cells in sign-off's count, buffers and ties aside
+     - 15,858
+     - 15,728
+     - 20,347
+     - 20,347
+   * - Cell area (um2)
+     - 265,545
+     - 264,730
+     - 775,660
+     - 786,756
+   * - Power (mW)
+     - 27.7
+     - 27.8
+     - 159.9
+     - 161.0
+   * - Static IR drop (%)
+     - 0.13
+     - 0.12
+     - 0.08
+     - 0.08
+   * - Wire length (um)
+     - 768,199
+     - 772,333
+     - 3,340,100
+     - 3,351,853
+   * - Decaps (pF, times the switched capacitance)
+     - 752.2, 4.69
+     - 714.7, 4.44
+     - 1,104.2, 3.89
+     - 1,095.7, 3.81
+   * - Spares, worst distance to an island (um)
+     - 135.4
+     - 124.2
+     - 125.3
+     - 124.1
+   * - Mutants caught, all and control
+     - 27, 18
+     - 27, 18
+     - 26, 19
+     - 26, 19
+
+The top's worst setup path is the one that its ECO stage repaired, from
+``u_running_sums.step_channel_select[1]`` to ``select_operand[2]``
+(+0.117 ns), and its worst hold the input ``smp_data[331]`` at the fast
+corner (+0.020 ns). The partition's worst setup is a bank's read from its
+SRAM (+0.161 ns) and its worst hold a bank's write data into the SRAM at
+the fast corner (+0.029 ns). The partition feeds in the top's trunk
+report::
+
+    u_channel0/clk_core      u_channel0_clock_feed_net_5          yes    longlife_trunk      299.4      18.6     280.8  0
+    u_channel1/clk_core      u_channel1_clock_delay_net_1015761   yes    longlife_trunk       13.7      13.7       0.0  0
+    u_channel2/clk_core      u_channel2_clock_delay_net_1315764   yes    longlife_trunk       14.2      14.2       0.0  0
+    u_channel3/clk_core      u_channel3_clock_feed_net_5          yes    longlife_trunk      272.2      18.5     253.7  0
+
+The project's checks (``scripts/signoff_checks.sh``) passed 29 of 30
+steps, the pin order against the tables of 8ecfcdd. The decap check of
+the partition failed::
+
+    decap_figures: blm_channel: Decap cells: 21752 (sg13g2_decap_4 3246, sg13g2_decap_8 18506), 714.7 pF
+    decap_figures: blm_channel: Switched capacitance per cycle: 160.9 pF, 101.6 pF of it in standard cells
+    decap_figures: blm_channel: FAIL: ratio 4.44 below 4.5
+
+Some of the other lines::
+
+    clock_leaves: blm_top: 1079 leaves, the longest 352.7 um, 0 over 400 um
+    clock_slew: blm_top func slow: PASS, 0 of 10988 clock pins over 0.5 ns, worst 0.201 ns at clkbuf_0_u_running_sums.g_channel[0].g_window[4].sum_clock/A
+    flat_timing: func fast: PASS, setup WNS 1.738 ns, hold WNS 0.022 ns, across the boundary setup 3.668 ns, hold 0.050 ns
+    antenna: 31 rules checked, 0 items above the kit's limits, 0 above the tolerance of 200 or not a ratio rule
+    spare_cells: blm_top: PASS reach: worst cell _21667_ at 124.1 um from island 18, limit 150 um, 34253 cells checked
+    scan_flush: PASS blm_top: 21 chains, 12186 scan flops, 147 of them spares outside the chains, 1677 shift cycles at 40 ns
+    pin_order: PASS, every pin matches the committed order
+    Trunk antennas: the router's check read 1988 gate pins on 658 of 658 trunk nets, worst 31.9% of its ratio (u_running_sums.g_channel\[2\].g_window\[0\].u_sum_gate.u_cell/CLK on Metal4), 0 over 90%
+
+The partition's decaps fell from 22,814 to 21,752, where the smaller core
+and cell area took only about 2,500 um2 of free sites (some 170
+``sg13g2_decap_8``): ``insert_decap`` left more runs of free sites to the filler, 6,786
+``sg13g2_fill_8`` between other filler against 5,986 in channel-r7, in
+different places from one run to the next. No fix was tried.
+
+.. image:: pictures/top-r8-routed.png
+   :width: 60%
+
+The first repair layout
+-----------------------
 
 The partition ran ``make channel-eco`` and ``make channel-abstract`` at
 commit bb73b63 (28 min to its ECO stage, 8 threads). The top ran ``make
@@ -618,3 +790,8 @@ Open
   ``request_write``, survived.
 * The trunk antenna check has placed diodes only with a forced margin; at
   the real margin no trunk gate came near it.
+* The partition's decap ratio of channel-r8, 4.44, is below the project
+  check's 4.5; ``insert_decap`` leaves runs of free sites to the filler.
+* The bench's own model leaves a disabled channel's ``STATUS`` bit 12+c
+  and ``CHANNEL_STATUS`` bit 0 unchecked outside
+  ``status_baseline_after_enable``, which reads ``STATUS`` every 8 cycles.

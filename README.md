@@ -11,30 +11,38 @@ framer. It is built as one hardened partition, `blm_channel`, placed four
 times under `blm_top`, and closes at a long-life grade (aging derate,
 transition limits, clock-trunk rule).
 
-![Routed top, run top-r7](runs/pictures/top-r7-routed.png)
+![Routed top, run top-r8](runs/pictures/top-r8-routed.png)
 
-The picture is the routed top of run top-r7: the four partitions in a row
+The picture is the routed top of run top-r8: the four partitions in a row
 along the north edge, the spine below them with the pattern table at its
 centre and the turn history at its east end.
 
-**The repair layout, runs channel-r7 and top-r7 of commit 885b4f7, is
+**The repair layout, runs channel-r8 and top-r8 of commit 6d9541c, is
 signed off.** It mends faults found in release 1.2: history entries lost
 when a realignment meets a turn's end, a turn sum written as zero when a
 timing error follows the turn's end, the valid flags and the trailer of a
 read-out cut by a realignment, a window register written at another
 address or a write done without its handshake at an AXI reset, the clock
 feeds of the partitions, which were routed as leaves outside the trunk
-rule, and `STATUS`, which read the permit registers that the raw reset
-clears. Each design fault has a bench case that failed before its mend.
+rule, `STATUS`, which read the permit registers that the raw reset
+clears, and `STATUS` bits 15:12, which showed a re-enabled channel's
+baseline as valid for a few cycles after the enable. Each design fault
+has a bench case that failed before its mend.
 `signoff run --record` ends SIGNOFF PASS on the partition and on the top.
-Of the 30 project checks, 29 pass in the run, and the pin-order check
-passes against pin tables written anew from this layout: the die grew by
-3.78 um to 2,014.74 um with the synthesized area, and the west edge's
-sample bus moved 0.84 um north. The layout was built in one checkout by
-the stages of `make signoff` at 8 threads, the partition at commit bb73b63,
-whose partition inputs 885b4f7 keeps, so its databases are release 1.2's
-(final DEF sha256 `028d82fd...`). `runs/release-1.3.rst` records the
-faults, their cases and the runs.
+Of the 30 project checks, 29 pass in the run. The partition's decap check
+fails: its decaps hold 4.44 times its switched capacitance, below the
+project's 4.5 (see Open). The layout was built in a clean clone of
+6d9541c with an empty `build/`, by the layout stages of `make signoff` in
+one make run at 8 threads (186 min), and `scripts/signoff_checks.sh` then
+ran with `SIGNOFF_RECORD=1` at commit 8ecfcdd, which adds only the bench
+case, an interface sentence and the pin tables written from this layout.
+Sign-off in the clone read its lock check as not applicable, since the
+clone holds no lock to compare; `signoff lock` in the main checkout passes.
+`runs/release-1.3.rst` records the faults, their cases and the runs.
+
+The first repair layout, runs channel-r7 and top-r7 of commit 885b4f7, was
+signed off too and is replaced by this one, since its partition lacks the
+restart mend. Its figures stay in `runs/release-1.3.rst`.
 
 **Release 1.3 is not made yet.** It is to be this layout, through the
 release bars, the hand-off with its read-back and the route digest, in one
@@ -70,53 +78,54 @@ or decaps. Both stay buildable from their commits.
 **RTL freeze** was declared at commit 43274d6. The RTL has changed since
 for failing cases only: at commit b013148 a THRESHOLD write on channels 2
 and 3 took up to 143 cycles to act against the interface's 128
-(`runs/mutants-top.rst`), and at commits c07c9d8, 7e69b71, 6253a58 and
-e1baa38 for the faults that the repair layout mends.
+(`runs/mutants-top.rst`), and at commits c07c9d8, 7e69b71, 6253a58,
+e1baa38 and 6d9541c for the faults that the repair layout mends.
 
-The figures below come from the repair layout (channel-r7 and top-r7,
-commit 885b4f7), with release 1.2's (channel-r5 and top-r5) after "was"
-where they moved. Each figure names its run.
+The figures below come from the repair layout (channel-r8 and top-r8,
+commit 6d9541c), with the first repair layout's (channel-r7 and top-r7)
+after "was" where they moved. Each figure names its run.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, core | 8.333 ns (120 MHz) | met at both levels | channel-r7, top-r7 |
-| Setup, slow corner with 5% OCV and 8% aging | met | +0.145 ns (partition), +0.357 ns (top, was +0.215) | channel-r7, top-r7 |
-| Hold, every corner and mode | met | +0.035 ns (partition), +0.014 ns (top, was +0.011); flat across the hierarchy +0.011 ns, across the partition boundary +0.060 ns (project check) | channel-r7, top-r7 |
-| Maximum transition, data | 1.0 ns | met at both levels | channel-r7, top-r7 |
-| Maximum transition, clock paths | 0.5 ns | 0.157 ns (partition) and 0.208 ns (top) worst (project check, every tree pin); clock pins at the typical corner 29.8 and 56.1 ps against sign-off's 150 ps (top was 134.4 ps) | channel-r7, top-r7 |
-| SRAM pin limits | within the macros' Liberty | met at both levels | channel-r7, top-r7 |
-| Clock trunks on Metal4 and Metal5 at double width and spacing | no departures | no departure at either level: 93 and 647 trunk nets, the top's with the four nets that feed the partitions' clock pins, all of their 17,425 and 151,703 um on Metal4 and Metal5, closest gap to another shape 0.440 and 0.420 um (project check) | channel-r7, top-r7 |
-| Throughput | one slot a channel every 3 cycles, no stall | 3 cycles a slot, 0 dropped slots | top-r7 (bench) |
-| Latency, sample pins to permit | at most 24 cycles | 16 cycles | top-r7 (bench) |
-| Partition size | about 15,000 cells (TAPS = 3) | 15,858 logic cells synthesized, 19,574 placed and routed with 234 spares and 78 ties | channel-r7 |
-| Top size | about 12,000 cells, ceiling 24,000 | 20,347 cells in sign-off's count, buffers and ties aside (was 20,217); 35,609 cells other than filler and decaps, with 423 spares and 141 ties | top-r7 |
-| Cell area | none set | 265,545 um2 (partition), 775,660 um2 (top, was 776,023), decaps not counted | channel-r7, top-r7 |
-| Starting utilization, partition | 52% | 52.2% | channel-r7 |
-| Outline | about 3:2, partitions in a row | 2,928.48 x 2,014.74 um (1.45); partition 692.16 x 1,466.64 um | top-r7, channel-r7 |
-| Channels between partitions | at most 40 um | 39.84 um | top-r7 |
-| Static IR drop | 1.5% partition, 1.0% top | 0.13% (partition), 0.08% (top) | channel-r7, top-r7 |
-| DRC, LVS, antennas | clean | clean at both levels in sign-off, and no gate above the kit's 200 without driver credit at either level (project check) | channel-r7, top-r7 |
-| Spare cells | no cell over 150 um from an island, about 1% of the logic cells | partition 26 islands, worst 135.4 um, 1.25%; top 47 islands, worst 125.3 um (was 126.8), 1.26% | channel-r7, top-r7 |
-| Decoupling | ten times the switched capacitance, or what the free sites hold | 752.2 pF, 4.69 times (partition); 1,104.2 pF, 3.89 times (top, was 1,077.1 pF and 3.79) | channel-r7, top-r7 |
-| Coverage, lines and branches | 90% | 99.3% and 99.1% (partition), 99.4% and 98.4% (top bench, was 98.3% of branches) | channel-r7, top-r7 |
-| Mutants | 26 of 30 and 14 of 20 | partition 27 and 18, top 26 and 19 (was 20) | channel-r7, top-r7 |
-| Scan | full scan, chains in one clock domain | 21 chains, every flop a scan flop but the spares; the shift simulation passes all chains at both levels | channel-r7, top-r7 |
-| Power | none set | 27.7 mW a partition, 159.9 mW the top with its four partitions (was 160.0) | channel-r7, top-r7 |
-| `make signoff` run time | none set | about 200 min at 8 threads in stages (partition to its ECO stage 28 min, top to its final report 65 min, both sign-offs and the project checks 75 min), not one run | r7 |
+| Clock, core | 8.333 ns (120 MHz) | met at both levels | channel-r8, top-r8 |
+| Setup, slow corner with 5% OCV and 8% aging | met | +0.161 ns (partition, was +0.145), +0.117 ns (top, was +0.357) | channel-r8, top-r8 |
+| Hold, every corner and mode | met | +0.029 ns (partition, was +0.035), +0.020 ns (top, was +0.014); flat across the hierarchy +0.022 ns, across the partition boundary +0.050 ns (project check) | channel-r8, top-r8 |
+| Maximum transition, data | 1.0 ns | met at both levels | channel-r8, top-r8 |
+| Maximum transition, clock paths | 0.5 ns | 0.190 ns (partition) and 0.201 ns (top) worst (project check, every tree pin); clock pins at the typical corner 30.0 and 54.4 ps against sign-off's 150 ps (was 29.8 and 56.1 ps) | channel-r8, top-r8 |
+| SRAM pin limits | within the macros' Liberty | met at both levels | channel-r8, top-r8 |
+| Clock trunks on Metal4 and Metal5 at double width and spacing | no departures | no departure at either level: 87 and 658 trunk nets, the top's with the four nets that feed the partitions' clock pins, all of their 17,912 and 149,546 um on Metal4 and Metal5, closest gap to another shape 0.440 and 0.420 um (project check) | channel-r8, top-r8 |
+| Throughput | one slot a channel every 3 cycles, no stall | 3 cycles a slot, 0 dropped slots | top-r8 (bench) |
+| Latency, sample pins to permit | at most 24 cycles | 16 cycles | top-r8 (bench) |
+| Partition size | about 15,000 cells (TAPS = 3) | 15,728 logic cells synthesized (was 15,858), 19,450 placed and routed with 225 spares and 75 ties | channel-r8 |
+| Top size | about 12,000 cells, ceiling 24,000 | 20,347 cells in sign-off's count, buffers and ties aside; 36,088 cells other than filler and decaps (was 35,609), with 423 spares and 141 ties | top-r8 |
+| Cell area | none set | 264,730 um2 (partition, was 265,545), 786,756 um2 (top, was 775,660), decaps not counted | channel-r8, top-r8 |
+| Starting utilization, partition | 52% | 52.0% | channel-r8 |
+| Outline | about 3:2, partitions in a row | 2,926.56 x 2,007.18 um (1.46); partition 691.68 x 1,462.86 um (was 2,928.48 x 2,014.74 and 692.16 x 1,466.64 um) | top-r8, channel-r8 |
+| Channels between partitions | at most 40 um | 39.84 um | top-r8 |
+| Static IR drop | 1.5% partition, 1.0% top | 0.12% (partition), 0.08% (top) | channel-r8, top-r8 |
+| DRC, LVS, antennas | clean | clean at both levels in sign-off, and no gate above the kit's 200 without driver credit at either level (project check) | channel-r8, top-r8 |
+| Spare cells | no cell over 150 um from an island, about 1% of the logic cells | partition 25 islands, worst 124.2 um, 1.21% (was 26, 135.4 um, 1.25%); top 47 islands, worst 124.1 um (was 125.3), 1.25% | channel-r8, top-r8 |
+| Decoupling | ten times the switched capacitance, or what the free sites hold | 714.7 pF, 4.44 times (partition, was 752.2 pF and 4.69, below the project check's 4.5); 1,095.7 pF, 3.81 times (top, was 1,104.2 pF and 3.89) | channel-r8, top-r8 |
+| Coverage, lines and branches | 90% | 99.3% and 99.1% (partition), 99.4% and 98.4% (top bench) | channel-r8, top-r8 |
+| Mutants | 26 of 30 and 14 of 20 | partition 27 and 18, top 26 and 19 | channel-r8, top-r8 |
+| Scan | full scan, chains in one clock domain | 21 chains, every flop a scan flop but the spares; the shift simulation passes all chains at both levels | channel-r8, top-r8 |
+| Power | none set | 27.8 mW a partition (was 27.7), 161.0 mW the top with its four partitions (was 159.9) | channel-r8, top-r8 |
+| `make signoff` run time | none set | 186 min at 8 threads for the layout stages of both levels in one make run of a clean clone (partition to its abstract 43 min, top to its abstract 143 min), then 74 min for both sign-offs and the project checks; not one `make signoff` | r8 |
 
 ## What is closed and what is open
 
-Closed in the repair layout (channel-r7 and top-r7, commit 885b4f7,
+Closed in the repair layout (channel-r8 and top-r8, commit 6d9541c,
 `runs/release-1.3.rst`):
 
 - Both levels pass the sign-off command: `signoff run --record` ends
   SIGNOFF PASS on the partition and on the top, DRC, LVS, crossings,
   equivalence, gate-level simulation and the command's antenna check
-  included. The project's checks pass, the pin orders against tables
-  written anew from this layout (`doc/pins/`, the west edge's sample bus
-  0.84 um north of release 1.2's).
+  included. Of the project's checks 29 of 30 pass, the pin orders against
+  tables written anew from this layout (`doc/pins/`, the east pins 1.92 um
+  and the south pins 0.96 um west of top-r7's); the partition's decap
+  check fails (see Open).
 - The faults mended, each with the bench case that failed before its mend:
   history entries of a turn that ends at or just before a realignment
   (`realign_at_turn_end`), the turn sum at a timing error just after the
@@ -126,24 +135,26 @@ Closed in the repair layout (channel-r7 and top-r7, commit 885b4f7,
   `realign_at_window_header`, `realign_after_window_header`), a window
   register written at another address at an AXI reset
   (`axi_reset_in_window_write`), a write done without its handshake at an
-  AXI reset (`unaccepted_write_data_cleared`, `_data_held`), and `STATUS`
+  AXI reset (`unaccepted_write_data_cleared`, `_data_held`), `STATUS`
   reading the permit registers that the raw reset clears
-  (`status_at_core_reset`). The reference model follows the interface in
-  the same cases.
+  (`status_at_core_reset`), and `STATUS` showing a re-enabled channel's
+  baseline as valid for a few cycles after the enable
+  (`status_baseline_after_enable`, on channels 1, 3 and 2). The reference
+  model follows the interface in the same cases.
 - The nets that feed the partitions' clock pins are trunk nets: a
   partition's clock pin counts as a tree stage at the top, so the four
   feeds are routed on Metal4 and Metal5 under the trunk rule, held, checked
-  for antennas and listed in the top's trunk report (299.9, 14.8, 14.2 and
-  271.8 um, no departure).
+  for antennas and listed in the top's trunk report (299.4, 13.7, 14.2 and
+  272.2 um, no departure).
 - The reset waivers of the top's sign-off configuration say what the RTL
   does, and the permit waiver's "only the pins read them" holds.
 - The flow changes made after release 1.2 are in this layout: every clock
-  leaf within 360 um (longest 356.1 um at the top, clock-pin slew 56.1 ps
+  leaf within 360 um (longest 352.7 um at the top, clock-pin slew 54.4 ps
   at the typical corner), the trunks' antennas read on their own wires
-  before they are held (worst 53.5% of the ratio at the top), and the ECO
+  before they are held (worst 31.9% of the ratio at the top), and the ECO
   stage's filler placed in a session of its own.
-- Carried from release 1.2 and run again here: spare islands (worst 135.4
-  and 125.3 um), decaps in every free site, antennas without driver credit
+- Carried from release 1.2 and run again here: spare islands (worst 124.2
+  and 124.1 um), decaps, antennas without driver credit
   at the kit's 200, abstract antenna areas, the ECO stage, clock-path slew
   at every tree pin, flat timing across the hierarchy, TopMetal2 spacing,
   the targets, the pin orders, the scan shift through all 21 chains and the
@@ -153,8 +164,16 @@ Open:
 
 - Release 1.3 itself: the release bars (`make signoff-release`), the
   hand-off with its read-back and the route digest were not run on the
-  repair layout, and it was not built in one uninterrupted run of a clean
-  clone.
+  repair layout, and `make signoff` did not run as one command: its layout
+  stages ran in one make run of a clean clone, and its checks after the
+  bench case and the pin tables had landed.
+- The partition's decaps hold 4.44 times its switched capacitance (714.7
+  pF), below the project check's 4.5, so that check fails in this layout.
+  `insert_decap` leaves runs of free sites to the filler: channel-r8 has
+  18,506 `sg13g2_decap_8` and 7,062 `sg13g2_fill_8` (6,786 of them between
+  other filler), where channel-r7 had 19,558 and 6,271 (5,986). The comment in
+  `flow/common/decaps.tcl` that every gap that takes a decap gets one is
+  therefore not true; no fix has been tried.
 - The top's rebuffer chains stay in this layout. Taken out inside the
   global router's incremental session they stopped the flow twice
   (GRT-0229); taking them out with every net routed again worked in trial
@@ -169,14 +188,21 @@ Open:
 - Release 1.4, the software test trip as a metal-only change on release
   1.3's routed top: the interface, the plan, its review (findings T1 to
   T7) and the RTL and bench patches are in `doc/` and `eco/test_trip/`.
-  The patches apply at commit 885b4f7 and after, outside the build and CI,
-  and the four bench cases pass on the patched RTL. The ECO script, its
+  The patches apply at commit 885b4f7 and after, the restart mend of
+  6d9541c included, outside the build and CI, and the four test-trip
+  bench cases pass on the patched RTL of 8ecfcdd. The ECO script, its
   sign-off configuration and the make targets that apply the patches are
   not written or run yet.
 - The base bench does not check the edge at which a `REARM` write acts,
   which the interface gives; only the test-trip cases check it.
 - Ten times the switched capacitance in decaps does not fit in either
   level's free sites; the die-area goal leaves no room to grow.
+- The bench's own model of `STATUS` leaves bit 12+c and `CHANNEL_STATUS`
+  bit 0 of a disabled channel unchecked; only `status_baseline_after_enable`
+  checks that bit 12+c reads 0 while a channel is disabled. That case reads
+  `STATUS` once every 8 cycles, as fast as the slave answers, so a stale bit
+  shorter than that can fall between two reads; before the mend it showed
+  in the first read after each of the three enables.
 - The STATUS sweep cannot tell a set that wins at the coincident cycle from
   a clear that wins, since the write's core cycle is not defined at the
   pins (`runs/mutants-top.rst`).
