@@ -156,12 +156,13 @@ The synthesized partition is 108 cells smaller, so its outline is
 the pins is unchanged on every edge. The partition's ECO stage had nothing
 to repair. The top's read setup -0.157 ns from sign-off's extraction on one
 endpoint, and its repair took out one buffer, sized up two cells and
-swapped one pin pair; two antenna rounds then placed 19 diodes and 1::
+swapped one pin pair; two antenna rounds then placed 19 diodes and 1. The
+partition's lines come first, then the top's::
 
-    ECO before slow: setup 0.161 ns, hold 0.116 ns                (partition)
+    ECO before slow: setup 0.161 ns, hold 0.116 ns
     ECO before fast: setup 2.166 ns, hold 0.029 ns
     ECO: nothing to repair, the routed database is written unchanged
-    ECO before slow: setup -0.157 ns, hold 0.117 ns               (top)
+    ECO before slow: setup -0.157 ns, hold 0.117 ns
     ECO before fast: setup 1.768 ns, hold 0.009 ns
        0* |       0 |       0 |        0 |      0 |     0 |    +0.0% |   -0.157 |     -102.1 |       -0.2 |      1 | u_running_sums.select_operand\[2\]$_DFF_PN0_/D
     final |       1 |       2 |        0 |      0 |     1 |    -0.0% |    0.089 |     -101.6 |        0.0 |      0 | u_running_sums.select_operand\[2\]$_DFF_PN0_/D
