@@ -37,7 +37,10 @@ if {[check_antennas]} {
     puts "ECO antennas: violations remain after the repair"
 }
 
-# Fill and write
+# Put a decap in every run of free sites that the diodes left, fill and write
+source $::env(PROJECT_DIR)/flow/common/decaps.tcl
+::remove_filler_cells
+::fill_decap_runs
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
