@@ -165,6 +165,104 @@ dict for {master count} $counts {
 set decap_count [tcl::mathop::+ 0 {*}[dict values $counts]]
 set ratio [expr {$decap_pf / $switched_pf}]
 
+# Find the runs of sites in the rows that hold only filler or nothing and
+# are as wide as the narrowest decap of the kit, which the specification
+# (Decoupling) says hold a decap. A macro, its halo or a hard blockage
+# covers every row that it overlaps.
+set block [ord::get_db_block]
+set narrowest ""
+foreach library [[ord::get_db] getLibs] {
+    foreach master [$library getMasters] {
+        if {[string match sg13g2_decap_* [$master getName]]} {
+            if {$narrowest eq "" || [$master getWidth] < $narrowest} {
+                set narrowest [$master getWidth]
+            }
+        }
+    }
+}
+if {$narrowest eq ""} {
+    error "decap_figures: no decap cell in the libraries of $odb"
+}
+set rows_at {}
+set row_height 0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    dict lappend rows_at [$box yMin] [list [$box yMax] [$box xMin] [$box xMax] [$row getSpacing]]
+    set row_height [expr {[$box yMax] - [$box yMin]}]
+}
+if {![dict size $rows_at]} {
+    error "decap_figures: no rows in $odb"
+}
+# The cells and areas that cover each row, by the row's lower edge. A cell
+# taller than a row covers each row that it spans.
+set cover {}
+set large {}
+set fillers {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[string match sg13g2_fill* [$master getName]]} {
+        dict incr fillers [$master getName]
+        continue
+    }
+    set box [$inst getBBox]
+    if {[$master isBlock]} {
+        set x_min [$box xMin]; set y_min [$box yMin]; set x_max [$box xMax]; set y_max [$box yMax]
+        set halo [$inst getHalo]
+        if {$halo ne "NULL"} {
+            set x_min [expr {$x_min - [$halo xMin]}]
+            set y_min [expr {$y_min - [$halo yMin]}]
+            set x_max [expr {$x_max + [$halo xMax]}]
+            set y_max [expr {$y_max + [$halo yMax]}]
+        }
+        lappend large [list $x_min $y_min $x_max $y_max]
+        continue
+    }
+    if {![dict exists $rows_at [$box yMin]]} {
+        error "decap_figures: [$inst getName] does not stand on a row"
+    }
+    for {set y [$box yMin]} {$y < [$box yMax]} {incr y $row_height} {
+        dict lappend cover $y [list [$box xMin] [$box xMax]]
+    }
+}
+foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft]} {
+        set box [$blockage getBBox]
+        lappend large [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+set open_runs 0
+set open_sites 0
+dict for {y_min row_list} $rows_at {
+    set spans {}
+    if {[dict exists $cover $y_min]} {
+        set spans [dict get $cover $y_min]
+    }
+    foreach row $row_list {
+        lassign $row y_max x_min x_max pitch
+        set row_spans $spans
+        foreach area $large {
+            lassign $area a_x_min a_y_min a_x_max a_y_max
+            if {$a_y_min < $y_max && $a_y_max > $y_min} {
+                lappend row_spans [list $a_x_min $a_x_max]
+            }
+        }
+        lappend row_spans [list $x_max $x_max]
+        set x $x_min
+        foreach span [lsort -integer -index 0 $row_spans] {
+            lassign $span a b
+            if {$b <= $x_min} continue
+            set first [expr {$x_min + (($x - $x_min + $pitch - 1) / $pitch) * $pitch}]
+            set last [expr {$x_min + ((min($a, $x_max) - $x_min) / $pitch) * $pitch}]
+            if {$last - $first >= $narrowest} {
+                incr open_runs
+                incr open_sites [expr {($last - $first) / $pitch}]
+            }
+            set x [expr {max($x, $b)}]
+            if {$x >= $x_max} break
+        }
+    }
+}
+
 # Judge and report
 set faults {}
 if {$decap_count == 0} {
@@ -173,12 +271,22 @@ if {$decap_count == 0} {
 if {$ratio < $target} {
     lappend faults [format "ratio %.2f below %g" $ratio $target]
 }
+if {$open_runs > 0} {
+    lappend faults "$open_runs runs of free or filler sites take a decap"
+}
+set filler_mix {}
+foreach master [lsort [dict keys $fillers]] {
+    lappend filler_mix "$master [dict get $fillers $master]"
+}
 set lines [list \
     [format "Decap cells: %d (%s), %.1f pF" $decap_count [expr {[llength $mix] ? [join $mix ", "] : "none"}] $decap_pf] \
     [format "Dynamic power: %.3f mW, %.3f mW of it in macros (%s, %g V, %g C)" [expr {$dynamic_w * 1e3}] \
         [expr {$macro_w * 1e3}] $process $supply $temperature] \
     [format "Switched capacitance per cycle: %.1f pF, %.1f pF of it in standard cells" $switched_pf $cells_pf] \
-    [format "Ratio: %.2f, target %g" $ratio $target]]
+    [format "Ratio: %.2f, target %g" $ratio $target] \
+    [format "Filler cells: %s" [expr {[llength $filler_mix] ? [join $filler_mix ", "] : "none"}]] \
+    [format "Runs of free or filler sites that take a decap (%.2f um or wider): %d, %d sites" \
+        [expr {double($narrowest) / [$block getDbUnitsPerMicron]}] $open_runs $open_sites]]
 foreach line $lines {
     puts "$tag: $line"
 }

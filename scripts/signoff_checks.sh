@@ -69,7 +69,8 @@ done
 
 # Spare cell islands, and decap cells against the switched capacitance of the
 # sign-off command's power run. The decap ratio targets are what the free
-# sites of each level hold (specification, Decoupling).
+# sites of each level hold (specification, Decoupling), and the decap check
+# also fails on any run of free or filler sites that takes a decap.
 for level in blm_channel blm_top; do
     decap_target=4.5
     if [ "$level" = blm_top ]; then
