@@ -11,8 +11,10 @@ how it is built in the *Coaldale-BLM specification*.
 
 Figures that name a run come from the run of release 1.0 (channel-r3 for
 the partition, top-r3 for the top), of release 1.1 (channel-r4, top-r4), of
-release 1.2 (channel-r5, top-r5) or of the repair layout (channel-r8,
-top-r8).
+release 1.2 (channel-r5, top-r5), of the repair layout (channel-r8,
+top-r8) or of the decap layout (channel-r9, top-r9), which is the repair
+layout with its ECO stage run again and differs from it only in decaps,
+filler and power.
 
 Placing the block
 -----------------
@@ -524,10 +526,13 @@ failure is on the pending list in ``signoff/pending``.
 Open at hand-off
 ----------------
 
-The repair layout (commit 6d9541c, runs channel-r8 and top-r8) is signed
-off: both levels end ``SIGNOFF PASS`` with ``--record``. Of the project's
-checks, all but the partition's decap ratio pass. It has not been through
-the release bars or the hand-off, so release 1.3 is not made yet. Release 1.2 (commit 5a0b555) is signed off: in
+The decap layout (runs channel-r9 and top-r9) is signed off: both levels
+end ``SIGNOFF PASS`` with ``--record``, and all 30 of the project's checks
+pass. It is the repair layout of commit 6d9541c (runs channel-r8 and
+top-r8) with the ECO stage of commit 57d7861 run again on its routed
+databases, which puts a decap in every run of free sites that takes one.
+It has not been through the release bars or the hand-off, so release 1.3
+is not made yet. Release 1.2 (commit 5a0b555) is signed off: in
 its run (channel-r5, top-r5) both levels end ``SIGNOFF PASS`` with
 ``--record`` and at the release bars, and all 28 project checks pass.
 Release 1.0 (commit 39e7845) is signed off too; release 1.1 (commit
@@ -538,11 +543,12 @@ f840971) is not. What stays open is listed below.
 
    * - Item
      - Required
-     - Repair layout
+     - Decap layout
    * - Decoupling
      - Ten times the switched capacitance
-     - 4.44 times in the partition, below the project check's 4.5, and
-       3.81 at the top. Some runs of free sites hold filler
+     - 6.24 times in the partition and 3.83 at the top, which is what the
+       free sites hold: every run of free sites that takes a decap holds
+       one
    * - STATUS bit 1 against a timing error in the same cycle
      - Set wins, as the *Coaldale-BLM interface* states
      - The bench sweeps the error over every cycle around the write, but

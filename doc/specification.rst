@@ -1109,11 +1109,15 @@ Decoupling
 
 Decap cells are placed in the free sites of both levels before detailed
 routing, the wider ``sg13g2_decap_8`` first and ``sg13g2_decap_4`` in the
-narrower gaps, and filler cells take the rest. ``insert_decap`` leaves some
-runs of free sites to the filler (6,786 ``sg13g2_fill_8`` between other
-filler in the partition of channel-r8). The kit's datasheet gives
-their area and leakage only, so their capacitance comes from an AC
-simulation of the kit's SPICE netlist of each cell with its typical MOS
+narrower gaps. ``insert_decap`` places decaps by the power grid's drop in
+the gaps between two cells, and the flow then puts decaps in every other
+run of free sites, at the rows' ends and in empty rows. After the antenna
+diodes of the routed database take decaps away, and in the ECO stage's
+fill, which takes out only the filler first, the runs of free sites are
+filled with decaps again. Filler cells take the gaps that no decap fits, so
+every free site that takes a decap already holds one. The kit's datasheet
+gives the decaps' area and leakage only, so their capacitance comes from an
+AC simulation of the kit's SPICE netlist of each cell with its typical MOS
 models at 1.2 V and 25 C: 35.47 fF for ``sg13g2_decap_8`` and 17.92 fF for
 ``sg13g2_decap_4`` (2.84 and 1.42 um2 of gate, about 12.5 fF/um2).
 
@@ -1131,21 +1135,22 @@ outlines are set by the die-area goal and the macros.
      - Decap capacitance
      - Switched capacitance
      - Ratio
-   * - ``blm_channel`` (channel-r8)
-     - 21,752
-     - 714.7 pF
+   * - ``blm_channel`` (channel-r9)
+     - 29,963
+     - 1,004.1 pF
      - 160.9 pF
-     - 4.44
-   * - ``blm_top`` without the partitions (top-r8)
-     - 34,086
-     - 1,095.7 pF
+     - 6.24
+   * - ``blm_top`` without the partitions (top-r9)
+     - 34,262
+     - 1,101.4 pF
      - 287.2 pF
-     - 3.81
+     - 3.83
 
 The project's decap check fails below a ratio of 4.5 in the partition and
-3.5 at the top, so it fails on channel-r8. A ``sg13g2_decap_8`` leaks 0.20 nW at the slow corner and
-0.79 nW at the typical one, so the decaps add 4 to 6 uW to each level at the
-slow corner and 17 to 25 uW at the typical corner of the power run. They
+3.5 at the top, and on any run of free or filler sites as wide as a
+``sg13g2_decap_4``. A ``sg13g2_decap_8`` leaks 0.20 nW at the slow corner
+and 0.79 nW at the typical one, so the decaps add about 6 uW to each level
+at the slow corner and 22 to 25 uW at the typical corner of the power run. They
 draw no switching current, so static IR drop stays within each level's
 share.
 

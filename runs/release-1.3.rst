@@ -11,11 +11,15 @@ changes made after release 1.2: clock leaves held within 360 um, the clock
 trunks' antennas checked on their own wires before they are held, hand-off
 manifests that name their commit and digests of the routed databases.
 
-The repair layout, runs channel-r8 and top-r8 of commit 6d9541c, is signed
-off: ``signoff run --record`` ends SIGNOFF PASS on both levels, and 29 of
-the 30 project checks pass in the run. The partition's decap check fails
-at a ratio of 4.44 against the project's 4.5.
-It replaces the first repair layout, runs channel-r7 and top-r7, which was
+The decap layout, runs channel-r9 and top-r9, is signed off:
+``signoff run --record`` ends SIGNOFF PASS on both levels, and all 30
+project checks pass in the run. It is the repair layout, runs channel-r8
+and top-r8 of commit 6d9541c, with the ECO stage of commit 57d7861 run
+again on its routed databases, which puts a decap in every run of free
+sites that takes one. The repair layout was signed off by the sign-off
+command too, but 29 of its 30 project checks passed: the partition's
+decap check failed at a ratio of 4.44 against the project's 4.5.
+The repair layout replaced the first repair layout, runs channel-r7 and top-r7, which was
 signed off the same way: ``signoff run --record`` ends SIGNOFF PASS on both
 levels, 29 of the 30 project checks pass in the run, and the pin-order
 check passes against pin tables written anew from that layout. It was built
@@ -135,6 +139,121 @@ tree cell. A partition's clock pin now counts as a tree stage at the top
 (5d49de0), so the four feed nets are routed, held and checked as trunks, and
 the trunk report gives each a line. The report fails when a feed is moved
 to Metal3 or when the old trunk list is used (``runs/trunk-feeds.rst``).
+
+The decap layout
+----------------
+
+``insert_decap`` places decaps only in the gaps between two cells. The runs
+of free sites at a row's ends and the empty rows beside the banks went to
+the filler: in channel-r8's database after the trunk route, 255 runs of
+eight or more free sites held 57,341 sites, and its final database held
+7,062 ``sg13g2_fill_8``. Commit 57d7861 adds ``::fill_decap_runs``, which
+walks every row on its site grid, with macros, their halos and hard
+blockages taken as covered, and places ``sg13g2_decap_8`` and then
+``sg13g2_decap_4`` in each run. It runs after ``insert_decap`` before
+detailed routing and in the ECO stage, after the base stage's antenna
+diodes, after each ECO antenna round and in the ECO fill. The ECO fill and
+the antenna rounds take out only the filler cells first, since
+``remove_fillers`` also takes the kit's decaps, which are of class CORE
+SPACER like the filler; a first try with ``remove_fillers`` in the ECO fill
+took out all 21,752 of the partition's decaps and put 29,963 back, and was
+stopped and changed before its layout went further. Tried on a copy of
+channel-r8's database after the trunk route, the new step placed 8,211
+decaps and left no run of four or more free sites; on top-r8's it placed
+627.
+
+Commit cddcf19 makes the project's decap check also count the runs of
+free or filler sites at least as wide as ``sg13g2_decap_4`` (1.92 um) and
+fail on any. On channel-r8's final database it fails with 285 runs (57,507
+sites) as well as on the ratio; on top-r8's with 56 runs (1,179 sites). The
+case ``tests/cases/decap_run_faults.tcl`` takes one decap out of a final
+database, leaving its sites free (``removed``) or to ``sg13g2_fill_4``
+(``filled``); on copies of channel-r8's ECO database after the new fill the
+check fails with one run (7 and 6 sites) and passes on the database
+itself.
+
+In a clone of 57d7861 whose ``build/`` held copies of channel-r8's and
+top-r8's databases, ``make -o channel-final channel-eco``,
+``channel-abstract``, ``make -o top-final top-eco`` and ``top-abstract``
+ran at 8 threads (runs channel-r9 and top-r9; 13 and 43 min). The copies
+held channel-r8's and top-r8's abstracts in the ECO folders, which the GDS
+merge read as a second ``blm_channel``; they were taken out and the GDS
+step run again. The partition's ECO stage again had nothing to repair and
+its fill placed the decaps; its abstracts are byte for byte channel-r8's,
+from which the top's earlier stages were built. The top's ECO stage made
+the same repair as in top-r8 and placed 165 decaps in runs before its
+route, and its antenna rounds placed 19 diodes and 1 as before, with 10
+and 1 decaps in the runs that they left::
+
+    ECO: nothing to repair, the routed database is written unchanged
+    Decaps: 17472 filler cells removed
+    Decaps: 8210 placed in runs of free sites
+    ECO antennas: no gate over the margin, the database is kept
+    final |       1 |       2 |        0 |      0 |     1 |    -0.0% |    0.089 |     -101.6 |        0.0 |      0 | u_running_sums.select_operand\[2\]$_DFF_PN0_/D
+    Decaps: 165 placed in runs of free sites
+    Antenna margin: 19 diodes on 18 nets
+    Decaps: 10 placed in runs of free sites
+    Antenna margin: 1 diodes on 1 nets
+    Decaps: 1 placed in runs of free sites
+
+The clone was then brought to cddcf19 and
+``SIGNOFF_RECORD=1 scripts/signoff_checks.sh`` ran (96 min): 30 passed, 0
+failed. The clone lies beside the project's work folder, so its lock check
+passed. The verdicts::
+
+    SIGNOFF PASS blm_channel: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS blm_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - channel-r8
+     - channel-r9
+     - top-r8
+     - top-r9
+   * - Decaps (``sg13g2_decap_8``, ``sg13g2_decap_4``)
+     - 21,752 (18,506, 3,246)
+     - 29,963 (26,614, 3,349)
+     - 34,086 (27,621, 6,465)
+     - 34,262 (27,763, 6,499)
+   * - Decap capacitance (pF)
+     - 714.7
+     - 1,004.1
+     - 1,095.7
+     - 1,101.4
+   * - Ratio to the switched capacitance (160.9 and 287.2 pF)
+     - 4.44
+     - 6.24
+     - 3.81
+     - 3.83
+   * - ``sg13g2_fill_8`` left
+     - 7,062
+     - 0
+     - 126
+     - 0
+   * - ``sg13g2_fill_4`` left
+     - 116
+     - 0
+     - 30
+     - 0
+   * - Runs of free or filler sites that take a decap
+     - 285 (57,507 sites)
+     - 0
+     - 56 (1,179 sites)
+     - 0
+   * - Power (mW)
+     - 27.832
+     - 27.838
+     - 161.000
+     - 161.026
+
+Every other figure that the sign-off command records is as in channel-r8
+and top-r8 (``runs/signoff.csv``; the top's wire length reads 3.35184e+06
+um against 3.35185e+06), and so are the project checks' timing, clock,
+trunk, spare, antenna, scan and pin figures that the repair layout's
+record below quotes. The picture of the routed top is
+``pictures/top-r9-routed.png``.
 
 The repair layout
 -----------------
@@ -791,8 +910,10 @@ Open
   ``request_write``, survived.
 * The trunk antenna check has placed diodes only with a forced margin; at
   the real margin no trunk gate came near it.
-* The partition's decap ratio of channel-r8, 4.44, is below the project
-  check's 4.5; ``insert_decap`` leaves runs of free sites to the filler.
+* The decap fill before detailed routing and after the base stage's
+  antenna diodes has run only on copies of channel-r8's and top-r8's
+  databases, not in a layout run; the decap layout took the new step in
+  its ECO stage only.
 * The bench's own model leaves a disabled channel's ``STATUS`` bit 12+c
   and ``CHANNEL_STATUS`` bit 0 unchecked outside
   ``status_baseline_after_enable``, which reads ``STATUS`` every 8 cycles.

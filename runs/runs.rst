@@ -415,6 +415,26 @@ routed runs.
      - 0 after the hook (overflow allowed)
      - 0
      - 786,756
+   * - channel-r9
+     - blm_channel
+     - 57d7861 (decap layout: ECO stage on channel-r8's databases)
+     - GDS, ECO stage, abstract, full sign-off (recorded)
+     - +0.161
+     - 0
+     - +0.029
+     - 0
+     - 0
+     - 264,730
+   * - top-r9
+     - blm_top
+     - 57d7861 (decap layout: ECO stage on top-r8's databases)
+     - GDS, ECO stage, abstract, full sign-off (recorded)
+     - +0.117
+     - 0
+     - +0.020
+     - 0 after the hook (overflow allowed)
+     - 0
+     - 786,756
 
 Records: taps-sizing, channel-p1, top-p1, channel-p2, top-p2, channel-p3,
 top-p3, top-p4, channel-p4, top-p5, top-p6, top-q1, bench-trial and
@@ -422,7 +442,7 @@ mutants-trial, each in a file of its run's name; channel-r1, top-r1,
 channel-r2, top-r2, channel-r3 and top-r3 in release-1.0; channel-s1,
 top-s1, top-s2, channel-r4 and top-r4 in release-1.1; channel-s3, top-s3,
 top-s4, channel-r5 and top-r5 in release-1.2; top-s5, channel-s5,
-channel-r6, top-r6, top-s6, top-s9, channel-r7, top-r7, channel-r8 and top-r8 in release-1.3, and the analysis of top-r3 in
+channel-r6, top-r6, top-s6, top-s9, channel-r7, top-r7, channel-r8, top-r8, channel-r9 and top-r9 in release-1.3, and the analysis of top-r3 in
 top-r3-review. The trials of the
 trunk procedure, the ECO stage, the top's slew, the trunk report, the
 mutants and the hand-off read-back are in trunks-first, eco-stage,

@@ -11,14 +11,17 @@ framer. It is built as one hardened partition, `blm_channel`, placed four
 times under `blm_top`, and closes at a long-life grade (aging derate,
 transition limits, clock-trunk rule).
 
-![Routed top, run top-r8](runs/pictures/top-r8-routed.png)
+![Routed top, run top-r9](runs/pictures/top-r9-routed.png)
 
-The picture is the routed top of run top-r8: the four partitions in a row
+The picture is the routed top of run top-r9: the four partitions in a row
 along the north edge, the spine below them with the pattern table at its
 centre and the turn history at its east end.
 
-**The repair layout, runs channel-r8 and top-r8 of commit 6d9541c, is
-signed off.** It mends faults found in release 1.2: history entries lost
+**The decap layout, runs channel-r9 and top-r9, is signed off.** It is
+the repair layout of commit 6d9541c (runs channel-r8 and top-r8) with the
+ECO stage of commit 57d7861 run again on its routed databases, which puts
+a decap in every run of free sites that takes one at both levels. The
+repair layout mends faults found in release 1.2: history entries lost
 when a realignment meets a turn's end, a turn sum written as zero when a
 timing error follows the turn's end, the valid flags and the trailer of a
 read-out cut by a realignment, a window register written at another
@@ -28,21 +31,25 @@ rule, `STATUS`, which read the permit registers that the raw reset
 clears, and `STATUS` bits 15:12, which showed a re-enabled channel's
 baseline as valid for a few cycles after the enable. Each design fault
 has a bench case that failed before its mend.
-`signoff run --record` ends SIGNOFF PASS on the partition and on the top.
-Of the 30 project checks, 29 pass in the run. The partition's decap check
-fails: its decaps hold 4.44 times its switched capacitance, below the
-project's 4.5 (see Open). The layout was built in a clean clone of
-6d9541c with an empty `build/`, by the layout stages of `make signoff` in
-one make run at 8 threads (186 min), and `scripts/signoff_checks.sh` then
-ran with `SIGNOFF_RECORD=1` at commit 8ecfcdd, which adds only the bench
-case, an interface sentence and the pin tables written from this layout.
-Sign-off in the clone read its lock check as not applicable, since the
-clone holds no lock to compare; `signoff lock` in the main checkout passes.
+`signoff run --record` ends SIGNOFF PASS on the partition and on the top,
+and all 30 project checks pass in the run. The partition's decaps hold
+6.24 times its switched capacitance and the top's 3.83, and no run of free
+or filler sites that takes a decap is left at either level.
+In a clone of 57d7861 holding channel-r8's and top-r8's databases, the
+ECO stage and the abstract of each level ran at 8 threads (channel 13
+min, top 43 min), and `scripts/signoff_checks.sh` then ran with
+`SIGNOFF_RECORD=1` at commit cddcf19, which adds only the new part of the
+decap check (96 min). The partition's abstracts came out byte for byte
+those of channel-r8, from which the top's earlier stages were built.
+`make signoff` at 57d7861 from an empty `build/` also places the decaps
+before detailed routing; it has not been run.
 `runs/release-1.3.rst` records the faults, their cases and the runs.
 
-The first repair layout, runs channel-r7 and top-r7 of commit 885b4f7, was
-signed off too and is replaced by this one, since its partition lacks the
-restart mend. Its figures stay in `runs/release-1.3.rst`.
+The repair layout itself (channel-r8 and top-r8) and the first repair
+layout (channel-r7 and top-r7, commit 885b4f7) are replaced by this one:
+the first lacks the restart mend, and the repair layout's partition
+failed the project's decap check at a ratio of 4.44. Their figures stay in
+`runs/release-1.3.rst`.
 
 **Release 1.3 is not made yet.** It is to be this layout, through the
 release bars, the hand-off with its read-back and the route digest, in one
@@ -81,9 +88,11 @@ and 3 took up to 143 cycles to act against the interface's 128
 (`runs/mutants-top.rst`), and at commits c07c9d8, 7e69b71, 6253a58,
 e1baa38 and 6d9541c for the faults that the repair layout mends.
 
-The figures below come from the repair layout (channel-r8 and top-r8,
-commit 6d9541c), with the first repair layout's (channel-r7 and top-r7)
-after "was" where they moved. Each figure names its run.
+The figures below come from the decap layout (channel-r9 and top-r9) or,
+where its ECO stage left them as they were, from the repair layout
+(channel-r8 and top-r8, commit 6d9541c), with the first repair layout's
+(channel-r7 and top-r7) or the repair layout's after "was" where they
+moved. Each figure names its run.
 
 ## Targets and results
 
@@ -107,25 +116,33 @@ after "was" where they moved. Each figure names its run.
 | Static IR drop | 1.5% partition, 1.0% top | 0.12% (partition), 0.08% (top) | channel-r8, top-r8 |
 | DRC, LVS, antennas | clean | clean at both levels in sign-off, and no gate above the kit's 200 without driver credit at either level (project check) | channel-r8, top-r8 |
 | Spare cells | no cell over 150 um from an island, about 1% of the logic cells | partition 25 islands, worst 124.2 um, 1.21% (was 26, 135.4 um, 1.25%); top 47 islands, worst 124.1 um (was 125.3), 1.25% | channel-r8, top-r8 |
-| Decoupling | ten times the switched capacitance, or what the free sites hold | 714.7 pF, 4.44 times (partition, was 752.2 pF and 4.69, below the project check's 4.5); 1,095.7 pF, 3.81 times (top, was 1,104.2 pF and 3.89) | channel-r8, top-r8 |
+| Decoupling | ten times the switched capacitance, or what the free sites hold | 1,004.1 pF, 6.24 times (partition, was 714.7 pF and 4.44); 1,101.4 pF, 3.83 times (top, was 1,095.7 pF and 3.81); no run of free or filler sites that takes a decap at either level (project check) | channel-r9, top-r9 |
 | Coverage, lines and branches | 90% | 99.3% and 99.1% (partition), 99.4% and 98.4% (top bench) | channel-r8, top-r8 |
 | Mutants | 26 of 30 and 14 of 20 | partition 27 and 18, top 26 and 19 | channel-r8, top-r8 |
 | Scan | full scan, chains in one clock domain | 21 chains, every flop a scan flop but the spares; the shift simulation passes all chains at both levels | channel-r8, top-r8 |
-| Power | none set | 27.8 mW a partition (was 27.7), 161.0 mW the top with its four partitions (was 159.9) | channel-r8, top-r8 |
-| `make signoff` run time | none set | 186 min at 8 threads for the layout stages of both levels in one make run of a clean clone (partition to its abstract 43 min, top to its abstract 143 min), then 74 min for both sign-offs and the project checks; not one `make signoff` | r8 |
+| Power | none set | 27.8 mW a partition (27.84, was 27.83), 161.0 mW the top with its four partitions (161.03, was 161.00) | channel-r9, top-r9 |
+| `make signoff` run time | none set | 186 min at 8 threads for the layout stages of both levels in one make run of a clean clone (partition to its abstract 43 min, top to its abstract 143 min), then 74 min for both sign-offs and the project checks; not one `make signoff`. The decap layout's ECO stages and abstracts on those databases 56 min, its checks 96 min | r8, r9 |
 
 ## What is closed and what is open
 
-Closed in the repair layout (channel-r8 and top-r8, commit 6d9541c,
-`runs/release-1.3.rst`):
+Closed in the decap layout (channel-r9 and top-r9, the repair layout of
+commit 6d9541c with the ECO stage of 57d7861, `runs/release-1.3.rst`):
 
 - Both levels pass the sign-off command: `signoff run --record` ends
   SIGNOFF PASS on the partition and on the top, DRC, LVS, crossings,
   equivalence, gate-level simulation and the command's antenna check
-  included. Of the project's checks 29 of 30 pass, the pin orders against
-  tables written anew from this layout (`doc/pins/`, the east pins 1.92 um
-  and the south pins 0.96 um west of top-r7's); the partition's decap
-  check fails (see Open).
+  included. All 30 of the project's checks pass, the pin orders against
+  tables written anew from the repair layout (`doc/pins/`, the east pins
+  1.92 um and the south pins 0.96 um west of top-r7's), which the ECO
+  stage leaves as they are.
+- Every run of free sites that takes a decap holds one, at both levels:
+  the flow fills the runs that `insert_decap` leaves at the rows' ends and
+  in empty rows, before detailed routing, after the antenna diodes and in
+  the ECO stage's fill (`flow/common/decaps.tcl`). The partition's
+  decaps hold 6.24 times its switched capacitance (1,004.1 pF), the top's
+  3.83 times (1,101.4 pF), and the decap check now also fails on any run
+  of free or filler sites that takes a decap; it finds none at either
+  level.
 - The faults mended, each with the bench case that failed before its mend:
   history entries of a turn that ends at or just before a realignment
   (`realign_at_turn_end`), the turn sum at a timing error just after the
@@ -164,16 +181,12 @@ Open:
 
 - Release 1.3 itself: the release bars (`make signoff-release`), the
   hand-off with its read-back and the route digest were not run on the
-  repair layout, and `make signoff` did not run as one command: its layout
-  stages ran in one make run of a clean clone, and its checks after the
-  bench case and the pin tables had landed.
-- The partition's decaps hold 4.44 times its switched capacitance (714.7
-  pF), below the project check's 4.5, so that check fails in this layout.
-  `insert_decap` leaves runs of free sites to the filler: channel-r8 has
-  18,506 `sg13g2_decap_8` and 7,062 `sg13g2_fill_8` (6,786 of them between
-  other filler), where channel-r7 had 19,558 and 6,271 (5,986). The comment in
-  `flow/common/decaps.tcl` that every gap that takes a decap gets one is
-  therefore not true; no fix has been tried.
+  decap layout, and `make signoff` did not run as one command: the decap
+  layout is the repair layout's databases with the ECO stage run again,
+  and its checks ran at a later commit. The decap fill before detailed
+  routing and after the base stage's antenna diodes has run only on a
+  copy of channel-r8's and top-r8's databases (8,211 and 627 decaps
+  placed, no run of four or more free sites left), not in a layout run.
 - The top's rebuffer chains stay in this layout. Taken out inside the
   global router's incremental session they stopped the flow twice
   (GRT-0229); taking them out with every net routed again worked in trial
